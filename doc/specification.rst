@@ -1,0 +1,470 @@
+PITON-DPRX specification
+========================
+
+PITON-DPRX receives one DisplayPort 2.1 input over four 128b/132b lanes,
+extracts one video stream, buffers it by line in SRAM and sends it as
+RTP/UDP/IPv4 packets to a 100GbE MAC over a 512-bit AXI4-Stream port. A
+pro-AV bridge chip carries two copies, one per DisplayPort input. The block
+is one flat level, ``dprx``, in the ASAP7 PDK, with 16 line-buffer SRAMs and
+8 two-clock egress register files. It closes two rate modes and scan shift
+on one routed database.
+
+This document is the design plan. The ports, the framing that the block
+receives, the packets that it sends and the registers are given in the
+interface document, which is the reference for verification. The units and
+the signals between them are listed in the microarchitecture document.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Period (ns)
+     - Setup uncertainty (ps)
+   * - ``sys_hi``
+     - system PLL
+     - 1.125 GHz
+     - 0.8889
+     - 26.7
+   * - ``sys_lo``
+     - system PLL
+     - 750 MHz
+     - 1.3333
+     - 40.0
+   * - ``lclk_lc``
+     - PHY LC PLL, UHBR20 word clock
+     - 625 MHz
+     - 1.6
+     - 48.0
+   * - ``lclk_ro``
+     - PHY ring PLL, UHBR10 word clock
+     - 312.5 MHz
+     - 3.2
+     - 96.0
+   * - ``mac_clk``
+     - MAC, asynchronous to all others
+     - 322.265625 MHz
+     - 3.1030
+     - 93.1
+   * - ``scan_clk``
+     - test controller
+     - 100 MHz
+     - 10.0
+     - 300
+
+Setup uncertainty is 3% of each period and hold uncertainty is 8 ps on
+every clock. Every clock enters on a port of its own name on the south edge.
+
+Clock muxes
+~~~~~~~~~~~
+
+The core clock ``core_clk`` is the output of a glitch-free mux of
+``sys_hi`` and ``sys_lo``, and the link clock ``link_clk`` the output of one
+of ``lclk_lc`` and ``lclk_ro``. ``mac_clk`` passes a single test mux. Each
+glitch-free mux input first passes a test mux, which selects ``scan_clk``
+when ``test_mode`` is 1.
+
+Each side of a glitch-free mux has two control flip-flops on that side's
+clock. They synchronize the side's request (the select for the second
+input, its inverse for the first) ANDed with the other side's inactive
+state, and drive the enable of an integrated clock gate. The two gated
+clocks are ORed. A switch therefore stops the old clock on its low phase,
+waits for that through the interlock, and only then starts the new clock,
+so the output never carries a pulse shorter than the faster source's half
+period.
+
+Two rules keep the control flip-flops from stopping a clock when nothing
+else can restart it:
+
+- In test mode the enables are forced at the gates. The first input's
+  enable is its control flip-flop OR ``test_mode``, and the second input's
+  is its control flip-flop AND NOT ``test_mode``. No scan flip-flop can
+  stop a clock during shift.
+- Each side's enable and its interlock output are ANDed with that side's
+  own reset, synchronized on that side's clock and asserted asynchronously.
+  While a source is stopped its side stays in reset, so the other side can
+  always be started by a reset. A control flip-flop that powers up at 1 on a
+  dead ``lclk_lc`` therefore cannot hold ``link_clk`` stopped once
+  ``link_rst_n`` has been asserted.
+
+The old source must keep running until the switch has completed, which
+``CLK_CTRL`` reports.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Core
+     - Link
+     - MAC side
+     - ``test_mode``
+     - ``scan_en``
+   * - ``r1`` (main)
+     - ``sys_hi``
+     - ``lclk_lc``
+     - ``mac_clk``
+     - 0
+     - 0
+   * - ``r2``
+     - ``sys_lo``
+     - ``lclk_ro``
+     - ``mac_clk``
+     - 0
+     - 0
+   * - ``shift``
+     - ``scan_clk``
+     - ``scan_clk``
+     - ``scan_clk``
+     - 1
+     - 1
+
+The ``r1`` and ``r2`` constraints define all five functional clocks on
+their ports and block the unused mux input by case analysis on its gate
+enable. No generated clock is defined at a mux output. The ``shift``
+constraints define ``scan_clk`` alone. R2 is timed on the clock trees built
+for R1.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset input (``core_rst_n``,
+``link_rst_n``, ``mac_rst_n``). Each is synchronized into its domain, and
+into each mux input's side, by two ``DFFASRHQNx1`` flip-flops, so the
+synchronized reset asserts at once and releases on the domain's clock. The
+logic uses synchronous resets from these synchronizers, because no ASAP7
+scan flip-flop has an asynchronous reset. The outputs that signal a transfer
+(``m_axis_tvalid`` and ``reg_ack``) are also ANDed with their synchronized
+reset, so they fall as soon as the reset is asserted. The reset
+synchronizers are the only flip-flops that are not on a scan chain. In test
+mode each synchronized reset is replaced by its reset pin.
+
+A crossing FIFO (link-to-core, egress) is reset when either of its domains
+is reset. Each side holds its pointer at zero until it has seen, through a
+synchronizer, that the other side's pointer is zero too. A reset of one
+side alone can therefore never show the other side a jump of several Gray
+bits. What each domain's reset does to the others is given in the interface
+document.
+
+Clock gating and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Register arrays that are written under an enable (the deskew and
+link-to-core FIFO entries, the egress side array and the configuration
+registers) are clocked through integrated clock gates behind the wrapper
+``dprx_clock_gate``, with the test enable driven by ``scan_en``.
+
+Every flip-flop but the reset synchronizers is a scan flip-flop. There are
+16 scan chains, each inside one clock domain, split between the domains in
+proportion to their flip-flop counts after synthesis, and no chain is
+longer than 1,300 flip-flops. The control flip-flops of the glitch-free
+muxes are clocked ahead of the trees, about 300 ps before the flip-flops on
+the trees, so they stand at the head of a chain and are followed by a
+lockup latch (``DLLx1``). No chain ends on the first stage of a
+synchronizer.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Function
+   * - Lane front end (x4)
+     - link
+     - 32-bit words from the PHY, 128b/132b gearbox, block lock, descrambling
+   * - Deskew
+     - link
+     - one FIFO per lane of ``DESKEW_DEPTH`` blocks, lane alignment on ALIGN blocks, MTP position, abort marker
+   * - Link-to-core FIFO
+     - link, core
+     - 4 block sets of 512 bits and tags, Gray pointers, two-sided reset
+   * - Stream unpacker
+     - core
+     - time-slot demux, MTP header, attribute capture, repack to four 30-bit pixels per core cycle
+   * - Line buffer
+     - core
+     - line slots, SEC-DED encode, 16 banks in three groups, read engine, two-level read mux, SEC-DED decode
+   * - Pacer
+     - core
+     - issues packet segments from line fill and egress credit
+   * - Packetizer
+     - core
+     - header beat, IPv4 checksum, line time stamp, stream-clock metadata, 512-bit beats
+   * - Egress FIFO and AXI output
+     - core, MAC
+     - 8 register files, keep and last side array, completed-packet count, output stage
+   * - Registers
+     - core
+     - four-phase register port, configuration, status and counts
+   * - Clocking
+     - all
+     - test muxes, glitch-free muxes, reset synchronizers, time count sampling
+
+Link side
+~~~~~~~~~
+
+Each lane's gearbox collects 32-bit words and cuts 132-bit blocks at the
+current candidate boundary. While the lane is unlocked an invalid sync
+header slips the boundary by one bit. The descrambler runs 128 bits per data
+block as one XOR matrix. Blocks then enter the lane's deskew FIFO.
+
+The deskew logic waits until every lane has an ALIGN block at the head of
+its FIFO, drops the four ALIGN blocks together and from then on reads one
+block from each lane at a time. The FIFO depth sets the skew that can be
+absorbed: a lane whose ALIGN is ``DESKEW_DEPTH - 2`` blocks early still
+fits, with one entry left for the block in flight and one for the
+registered read. The depth does not affect throughput.
+
+Every event that aborts a line on the link side (a fall of ``phy_lock``,
+loss of block lock, failed or lost alignment, an overflow of the
+link-to-core FIFO, a rate switch) flushes the deskew FIFOs and writes an
+abort marker into the link-to-core FIFO ahead of any later block set. The
+core side therefore sees the abort in order with the data.
+
+Core side
+~~~~~~~~~
+
+The unpacker takes one block set at a time. It picks the MTP header from
+slot 0, selects the stream's slots, keeps the first ``COUNT`` stream bytes
+and collects them into 15-byte words. The byte selection and the repack
+shifter are split over pipeline stages. It writes at most one word, four
+pixels, per core cycle.
+
+The line buffer holds two line slots of 1,920 words. Word ``w`` of the
+buffer is in bank ``w mod 16``, row ``w / 16``, so writes and reads stream
+through the banks in order. When a write and a read address one bank in
+the same cycle, the write goes first and the read waits one cycle. The 16
+banks form three groups by floorplan channel (banks 0 to 5, 6 to 11 and 12
+to 15). Write data and address are registered once in the group's channel
+before the banks. The read path is a group mux and register in the
+channel, a 3:1 mux and register, and two stages of SEC-DED decode.
+
+The pacer issues one segment of the oldest unfinished line when the line's
+unsent words reach the segment size, or the line is complete, and the
+egress FIFO has credit for the whole packet. Its loop (occupancy update,
+threshold compare, issue select) closes in one core cycle with the compares
+computed a cycle ahead. Credits are debited at issue and returned when the
+MAC side's read pointer, synchronized back, passes a beat. A beat in flight
+therefore always holds its entry, and a bank conflict can delay but never
+overflow the FIFO.
+
+The packetizer builds the header beat from the registers at issue,
+computes the IPv4 checksum in a two-stage adder tree, and packs four words
+into each payload beat as they are read.
+
+Egress
+~~~~~~
+
+The egress FIFO holds 64 beats of 512 bits in 8 ``fakeregfile_64x64``
+macros, written on ``core_clk`` and read on ``mac_clk``. Keep (as a byte
+count) and last are held in a 64 x 8 flip-flop side array. The FIFO is
+store-and-forward by packet, because the line buffer delivers at most one
+word per core cycle (135 Gb/s in R1 and 90 Gb/s in R2), below the 165 Gb/s
+of the port. The MAC side learns of complete packets through a Gray-coded
+count of completed packets, which advances by one per packet, so it can
+only ever see the old or the new value. It starts a packet when its own
+count differs and then reads until the stored last flag. A two-entry
+prefetch stage keeps ``m_axis_tvalid`` high from a packet's first beat to
+its last, and every output comes from a flip-flop.
+
+Time count
+~~~~~~~~~~
+
+``time_gray`` is sampled by per-bit synchronizers into the core domain and
+converted to binary. It advances at most once every 8 ns, so only one bit
+changes within any core cycle and the sampled value is always either the
+old or the new count.
+
+Data rates
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R1 (UHBR20)
+     - R2 (UHBR10)
+   * - Lane rate after 128b/132b coding
+     - 20 x 128/132 = 19.39 Gb/s
+     - 9.70 Gb/s
+   * - Stream payload, four lanes, after ALIGN (1 in 65) and MTP header (1 in 64)
+     - 75.2 Gb/s
+     - 37.6 Gb/s
+   * - Pixels per core cycle (30-bit pixels)
+     - 2.23 at 1.125 GHz
+     - 1.67 at 750 MHz
+   * - Repack limit
+     - 4 pixels per cycle, 1.8 times headroom
+     - 2.4 times headroom
+   * - Egress load (21 beats of 512 bits per 320 pixels)
+     - 84 Gb/s of 165 Gb/s (51%)
+     - 42 Gb/s (25%)
+
+The source in the testbench sends an ALIGN block every 64 data blocks. A
+line of 7,680 pixels is 1,920 words and takes about 3.1 us at UHBR20.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - Line buffer
+     - 2 slots of 1,920 words in 4,096
+     - two 7,680-pixel lines, one being received while the other is sent
+   * - Packet
+     - at most 21 beats (20 payload beats of 64 bytes and a header)
+     - 1,344 bytes, below a 1,500-byte MTU
+   * - Egress FIFO
+     - 64 beats
+     - two packets (42 beats) and the R2 credit round trip (11 beats) fit
+   * - Credit round trip
+     - 24 to 28 ns in R1, 30 to 34 ns in R2 (at most 9 and 11 beats)
+     - read pointer register, synchronizer, issue, 9 cycles to the write, write count register, synchronizer, prefetch
+   * - Deskew depth
+     - 8 blocks per lane
+     - tolerates 6 blocks of skew (39.6 ns at UHBR20, 79.2 ns at UHBR10)
+   * - Scan chains
+     - 16, at most 1,300 flip-flops each
+     - 16 ports, one domain per chain
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Kit macro
+     - Size (um)
+     - Count
+     - Clocks
+     - Power (mW each)
+   * - Line buffer bank
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 16
+     - ``core_clk``
+     - 3.0
+   * - Egress FIFO slice
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 8
+     - write ``core_clk``, read ``mac_clk``
+     - 0.8
+
+Both macros have typical timing views only, so they carry a 10% derate at
+the slow and fast corners, and every figure that rests on them is an
+estimate. Their pins are on the left edge on M4, and M1 to M4 are blocked
+over them. The kit's simulation model of ``fakeregfile_64x64`` has the
+wrong ports, so the project has its own. The kit's model of
+``fakeram_256x128`` ORs a write into the stored word, so the testbench uses
+the project's own model, in which a write replaces the word.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as tall as it is wide, sized for 53%
+starting utilization (synthesized standard cells plus macros, over the
+core). The floorplan follows the data flow from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - West strip
+     - full height, about 37 um wide
+     - lane front ends, deskew, link side of the link-to-core FIFO, PHY port registers
+   * - Macro block
+     - between the strips, above the south band
+     - 16 banks in 3 rows of 6 columns, 2 slots empty
+   * - East strip
+     - full height, about 38 um wide
+     - packetizer, 8 register files in a column, MAC-side logic, egress port registers
+   * - South band
+     - full width, about 30 um tall
+     - clock muxes, reset synchronizers, register port, time count, scan ports
+
+In the macro block the columns form three facing pairs. In each pair the
+west column is mirrored so that its pins face east and the east column is
+unmirrored so that its pins face west. The 14 um channel between them holds
+that bank group's write register and read mux. The two empty slots are the
+south row of the east pair, where the last stage of the read mux, the
+SEC-DED decoder and the pacer sit next to the packetizer. Macros are placed
+by script, from their sizes and the channel width.
+
+M7 is vertical. One M7 track in three across the whole block is kept free
+of the block's metal, signal and power alike, for the top's clock spine and
+a neighbour's 100GbE bus. The flow creates a routing obstruction on each
+reserved track in the database before the power grid and routing, and power
+vias land only on the other tracks. The integration notes give the track
+offset. The abstract LEF shows M7 obstruction only where the block has
+metal, so the reserved tracks stay open to the top.
+
+Power grid
+----------
+
+Followpin rails run on M1 and M2, and a mesh of M5 and M6 straps covers the
+core and the macros, whose power pins are M4 stripes. M7 carries only the
+vias between M6 and M8, on unreserved tracks. M8 straps are the block's
+power pins. At the slow corner the block draws about 100 mW, 54 mW of it in
+the macros (16 x 3.0 mW and 8 x 0.8 mW), or about 160 mA on each rail at
+0.63 V. A drop of 3% (19 mV) therefore needs an effective grid resistance
+below 0.12 ohm. The static drop is analysed with feed points where the
+chip's M9 grid lands on the M8 straps.
+
+Timing plan
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS, 0.889 ns period
+   * - Bank read
+     - macro clock to output 240 ps (derated), then the group mux and register in the channel
+   * - Bank write
+     - channel register to macro pin, macro setup 55 ps (derated)
+   * - Pacer loop
+     - one cycle, compares computed a cycle ahead, one-hot issue select
+   * - Repack
+     - byte shifter split over two or three stages
+   * - IPv4 header checksum
+     - adder tree over two stages
+   * - PHY input
+     - 640 ps outside, input register at the west edge
+   * - Egress output
+     - 1,400 ps outside, flip-flop to pin
+   * - ``m_axis_tready``
+     - 1,552 ps outside, drives the output stage enables through a buffer tree
+
+Placed timing at the slow corner, with scan flip-flops, clock gates, 5% OCV
+and uncertainty in, must lie within 5% of each period before routing starts
+(``sys_hi`` WNS no worse than -44 ps). Clock skew must stay within 80 ps per
+domain, and insertion delay within 350 ps from the pin through the mux, in
+R1 and R2 on the same trees. At most 32% of the cells may be SLVT.
+
+Verification
+------------
+
+The executable reference model in ``model/`` follows the interface
+document. It generates the lane streams and the expected packets that the
+testbench reads from ``tests/cases/``. The self-checking testbench in
+``tb/`` is written from the interface document alone. Its runs are listed
+in the testbench's own README, together with the figures that it prints.
+The switch test is a testbench of its own because it observes the mux
+outputs.

@@ -1,0 +1,27 @@
+include = "signoff/dprx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dprx/1_synth.v"
+def = "build/dprx/6_final.def"
+gds = "build/dprx/6_final.gds"
+
+[[mode]]
+name = "r1"
+sdc = ["constraints/r1.sdc"]
+
+[[mode]]
+name = "r2"
+sdc = ["constraints/r2.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
