@@ -672,8 +672,8 @@ read only, WO write only (reads 0).
      - any write clears every count
      - n/a
 
-Counts are 32 bits and saturate at ``0xFFFFFFFF``. ``SEG_CFG.BEATS`` takes
-20 for a written 0 or a value above 20. ``SLOT_CFG`` with ``FIRST`` of 0, or
+Counts are 32 bits and saturate at ``0xFFFFFFFF``. A write of 0 or of a
+value above 20 to ``SEG_CFG.BEATS`` stores 20, which then reads back. ``SLOT_CFG`` with ``FIRST`` of 0, or
 ``FIRST`` above ``LAST``, gives the stream no slots.
 
 Error injection
