@@ -728,10 +728,13 @@ port whose logic is in reset.
      - MAC side of the egress FIFO and the output stage; ``m_axis_tvalid`` falls at once
      - the packet being written into the egress FIFO is discarded whole; complete lines are still sent once the reset ends; credits return to 64
 
-A request on the register port that is high while the core is in reset is
-not served. After a core reset the port serves the first request that it
-sees rise, including one that rises in the first cycle after
-``core_rst_n`` rises. ``reg_ack`` is low while the core is in reset.
+``reg_ack`` is low while the core is in reset, and no request is served
+then. A request that the port had already sampled when ``core_rst_n`` fell
+(one that was high for three core cycles or more) is not served after the
+reset: the port waits for ``reg_req`` to fall first. A request that rises
+later, during the reset or in the first cycle after ``core_rst_n`` rises, is
+served once the core has left reset. The core clock is stopped while
+``core_rst_n`` is low, so the port cannot tell these two apart.
 
 Requests that meet
 ------------------
