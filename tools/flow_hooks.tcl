@@ -1,0 +1,7 @@
+# Router hooks
+
+# Buffer the ports under case analysis too, which repair_design leaves alone
+# unless asked (RSZ-9702). scan_en then gets its buffer tree.
+proc hook_buffer_case_ports {} {
+    repair_design -case_ports
+}
