@@ -1,0 +1,599 @@
+// dprx top-level testbench
+
+`timescale 1ns/1ps
+
+module dprx_tb;
+
+    wire [127:0] phy_data;
+    wire [3:0]   phy_lock;
+    wire [511:0] m_axis_tdata;
+    wire [63:0]  m_axis_tkeep;
+    wire         m_axis_tlast;
+    wire         m_axis_tvalid;
+    wire         m_axis_tready;
+    wire         sys_hi;
+    wire         sys_lo;
+    wire         lclk_lc;
+    wire         lclk_ro;
+    wire         mac_clk;
+    wire         scan_clk;
+    wire         core_rst_n;
+    wire         link_rst_n;
+    wire         mac_rst_n;
+    wire         test_mode;
+    wire         scan_en;
+    wire [15:0]  scan_in;
+    wire [15:0]  scan_out;
+    wire         reg_req;
+    wire         reg_we;
+    wire [15:0]  reg_addr;
+    wire [31:0]  reg_wdata;
+    wire         reg_ack;
+    wire [31:0]  reg_rdata;
+    wire [31:0]  time_gray;
+
+    dprx dut (
+        .phy_data      (phy_data),
+        .phy_lock      (phy_lock),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tkeep  (m_axis_tkeep),
+        .m_axis_tlast  (m_axis_tlast),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tready (m_axis_tready),
+        .sys_hi        (sys_hi),
+        .sys_lo        (sys_lo),
+        .lclk_lc       (lclk_lc),
+        .lclk_ro       (lclk_ro),
+        .mac_clk       (mac_clk),
+        .scan_clk      (scan_clk),
+        .core_rst_n    (core_rst_n),
+        .link_rst_n    (link_rst_n),
+        .mac_rst_n     (mac_rst_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out),
+        .reg_req       (reg_req),
+        .reg_we        (reg_we),
+        .reg_addr      (reg_addr),
+        .reg_wdata     (reg_wdata),
+        .reg_ack       (reg_ack),
+        .reg_rdata     (reg_rdata),
+        .time_gray     (time_gray)
+    );
+
+    dprx_tb_harness h (
+        .phy_data      (phy_data),
+        .phy_lock      (phy_lock),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tkeep  (m_axis_tkeep),
+        .m_axis_tlast  (m_axis_tlast),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tready (m_axis_tready),
+        .sys_hi        (sys_hi),
+        .sys_lo        (sys_lo),
+        .lclk_lc       (lclk_lc),
+        .lclk_ro       (lclk_ro),
+        .mac_clk       (mac_clk),
+        .scan_clk      (scan_clk),
+        .core_rst_n    (core_rst_n),
+        .link_rst_n    (link_rst_n),
+        .mac_rst_n     (mac_rst_n),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out),
+        .reg_req       (reg_req),
+        .reg_we        (reg_we),
+        .reg_addr      (reg_addr),
+        .reg_wdata     (reg_wdata),
+        .reg_ack       (reg_ack),
+        .reg_rdata     (reg_rdata),
+        .time_gray     (time_gray)
+    );
+
+    localparam logic [15:0] ID                = 16'h0000;
+    localparam logic [15:0] CTRL              = 16'h0004;
+    localparam logic [15:0] CLK_CTRL          = 16'h0008;
+    localparam logic [15:0] SLOT_CFG          = 16'h000C;
+    localparam logic [15:0] SEG_CFG           = 16'h0010;
+    localparam logic [15:0] ECC_INJECT        = 16'h0014;
+    localparam logic [15:0] LINK_STATUS       = 16'h0080;
+    localparam logic [15:0] LINES_RECEIVED    = 16'h00A0;
+    localparam logic [15:0] LINES_DROPPED     = 16'h00A4;
+    localparam logic [15:0] LINES_ABORTED     = 16'h00A8;
+    localparam logic [15:0] PACKETS_SENT      = 16'h00AC;
+    localparam logic [15:0] ECC_CORRECTED     = 16'h00B0;
+    localparam logic [15:0] ECC_UNCORRECTABLE = 16'h00B4;
+    localparam logic [15:0] DESKEW_ERRORS     = 16'h00B8;
+    localparam logic [15:0] LINK_OVERFLOWS    = 16'h00BC;
+    localparam logic [15:0] COUNT_CLEAR       = 16'h00C0;
+
+    string test;
+    int    rw_count;
+    int    ro_count;
+    int    unmapped_count;
+
+    initial begin
+        rw_count = 15;
+        ro_count = 17;
+        unmapped_count = 9;
+    end
+
+    // Tests start once the harness has set its initial values
+    initial begin
+        #0.01;
+        test = "workload";
+        void'($value$plusargs("test=%s", test));
+        h.test_name = test;
+        $display("dprx_tb: test %s", test);
+        case (test)
+            "workload":   run_workload();
+            "r2":         run_r2();
+            "stall":      run_stall();
+            "reset_link": run_reset_link();
+            "reset_core": run_reset_core();
+            "reset_mac":  run_reset_mac();
+            "ecc":        run_ecc();
+            "skew_ok":    run_skew_ok();
+            "skew_bad":   run_skew_bad();
+            "lock_loss":  run_lock_loss();
+            "regs":       run_regs();
+            default:      h.fail($sformatf("unknown test %s", test));
+        endcase
+        h.summary();
+        h.finish();
+    end
+
+    // ------------------------------------------------------------------
+    // Shared steps
+
+    // Counters after a run with no loss
+    task automatic expect_clean_counts(input int lines, input int packets);
+        h.expect_count(LINES_RECEIVED, lines, lines, "LINES_RECEIVED");
+        h.expect_count(LINES_DROPPED, 0, 0, "LINES_DROPPED");
+        h.expect_count(LINES_ABORTED, 0, 0, "LINES_ABORTED");
+        h.expect_count(PACKETS_SENT, packets, packets, "PACKETS_SENT");
+        h.expect_count(ECC_CORRECTED, 0, 0, "ECC_CORRECTED");
+        h.expect_count(ECC_UNCORRECTABLE, 0, 0, "ECC_UNCORRECTABLE");
+        h.expect_count(DESKEW_ERRORS, 0, 0, "DESKEW_ERRORS");
+        h.expect_count(LINK_OVERFLOWS, 0, 0, "LINK_OVERFLOWS");
+    endtask
+
+    // Send one pass and wait for every expected packet
+    task automatic finish_ordered_pass(input int timeout_ns);
+        h.wait_phy_done(timeout_ns);
+        h.wait_packets(h.n_exp, timeout_ns);
+        h.wait_egress_idle(300, timeout_ns);
+        h.expect_all_packets(test);
+    endtask
+
+    // Retrain the PHY and send the vectors again from the start
+    task automatic final_pass(input int timeout_ns);
+        h.wait_egress_idle(500, timeout_ns);
+        h.phy_stop();
+        h.link_cycles(40);
+        h.phy_resume(0, 1'b1);
+        h.wait_phy_done(timeout_ns);
+        h.wait_egress_idle(500, timeout_ns);
+        h.expect_lines_whole(h.phy_pass, 0.0, -1, "final pass");
+    endtask
+
+    // Around an event in pass 0, at most a few lines are cut, and only lines
+    // that started before it
+    task automatic check_event_pass(input realtime event_time, input int max_part, input string what);
+        int parts;
+        parts = 0;
+        h.report_lines(0);
+        for (int l = 0; l < h.n_lines; l++) begin
+            if (h.line_ok[l] && h.line_whole[l] && h.line_outcome(0, l) == 1) begin
+                parts++;
+                if (h.emit_time[0][l] > event_time) begin
+                    h.fail($sformatf("%s: line %0d, sent after the event, was cut", what, h.line_number[l]));
+                end
+            end
+        end
+        if (parts > max_part) begin
+            h.fail($sformatf("%s: %0d lines cut, at most %0d allowed", what, parts, max_part));
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Runs
+
+    task automatic run_workload();
+        real delivered;
+        real gbps;
+        h.watchdog_ns = 60000.0;
+        h.bring_up("workload", 0);
+        finish_ordered_pass(40000);
+        expect_clean_counts(h.valid_lines, h.n_exp);
+        h.expect_link_up();
+        h.expect_attributes();
+        delivered = 100.0 * real'(h.pixels_correct) / real'(h.pixels_sent_per_pass);
+        gbps = 30.0 * real'(h.pixels_out) / (h.last_payload_time - h.first_payload_time);
+        $display("FIGURE video_delivered_pct %0.4f", delivered);
+        $display("FIGURE egress_beats_per_cycle %0.4f", h.min_beats_per_cycle);
+        $display("FIGURE video_gbps %0.3f", gbps);
+        if (h.min_beats_per_cycle < 1.0) begin
+            h.fail("a packet left with gaps while m_axis_tready was high");
+        end
+    endtask
+
+    task automatic run_r2();
+        h.watchdog_ns = 80000.0;
+        h.load_case("workload");
+        h.reset_all();
+        h.reg_write(CLK_CTRL, 32'h3);
+        h.wait_clock_select(2'b11, 2000);
+        h.apply_regs(1'b1);
+        h.reg_expect(CLK_CTRL, 32'h303, "CLK_CTRL in R2");
+        h.phy_start(1);
+        finish_ordered_pass(60000);
+        expect_clean_counts(h.valid_lines, h.n_exp);
+        h.expect_link_up();
+        h.note($sformatf("R2: least beats per cycle over packets %0.4f", h.min_beats_per_cycle));
+    endtask
+
+    task automatic run_stall();
+        int whole;
+        int part;
+        int absent;
+        logic [31:0] received;
+        logic [31:0] dropped;
+        h.watchdog_ns = 80000.0;
+        h.set_keyed(1'b0);
+        h.load_case("short");
+        h.reset_all();
+        h.apply_regs(1'b1);
+
+        // Hold the MAC off over the first lines, so that the buffer fills
+        h.stall_left = 1500;
+        h.ready_percent = 60;
+        h.stall_every = 2000;
+        h.stall_min = 50;
+        h.stall_max = 600;
+        h.phy_start(0);
+        h.wait_phy_done(60000);
+        h.note("stream sent, draining with tready high");
+        h.stall_every = 0;
+        h.ready_percent = 100;
+        h.wait_egress_idle(1000, 40000);
+
+        h.count_lines(0, whole, part, absent);
+        h.note($sformatf("lines: %0d whole, %0d cut, %0d absent, beats held for %0d cycles", whole, part, absent,
+                         h.held_cycles));
+        if (part != 0) begin
+            h.fail("a line was delivered in part");
+        end
+        h.reg_read(LINES_RECEIVED, received);
+        h.reg_read(LINES_DROPPED, dropped);
+        h.note($sformatf("LINES_RECEIVED %0d, LINES_DROPPED %0d", received, dropped));
+        if (int'(received) != whole || int'(dropped) != absent) begin
+            h.fail($sformatf("counts %0d received and %0d dropped, delivered %0d whole and %0d absent", received,
+                             dropped, whole, absent));
+        end
+        if (absent == 0) begin
+            h.fail("the stall dropped no line, so the drop path went unchecked");
+        end
+        h.expect_count(LINES_ABORTED, 0, 0, "LINES_ABORTED");
+        h.expect_count(PACKETS_SENT, h.packets_seen, h.packets_seen, "PACKETS_SENT");
+        h.expect_count(LINK_OVERFLOWS, 0, 0, "LINK_OVERFLOWS");
+    endtask
+
+    task automatic run_reset_link();
+        int line;
+        realtime event_time;
+        h.watchdog_ns = 80000.0;
+        h.set_keyed(1'b0);
+        h.bring_up("short", 0);
+        line = h.valid_line(1);
+        h.wait_phy_block(h.line_middle(line), 20000);
+        h.note($sformatf("link reset in line %0d", h.line_number[line]));
+        event_time = $realtime;
+        h.link_reset_pulse(30.0);
+        h.wait_phy_done(40000);
+        h.wait_egress_idle(500, 20000);
+        if (h.line_outcome(0, line) == 2) begin
+            h.fail($sformatf("line %0d was delivered whole across the link reset", h.line_number[line]));
+        end
+        check_event_pass(event_time, 1, "link reset");
+        h.expect_count(LINES_ABORTED, 1, 1, "LINES_ABORTED");
+        final_pass(40000);
+        h.expect_count(LINES_ABORTED, 1, 1, "LINES_ABORTED");
+        h.expect_count(LINK_OVERFLOWS, 0, 0, "LINK_OVERFLOWS");
+        h.expect_link_up();
+    endtask
+
+    task automatic run_reset_core();
+        int base;
+        logic [31:0] data;
+        realtime event_time;
+        h.watchdog_ns = 80000.0;
+        h.set_keyed(1'b0);
+        h.bring_up("short", 0);
+        h.wait_packets(2, 20000);
+        h.wait_mid_packet(2, 20000);
+        h.note("core reset in mid-packet");
+        event_time = $realtime;
+        h.core_reset_assert();
+        #30.0;
+
+        // A request that rises in the first cycle after the reset
+        h.core_reset_release();
+        h.reg_expect(ID, 32'h44505258, "first access after the core reset");
+        h.reg_expect(CTRL, 32'h0, "CTRL after the core reset");
+        h.reg_expect(CLK_CTRL, 32'h0, "CLK_CTRL after the core reset");
+        h.reg_expect(SEG_CFG, 32'd20, "SEG_CFG after the core reset");
+        h.reg_expect(PACKETS_SENT, 32'h0, "PACKETS_SENT after the core reset");
+        if (h.partial_packets != 0) begin
+            h.fail("a packet was cut by the core reset");
+        end
+        h.apply_regs(1'b1);
+        h.wait_phy_done(40000);
+        h.wait_egress_idle(500, 20000);
+        check_event_pass(event_time, 1, "core reset");
+        final_pass(40000);
+        base = h.packets_base;
+        h.reg_read(PACKETS_SENT, data);
+        if (int'(data) != h.packets_seen - base) begin
+            h.fail($sformatf("PACKETS_SENT %0d, %0d packets seen since the reset", data, h.packets_seen - base));
+        end
+        h.expect_count(LINES_ABORTED, 0, 0, "LINES_ABORTED");
+        h.expect_count(LINK_OVERFLOWS, 0, 0, "LINK_OVERFLOWS");
+        h.expect_link_up();
+    endtask
+
+    task automatic run_reset_mac();
+        realtime release_time;
+        h.watchdog_ns = 80000.0;
+        h.set_keyed(1'b1);
+        h.bring_up("short", 0);
+        h.wait_packets(2, 20000);
+        h.wait_mid_packet(2, 20000);
+        h.note("MAC reset in mid-packet");
+        h.mac_reset_pulse(8);
+        release_time = $realtime;
+        if (h.partial_packets != 1) begin
+            h.fail("the packet in progress was not cut by the MAC reset");
+        end
+        h.wait_phy_done(40000);
+        h.wait_egress_idle(500, 20000);
+        h.report_lines(0);
+        h.expect_lines_whole(0, release_time, -1, "lines sent after the MAC reset");
+        final_pass(40000);
+        h.expect_count(LINES_DROPPED, 0, 0, "LINES_DROPPED");
+        h.expect_count(LINES_ABORTED, 0, 0, "LINES_ABORTED");
+        h.expect_count(LINES_RECEIVED, 2 * h.valid_lines, 2 * h.valid_lines, "LINES_RECEIVED");
+    endtask
+
+    task automatic run_ecc();
+        int first;
+        int second;
+        int word_single;
+        int word_double;
+        logic [31:0] data;
+        h.watchdog_ns = 60000.0;
+        h.load_case("short");
+        h.reset_all();
+        h.apply_regs(1'b1);
+        first = h.valid_line(0);
+        second = first + 1;
+        if (second >= h.n_lines || !h.line_ok[second] || !h.line_whole[second]) begin
+            h.fail("the case needs two valid lines in a row");
+            return;
+        end
+        word_single = 3;
+        word_double = h.line_width[second] / 4 - 1;
+
+        // A replaced arming must not fire
+        h.reg_write(ECC_INJECT, 32'h8100_0000 | (32'd5 << 16));
+        h.reg_write(ECC_INJECT, 32'h8000_0000 | (32'd45 << 16) | word_single);
+        h.reg_expect(ECC_INJECT, 32'h8000_0000 | (32'd45 << 16) | word_single, "ECC_INJECT armed");
+        h.note($sformatf("single error armed for line %0d word %0d bit 45", h.line_number[first], word_single));
+        h.phy_start(0);
+
+        // Double error on the next line, bits 127 and 0 of the code word
+        h.wait_phy_block(h.line_middle(first), 20000);
+        h.reg_read(ECC_INJECT, data);
+        if (data[31]) begin
+            h.fail("ECC_INJECT.ARM still set after the injection");
+        end
+        h.reg_write(ECC_INJECT, 32'h8100_0000 | (32'd127 << 16) | word_double);
+        h.corrupt_expected(second, word_double, 128'h1);
+        h.note($sformatf("double error armed for line %0d word %0d bits 127 and 0", h.line_number[second],
+                         word_double));
+        finish_ordered_pass(40000);
+        h.reg_read(ECC_INJECT, data);
+        if (data[31]) begin
+            h.fail("ECC_INJECT.ARM still set after the second injection");
+        end
+        h.expect_count(ECC_CORRECTED, 1, 1, "ECC_CORRECTED");
+        h.expect_count(ECC_UNCORRECTABLE, 1, 1, "ECC_UNCORRECTABLE");
+        h.expect_count(LINES_RECEIVED, h.valid_lines, h.valid_lines, "LINES_RECEIVED");
+    endtask
+
+    task automatic run_skew_ok();
+        h.watchdog_ns = 60000.0;
+        h.load_case("short");
+        h.set_skew(792);
+        h.reset_all();
+        h.apply_regs(1'b1);
+        h.phy_start(0);
+        finish_ordered_pass(40000);
+        expect_clean_counts(h.valid_lines, h.n_exp);
+        h.expect_link_up();
+    endtask
+
+    task automatic run_skew_bad();
+        logic [31:0] status;
+        h.watchdog_ns = 60000.0;
+        h.load_case("short");
+        h.set_skew(1056);
+        h.reset_all();
+        h.apply_regs(1'b1);
+        h.phy_start(0);
+        h.wait_phy_block(h.line_middle(h.valid_line(2)), 20000);
+        h.reg_read(LINK_STATUS, status);
+        if (status[8:0] != 9'h0FF) begin
+            h.fail($sformatf("LINK_STATUS 0x%03h in mid-stream, expected 0x0FF (locked lanes, not aligned)",
+                             status[8:0]));
+        end
+        h.wait_phy_done(40000);
+        #2000.0;
+        if (h.packets_seen != 0) begin
+            h.fail($sformatf("%0d packets left a link with 8 blocks of skew", h.packets_seen));
+        end
+        h.expect_count(DESKEW_ERRORS, 1, h.aligns_sent, "DESKEW_ERRORS");
+        h.expect_count(LINES_RECEIVED, 0, 0, "LINES_RECEIVED");
+        h.reg_read(LINK_STATUS, status);
+        if (status[8:0] != 9'h0FF) begin
+            h.fail($sformatf("LINK_STATUS 0x%03h, expected 0x0FF (locked lanes, not aligned)", status[8:0]));
+        end
+    endtask
+
+    task automatic run_lock_loss();
+        int line;
+        int whole;
+        int part;
+        int absent;
+        realtime resume_time;
+        h.watchdog_ns = 80000.0;
+        h.set_keyed(1'b0);
+        h.bring_up("short", 0);
+        line = h.valid_line(1);
+        h.wait_phy_block(h.line_middle(line), 20000);
+        h.note($sformatf("phy_lock[2] dropped in line %0d", h.line_number[line]));
+        h.phy_lock_value = 4'b1011;
+        h.link_cycles(30);
+        h.phy_stop();
+        h.link_cycles(30);
+        resume_time = $realtime;
+        h.phy_resume(0, 1'b0);
+        h.wait_phy_done(40000);
+        h.wait_egress_idle(500, 20000);
+        if (h.line_outcome(0, line) == 2) begin
+            h.fail($sformatf("line %0d was delivered whole across the loss of lock", h.line_number[line]));
+        end
+        for (int l = 0; l < h.n_lines; l++) begin
+            if (h.line_ok[l] && h.line_whole[l] && l < line && h.line_outcome(0, l) != 2) begin
+                h.fail($sformatf("line %0d before the loss of lock not delivered whole", h.line_number[l]));
+            end
+        end
+        h.expect_lines_whole(0, resume_time, -1, "lines after the retrain");
+        h.count_lines(0, whole, part, absent);
+        if (part > 1 || whole + part + absent != h.valid_lines) begin
+            h.fail($sformatf("%0d lines cut and %0d absent", part, absent));
+        end
+        h.expect_count(LINES_ABORTED, 1, 1, "LINES_ABORTED");
+        h.expect_count(LINES_RECEIVED, whole + 1, whole + 1, "LINES_RECEIVED");
+        h.expect_link_up();
+    endtask
+
+    task automatic run_regs();
+        logic [15:0] rw [0:14];
+        logic [15:0] ro [0:16];
+        logic [15:0] unmapped [0:8];
+        h.watchdog_ns = 60000.0;
+        h.load_case("short");
+        h.reset_all();
+        rw = '{16'h0004, 16'h0008, 16'h000C, 16'h0010, 16'h0014, 16'h0020, 16'h0024, 16'h0028, 16'h002C,
+               16'h0030, 16'h0034, 16'h0038, 16'h003C, 16'h0040, 16'h0044};
+        ro = '{16'h0000, 16'h0080, 16'h0084, 16'h0088, 16'h008C, 16'h0090, 16'h0094, 16'h0098, 16'h00A0,
+               16'h00A4, 16'h00A8, 16'h00AC, 16'h00B0, 16'h00B4, 16'h00B8, 16'h00BC, 16'h00C0};
+        unmapped = '{16'h0018, 16'h001C, 16'h0048, 16'h007C, 16'h009C, 16'h00C4, 16'h0100, 16'h1000, 16'hFFFC};
+
+        // Reset values
+        h.note("reset values");
+        for (int i = 0; i < rw_count; i++) begin
+            h.reg_expect(rw[i], h.reset_value(rw[i]), "reset value");
+        end
+        for (int i = 0; i < ro_count; i++) begin
+            h.reg_expect(ro[i], h.reset_value(ro[i]), "reset value");
+        end
+
+        // Read and write fields
+        h.note("RW fields");
+        for (int i = 0; i < rw_count; i++) begin
+            logic [31:0] ones;
+            ones = 32'hFFFF_FFFF;
+            if (rw[i] == CLK_CTRL) begin
+                continue;
+            end
+            if (rw[i] == ECC_INJECT) begin
+                ones = 32'h7FFF_FFFF;
+            end
+            h.reg_write(rw[i], ones);
+            h.reg_expect(rw[i], rw[i] == SEG_CFG ? 32'd20 : ones & h.write_mask(rw[i]), "all ones written");
+            h.reg_write(rw[i], 32'h0);
+            h.reg_expect(rw[i], rw[i] == SEG_CFG ? 32'd20 : 32'h0, "zero written");
+            h.reg_write(rw[i], h.reset_value(rw[i]));
+        end
+
+        // Rate selection and its status bits
+        h.reg_write(CLK_CTRL, 32'hFFFF_FFFF);
+        h.wait_clock_select(2'b11, 2000);
+        h.reg_expect(CLK_CTRL, 32'h303, "CLK_CTRL in R2");
+        h.reg_write(CLK_CTRL, 32'h0);
+        h.wait_clock_select(2'b00, 2000);
+        h.reg_expect(CLK_CTRL, 32'h0, "CLK_CTRL back in R1");
+
+        // Segment size clamp
+        h.note("SEG_CFG clamp");
+        h.reg_write(SEG_CFG, 32'd1);
+        h.reg_expect(SEG_CFG, 32'd1, "SEG_CFG 1");
+        h.reg_write(SEG_CFG, 32'd21);
+        h.reg_expect(SEG_CFG, 32'd20, "SEG_CFG 21");
+        h.reg_write(SEG_CFG, 32'd31);
+        h.reg_expect(SEG_CFG, 32'd20, "SEG_CFG 31");
+        h.reg_write(SEG_CFG, 32'h25);
+        h.reg_expect(SEG_CFG, 32'd5, "SEG_CFG 0x25");
+        h.reg_write(SEG_CFG, 32'd0);
+        h.reg_expect(SEG_CFG, 32'd20, "SEG_CFG 0");
+        h.reg_write(SEG_CFG, 32'd20);
+
+        // Read-only and unmapped addresses ignore writes
+        h.note("RO and unmapped addresses");
+        for (int i = 0; i < ro_count; i++) begin
+            h.reg_write(ro[i], 32'hFFFF_FFFF);
+            h.reg_expect(ro[i], h.reset_value(ro[i]), "RO after a write");
+        end
+        for (int i = 0; i < unmapped_count; i++) begin
+            h.reg_write(unmapped[i], 32'hFFFF_FFFF);
+            h.reg_expect(unmapped[i], 32'h0, "unmapped address");
+        end
+
+        // An arming replaced by a write of 0 never fires
+        h.reg_write(ECC_INJECT, 32'h8000_0003);
+        h.reg_expect(ECC_INJECT, 32'h8000_0003, "ECC_INJECT armed");
+        h.reg_write(ECC_INJECT, 32'h0);
+
+        // Traffic with the short case
+        h.note("traffic");
+        h.apply_regs(1'b1);
+        h.phy_start(0);
+        finish_ordered_pass(40000);
+        expect_clean_counts(h.valid_lines, h.n_exp);
+        h.expect_link_up();
+        h.expect_attributes();
+
+        // Counts ignore writes, and COUNT_CLEAR clears them
+        h.note("COUNT_CLEAR");
+        h.reg_write(LINES_RECEIVED, 32'h0);
+        h.reg_expect(LINES_RECEIVED, h.valid_lines, "LINES_RECEIVED after a write");
+        h.reg_write(COUNT_CLEAR, 32'h1);
+        for (int a = 32'h00A0; a <= 32'h00C0; a += 4) begin
+            h.reg_expect(16'(a), 32'h0, "count after COUNT_CLEAR");
+        end
+        h.reg_expect(LINK_STATUS, 32'h1FF, "LINK_STATUS after COUNT_CLEAR");
+
+        // Requests that meet a core reset
+        h.note("requests across a core reset");
+        h.held_request_across_core_reset();
+        h.reg_expect(ID, 32'h44505258, "ID after the core reset");
+        h.reg_expect(CTRL, 32'h0, "CTRL after the core reset");
+        h.reg_expect(SLOT_CFG, 32'h3F01, "SLOT_CFG after the core reset");
+        h.wait_link_status(9'h1FF, 1000, "after the core reset");
+    endtask
+
+endmodule
