@@ -138,6 +138,7 @@ module dprx_regs (
     reg  select_link_overflows;
 
     reg  enable_bit;
+    wire bad_width_event;
     reg  core_sel_bit;
     reg  link_sel_bit;
     reg  arm_bit;
@@ -482,15 +483,19 @@ module dprx_regs (
     // Count both kinds of drop in LINES_DROPPED.
     // They come from different line starts, so when they meet in one cycle the
     // second is counted in the next cycle, which never holds another drop.
+    // A line with a bad width is counted only while ENABLE is set, since an
+    // ignored line is counted nowhere and the unpacker does not see ENABLE.
+    assign bad_width_event = line_bad_width_pulse & enable_bit;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             drop_owed <= 1'b0;
         end else begin
-            drop_owed <= line_dropped_pulse & line_bad_width_pulse & ~count_clear;
+            drop_owed <= line_dropped_pulse & bad_width_event & ~count_clear;
         end
     end
 
-    assign drop_event = line_dropped_pulse | line_bad_width_pulse | drop_owed;
+    assign drop_event = line_dropped_pulse | bad_width_event | drop_owed;
 
     dprx_count u_lines_dropped (
         .clk         (clk),
