@@ -723,10 +723,10 @@ port whose logic is in reset.
      - the line being received is aborted and counted; complete lines and issued packets are still sent
    * - ``core_rst_n``
      - registers (all to their reset values, so R1 is selected), unpacker, line buffer, pacer, packetizer, core sides of both crossing FIFOs; the core mux stops its output while the reset is low
-     - the link keeps alignment and its data is discarded until the next LS; the MAC side finishes the packet that it has started, through ``tlast``, and discards every other packet in the egress FIFO
+     - the link keeps alignment and its data is discarded until the next LS; the MAC side finishes, through ``tlast``, each packet that it had started before the reset reached it (at most two) and discards every other packet in the egress FIFO
    * - ``mac_rst_n``
      - MAC side of the egress FIFO and the output stage; ``m_axis_tvalid`` falls at once
-     - the packet being written into the egress FIFO is discarded whole; complete lines are still sent once the reset ends; credits return to 64
+     - every packet in the egress FIFO, and every packet issued before the core side has drained, is discarded whole; the next segments of the lines in the buffer are sent once the reset ends; credits return to 64
 
 ``reg_ack`` is low while the core is in reset, and no request is served
 then. A request that the port had already sampled when ``core_rst_n`` fell

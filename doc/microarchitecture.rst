@@ -221,31 +221,27 @@ Core output side
 
 .. code-block:: verilog
 
-   module dprx_pacer (
-       input  wire        clk, input wire rst_n,
-       input  wire [4:0]  seg_beats,           // 1 to 20
-       // head line from dprx_linebuf
-       input  wire        head_valid, input wire head_slot,
-       input  wire [10:0] head_fill, input wire [10:0] head_words,
-       input  wire        head_complete, input wire head_aborted,
-       output wire        head_done,
-       // segment requests to dprx_linebuf
-       output wire        seg_valid, output wire seg_slot,
-       output wire [10:0] seg_offset, output wire [6:0] seg_words,
-       input  wire        seg_ready,
-       // issue to dprx_packetizer
-       output wire        issue_valid,
-       output wire        issue_last,          // last segment of its line
-       // credits from dprx_egress
-       input  wire        credit_return_valid,
-       input  wire [6:0]  credit_return_count,
-       input  wire        credit_reload,       // egress reset: credits to 64 when idle
-       output wire        packet_sent_pulse);
+   module dprx_output (
+       input  wire         core_clk, input wire core_rst_n,
+       input  wire         mac_clk, input wire mac_rst_n, input wire scan_en,
+       // configuration from dprx_regs
+       input  wire [4:0]   seg_beats,
+       input  wire [47:0]  dst_mac, input wire [47:0] src_mac,
+       input  wire [31:0]  src_ip, input wire [31:0] dst_ip,
+       input  wire [15:0]  udp_src_port, input wire [15:0] udp_dst_port,
+       input  wire [7:0]   ip_ttl, input wire [7:0] ip_tos,
+       input  wire [6:0]   rtp_pt, input wire [31:0] rtp_ssrc,
+       // head line, segment reads and read data from dprx_linebuf
+       input  wire         head_valid, ..., output wire head_done,
+       output wire         seg_valid, ..., input wire seg_ready,
+       input  wire         rd_valid, input wire [119:0] rd_data, input wire read_busy,
+       // AXI4-Stream master on mac_clk
+       output wire [511:0] m_axis_tdata, output wire [63:0] m_axis_tkeep,
+       output wire         m_axis_tlast, output wire m_axis_tvalid,
+       input  wire         m_axis_tready,
+       output wire         packet_sent_pulse);
 
-.. code-block:: verilog
-
-   module dprx_packetizer ( ... );   // header beat, checksum and payload beats
-   module dprx_egress ( ... );       // 8 register files, side array, AXI4-Stream
+It contains ``dprx_pacer``, ``dprx_packetizer`` and ``dprx_egress``.
 
 The output side is one design unit. Its inner interfaces are its own, but it
 meets these rules: the egress FIFO is store-and-forward by packet; the MAC
