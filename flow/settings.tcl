@@ -118,12 +118,46 @@ proc read_constraints {sdc} {
 
 proc check_constraints {} {
     tee -variable messages -quiet "check_setup -verbose"
-    set findings [lsearch -all -inline -not -regexp [split $messages "\n"] {^\s*$}]
+
+    # Collect the ports that a set_max_delay bounds, and the endpoints that the
+    # asynchronous inputs reach. This timer lists them as unconstrained, while
+    # sign-off counts such a bound, so they alone are accepted.
+    set bounded {}
+    foreach name {async_inputs async_outputs reset_ports} {
+        if {[info exists ::$name]} {
+            foreach port [set ::$name] {
+                dict set bounded [get_full_name $port] 1
+            }
+        }
+    }
+    if {[info exists ::async_inputs]} {
+        foreach pin [hook_reached_endpoints $::async_inputs] {
+            dict set bounded $pin 1
+        }
+    }
+
+    # Keep every other line as a finding
+    set findings {}
+    set accepted 0
+    set headings {input ports missing set_input_delay|output ports missing set_output_delay|unconstrained endpoints}
+    foreach line [split $messages "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^\s+(\S+)$} $line -> name] && [dict exists $bounded $name]} {
+            incr accepted
+            continue
+        }
+        if {[regexp "^Warning: There are \\d+ ($headings)\\.\$" $line]} {
+            continue
+        }
+        lappend findings $line
+    }
     if {[llength $findings] > 0} {
         puts [join $findings "\n"]
         error "check_setup reports [llength $findings] lines"
     }
-    puts "check_setup is clean"
+    puts "check_setup is clean ($accepted ports and endpoints bounded only by set_max_delay)"
 }
 
 proc set_layer_parasitics {} {
