@@ -5,3 +5,8 @@
 proc hook_buffer_case_ports {} {
     repair_design -case_ports
 }
+
+# Endpoints that a list of ports reaches, for the constraint check
+proc hook_reached_endpoints {ports} {
+    lmap pin [get_fanout -from $ports -endpoints_only -flat] { get_full_name $pin }
+}
