@@ -18,6 +18,17 @@ sdc = ["constraints/r2.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# shift: scan port budgets on scan_clk, which the specification leaves to the block
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
