@@ -79,7 +79,7 @@ it. A second reading of the plan added the cases R-1 to R-5.
      - A write pointer that jumps by a whole packet changes several Gray bits at once, so the MAC side can capture a count that was never written.
      - high
      - The MAC side learns of packets through a Gray count of completed packets, which moves by one, and reads until the stored last flag.
-     - output unit test, bench runs ``stall`` and ``r2``
+     - output unit test (assertion that each crossing count moves one Gray bit at a time), bench runs ``stall`` and ``r2``
    * - R-2
      - A MAC reset reloads 64 credits while an issued packet is still being written, so a headerless packet is published and the credits exceed 64.
      - high

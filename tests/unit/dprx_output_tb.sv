@@ -580,6 +580,34 @@ module dprx_output_tb;
         end
     endtask
 
+    // Check that each crossing count moves one Gray bit at a time.
+    // A clear to zero in the reset handshake is the only other change, and the
+    // receiving side ignores the count then.
+    logic [5:0] count_gray_last = 6'd0;
+    logic [6:0] read_gray_last = 7'd0;
+    int gray_steps = 0;
+
+    always @(posedge core_clk) begin
+        if (dut.u_egress.count_gray !== count_gray_last) begin
+            if (!$isunknown({count_gray_last, dut.u_egress.count_gray})
+                && $countones(dut.u_egress.count_gray ^ count_gray_last) != 1 && dut.u_egress.count_gray !== 6'd0) begin
+                fail($sformatf("packet count moved from %b to %b", count_gray_last, dut.u_egress.count_gray));
+            end
+            gray_steps++;
+        end
+        count_gray_last = dut.u_egress.count_gray;
+    end
+
+    always @(posedge mac_clk) begin
+        if (dut.u_egress.read_gray !== read_gray_last) begin
+            if (!$isunknown({read_gray_last, dut.u_egress.read_gray})
+                && $countones(dut.u_egress.read_gray ^ read_gray_last) != 1 && dut.u_egress.read_gray !== 7'd0) begin
+                fail($sformatf("read pointer moved from %b to %b", read_gray_last, dut.u_egress.read_gray));
+            end
+        end
+        read_gray_last = dut.u_egress.read_gray;
+    end
+
     // Core domain: model, credits, FIFO occupancy, issue to write time
     always @(posedge core_clk) begin
         core_cycle++;
