@@ -221,12 +221,35 @@ module dprx_tb;
     endtask
 
     task automatic run_r2();
+        logic [31:0] data;
+        realtime start;
         h.watchdog_ns = 80000.0;
         h.load_case("workload");
         h.reset_all();
-        h.reg_write(CLK_CTRL, 32'h3);
-        h.wait_clock_select(2'b11, 2000);
         h.apply_regs(1'b1);
+
+        // Lock the lanes in R1, then switch the LC PLL off
+        h.phy_start(0);
+        h.wait_link_status(9'h0FF, 2000, "lanes locked in R1");
+        h.phy_stop();
+        h.stop_lclk_lc();
+
+        // Select R2 while the old link source is dead
+        h.reg_write(CLK_CTRL, 32'h3);
+        start = $realtime;
+        do begin
+            h.reg_read(CLK_CTRL, data);
+        end while (!data[8] && $realtime - start < 2000.0);
+        if (!data[8]) begin
+            h.fail($sformatf("CLK_CTRL reads 0x%03h, core mux not on sys_lo within 2000 ns", data[9:0]));
+        end
+        #100.0;
+        h.reg_read(CLK_CTRL, data);
+        h.note($sformatf("CLK_CTRL 0x%03h with lclk_lc stopped, before the link reset", data[9:0]));
+
+        // Pulse the link reset, which lets the mux start lclk_ro
+        h.link_reset_pulse(30.0);
+        h.wait_clock_select(2'b11, 2000);
         h.reg_expect(CLK_CTRL, 32'h303, "CLK_CTRL in R2");
         h.phy_start(1);
         finish_ordered_pass(60000);
@@ -367,49 +390,105 @@ module dprx_tb;
         h.expect_count(LINES_RECEIVED, 2 * h.valid_lines, 2 * h.valid_lines, "LINES_RECEIVED");
     endtask
 
+    // Injection for the nth line: double errors on three lines, single errors
+    // elsewhere at bits 73n mod 128, which covers every check bit
+    function automatic logic [31:0] ecc_plan(input int nth, input int line);
+        int words;
+        int bit_index;
+        int word;
+        logic double_error;
+        words = h.line_width[line] / 4;
+        word = (5 * nth + 3) % words;
+        bit_index = (73 * nth) % 128;
+        double_error = 1'b0;
+        if (nth == 1) begin
+            word = words - 1;
+            bit_index = 127;
+            double_error = 1'b1;
+        end else if (nth == 40 || nth == 70) begin
+            bit_index = nth == 40 ? 60 : 119;
+            double_error = 1'b1;
+        end
+        return {1'b1, 6'h0, double_error, 1'b0, 7'(bit_index), 5'h0, 11'(word)};
+    endfunction
+
+    // Expected data of a double error, whose data bits arrive inverted
+    function automatic logic [127:0] ecc_flip(input logic [31:0] plan);
+        logic [127:0] flip;
+        flip = 128'h0;
+        flip[plan[22:16]] = 1'b1;
+        if (plan[24]) begin
+            flip[(int'(plan[22:16]) + 1) % 128] = 1'b1;
+        end
+        return flip;
+    endfunction
+
     task automatic run_ecc();
-        int first;
-        int second;
-        int word_single;
-        int word_double;
+        int lines [$];
+        int singles;
+        int doubles;
+        int margin;
+        logic [31:0] plan;
         logic [31:0] data;
+        realtime start;
         h.watchdog_ns = 60000.0;
         h.load_case("short");
         h.reset_all();
         h.apply_regs(1'b1);
-        first = h.valid_line(0);
-        second = first + 1;
-        if (second >= h.n_lines || !h.line_ok[second] || !h.line_whole[second]) begin
-            h.fail("the case needs two valid lines in a row");
-            return;
+        for (int l = 0; l < h.n_lines; l++) begin
+            if (h.line_ok[l] && h.line_whole[l]) begin
+                lines.push_back(l);
+            end
         end
-        word_single = 3;
-        word_double = h.line_width[second] / 4 - 1;
+        singles = 0;
+        doubles = 0;
+        margin = h.n_blocks;
 
         // A replaced arming must not fire
         h.reg_write(ECC_INJECT, 32'h8100_0000 | (32'd5 << 16));
-        h.reg_write(ECC_INJECT, 32'h8000_0000 | (32'd45 << 16) | word_single);
-        h.reg_expect(ECC_INJECT, 32'h8000_0000 | (32'd45 << 16) | word_single, "ECC_INJECT armed");
-        h.note($sformatf("single error armed for line %0d word %0d bit 45", h.line_number[first], word_single));
+        plan = ecc_plan(0, lines[0]);
+        h.reg_write(ECC_INJECT, plan);
+        h.reg_expect(ECC_INJECT, plan, "ECC_INJECT armed");
         h.phy_start(0);
 
-        // Double error on the next line, bits 127 and 0 of the code word
-        h.wait_phy_block(h.line_middle(first), 20000);
-        h.reg_read(ECC_INJECT, data);
-        if (data[31]) begin
-            h.fail("ECC_INJECT.ARM still set after the injection");
+        // Arm the next line once the injection into this one has happened. The
+        // write must end before the PHY sends the next line start.
+        for (int n = 0; n < lines.size(); n++) begin
+            if (plan[24]) begin
+                h.corrupt_expected(lines[n], int'(plan[10:0]), ecc_flip(plan));
+                doubles++;
+            end else begin
+                singles++;
+            end
+            h.wait_phy_block(h.line_ls_block[lines[n]], 20000);
+            start = $realtime;
+            do begin
+                h.reg_read(ECC_INJECT, data);
+            end while (data[31] && $realtime - start < 2000.0);
+            if (data[31]) begin
+                h.fail($sformatf("ECC_INJECT.ARM still set 2 us after line %0d started", h.line_number[lines[n]]));
+            end
+            if (n + 1 < lines.size()) begin
+                plan = ecc_plan(n + 1, lines[n + 1]);
+                h.reg_write(ECC_INJECT, plan);
+                if (h.line_ls_block[lines[n + 1]] - h.phy_block < margin) begin
+                    margin = h.line_ls_block[lines[n + 1]] - h.phy_block;
+                end
+            end
         end
-        h.reg_write(ECC_INJECT, 32'h8100_0000 | (32'd127 << 16) | word_double);
-        h.corrupt_expected(second, word_double, 128'h1);
-        h.note($sformatf("double error armed for line %0d word %0d bits 127 and 0", h.line_number[second],
-                         word_double));
+        h.note($sformatf("%0d single and %0d double errors injected, one per line", singles, doubles));
+        if (margin <= 0) begin
+            h.fail("an injection was armed after the PHY had sent the start of its line");
+        end else begin
+            h.note($sformatf("each arming ended at least %0d blocks before the PHY sent its line start", margin));
+        end
         finish_ordered_pass(40000);
         h.reg_read(ECC_INJECT, data);
         if (data[31]) begin
-            h.fail("ECC_INJECT.ARM still set after the second injection");
+            h.fail("ECC_INJECT.ARM still set after the last injection");
         end
-        h.expect_count(ECC_CORRECTED, 1, 1, "ECC_CORRECTED");
-        h.expect_count(ECC_UNCORRECTABLE, 1, 1, "ECC_UNCORRECTABLE");
+        h.expect_count(ECC_CORRECTED, singles, singles, "ECC_CORRECTED");
+        h.expect_count(ECC_UNCORRECTABLE, doubles, doubles, "ECC_UNCORRECTABLE");
         h.expect_count(LINES_RECEIVED, h.valid_lines, h.valid_lines, "LINES_RECEIVED");
     endtask
 
@@ -423,6 +502,7 @@ module dprx_tb;
         finish_ordered_pass(40000);
         expect_clean_counts(h.valid_lines, h.n_exp);
         h.expect_link_up();
+        h.expect_partial_entries();
     endtask
 
     task automatic run_skew_bad();
@@ -576,6 +656,7 @@ module dprx_tb;
         expect_clean_counts(h.valid_lines, h.n_exp);
         h.expect_link_up();
         h.expect_attributes();
+        h.expect_partial_entries();
 
         // Counts ignore writes, and COUNT_CLEAR clears them
         h.note("COUNT_CLEAR");

@@ -192,10 +192,15 @@ module dprx_tb_harness (
         end
     end
 
+    // lclk_lc can be stopped, as when the PHY switches its LC PLL off
+    logic lclk_lc_on;
+
     initial begin
         lclk_lc = 1'b0;
+        lclk_lc_on = 1'b1;
         #0.37;
         forever begin
+            wait (lclk_lc_on);
             lclk_lc = 1'b1;
             #0.8;
             lclk_lc = 1'b0;
@@ -1342,6 +1347,16 @@ module dprx_tb_harness (
         end
     end
 
+    // Move the PHY to lclk_ro before lclk_lc stops, so that no process is left
+    // waiting for an lclk_lc edge that never comes
+    task automatic stop_lclk_lc();
+        phy_rate = 1;
+        repeat (2) @(posedge lclk_lc);
+        lclk_lc_on = 1'b0;
+        @(negedge lclk_lc);
+        note("lclk_lc stopped low");
+    endtask
+
     task automatic link_cycles(input int count);
         repeat (count) begin
             if (phy_rate == 0) begin
@@ -1589,6 +1604,7 @@ module dprx_tb_harness (
     realtime      first_payload_time;
     realtime      last_payload_time;
     int           words_corrupted;
+    logic         partial_entry [0:63];
 
     initial begin
         check_mode = MODE_ORDERED;
@@ -1616,6 +1632,9 @@ module dprx_tb_harness (
         first_payload_time = -1.0;
         last_payload_time = -1.0;
         words_corrupted = 0;
+        for (int i = 0; i < 64; i++) begin
+            partial_entry[i] = 1'b0;
+        end
     end
 
     // Output valid falls at once on a MAC reset
@@ -1710,6 +1729,9 @@ module dprx_tb_harness (
         end
         if (m_axis_tlast === 1'b1) begin
             real ratio;
+            if (m_axis_tkeep !== {64{1'b1}}) begin
+                partial_entry[(beats_seen - 1) % 64] = 1'b1;
+            end
             ratio = real'(pkt_length) / real'(mac_cycle - pkt_first_cycle + 1);
             if (ratio < min_beats_per_cycle) begin
                 min_beats_per_cycle = ratio;
@@ -2231,6 +2253,21 @@ module dprx_tb_harness (
             fail($sformatf("%s: %0d of %0d expected packets arrived", what, next_exp, n_exp));
         end else begin
             note($sformatf("%s: all %0d packets arrived in order and matched", what, n_exp));
+        end
+    endtask
+
+    // A run with one reset and no lost beat fills the egress FIFO in order
+    // from its first entry, so beat k went through entry k mod 64
+    task automatic expect_partial_entries();
+        int count;
+        count = 0;
+        for (int i = 0; i < 64; i++) begin
+            count += int'(partial_entry[i]);
+        end
+        if (count < 64) begin
+            fail($sformatf("partial last beats went through %0d of the 64 egress FIFO entries", count));
+        end else begin
+            note("partial last beats went through every egress FIFO entry");
         end
     endtask
 
