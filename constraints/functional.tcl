@@ -64,12 +64,18 @@ set_max_delay -ignore_clock_latency $clock_period($core_clock) -to $async_output
 set_false_path -hold -to $async_outputs
 
 # Bound the reset pins to the reset synchronizers' asynchronous pins, with no removal check.
-# The resets assert asynchronously and their release is resolved by the synchronizers. The
-# set arcs that also carry them to m_axis_tvalid and reg_ack are asynchronous and not timed.
+# The resets assert asynchronously and their release is resolved by the synchronizers.
 set reset_ports [get_ports {core_rst_n link_rst_n mac_rst_n}]
 set reset_pins [get_pins {u_clocking.*u_stage1/RESETN u_clocking.*u_stage2/SETN}]
 set_max_delay -ignore_clock_latency $clock_period($core_clock) -from $reset_ports -to $reset_pins
 set_false_path -hold -from $reset_ports -to $reset_pins
+
+# Bound mac_rst_n to m_axis_tvalid to one mac_clk period, with no hold check. tvalid is
+# gated by the MAC reset, so it falls as soon as the reset asserts, and the MAC must see
+# that by its next edge. Without this the core-to-MAC crossing bound would take the path,
+# since sign-off clocks an asynchronous input on the core clock.
+set_max_delay -ignore_clock_latency $clock_period(mac_clk) -from [get_ports mac_rst_n] -to [get_ports m_axis_tvalid]
+set_false_path -hold -from [get_ports mac_rst_n] -to [get_ports m_axis_tvalid]
 
 # Bound a crossing by the shorter period of its two clocks, with no hold check
 proc bound_crossing {from to} {
