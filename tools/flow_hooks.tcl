@@ -6,7 +6,35 @@ proc hook_buffer_case_ports {} {
     repair_design -case_ports
 }
 
+# Build the trees with a bound on skew and on the slew at the registers,
+# and leave the nets ahead of the muxes without a tree. Without -max_skew
+# the tree builder spends skew on data paths, and without -no_gate_clones
+# it copies the test muxes.
+proc hook_clock_tree {options skip_nets} {
+    set_cts_config -skip_nets $skip_nets
+    clock_tree_synthesis {*}$options -max_skew $::clock_max_skew -max_sink_slew $::clock_max_slew -no_gate_clones
+}
+
+# Even out the trees once the macro clock buffers hang on them
+proc hook_balance_clock_tree {} {
+    repair_clock_tree -max_skew $::clock_max_skew -no_timing
+}
+
 # Endpoints that a list of ports reaches, for the constraint check
 proc hook_reached_endpoints {ports} {
     lmap pin [get_fanout -from $ports -endpoints_only -flat] { get_full_name $pin }
+}
+
+# Repair hold only at the ends that miss the margin. Without
+# -hold_missed_only the repair also pads ends that meet it, and on this
+# design that put thousands of buffers on setup-critical paths.
+proc hook_repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# Repair timing on routed wires, routing and extracting each round anew
+proc hook_routed_repair {} {
+    repair_routed_timing -rounds 2 -hold_margin 2 \
+        -extract_args [list -ext_model_file $::extraction_rules] \
+        -route_args [list -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer]
 }

@@ -53,7 +53,13 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 # Keep every clock gate, also one that is always enabled
 set_dont_touch [get_cells -quiet *u_icg]
 
-synthesize
+# Keep the inner stages for the equivalence check
+# They guide the checker only and leave the netlist as it is.
+set synth_options {}
+if {[info exists ::env(SYNTH_STAGES_DIR)] && $::env(SYNTH_STAGES_DIR) ne ""} {
+    lappend synth_options -stages $::env(SYNTH_STAGES_DIR)
+}
+synthesize {*}$synth_options
 puts "Synthesized"
 
 if {$unit_report} {
