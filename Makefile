@@ -16,6 +16,9 @@ VT_FLAVOURS ?= R L SL
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*
 SYNTH_DONT_USE_CELLS ?= $(DONT_USE_CELLS) SDF*
 
+# The kit's macros have no layout, so they stay empty cells in the GDS
+GDS_EMPTY_CELLS ?= fakeram_256x128 fakeregfile_64x64
+
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 MODE ?= r1
 SDC_FILE ?= constraints/$(MODE).sdc
@@ -36,16 +39,23 @@ export SDC_FILE := $(abspath $(SDC_FILE))
 
 SETTINGS := flow/settings.tcl tools/tools.mk tools/flow_hooks.tcl
 
-.PHONY: all synth floorplan power scan place repair detail ci-flow check-floorplan reports units picture clean FORCE
-all: detail reports picture
+.PHONY: all synth floorplan power scan place stitch repair detail cts global-route route final gds
+.PHONY: ci-flow check-floorplan check-scan reports units picture clean FORCE
+all: gds reports picture
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 power: $(BUILD)/2_2_power.odb
 scan: $(BUILD)/2_3_scan.odb
 place: $(BUILD)/3_1_global_place.odb
-repair: $(BUILD)/3_2_repair.odb
-detail: $(BUILD)/3_3_detail_place.odb
+stitch: $(BUILD)/3_2_scan_stitch.odb
+repair: $(BUILD)/3_3_repair.odb
+detail: $(BUILD)/3_4_detail_place.odb
+cts: $(BUILD)/4_1_cts.odb
+global-route: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_2_detail_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # Rewrite a stage's stamp only when the content of its inputs or settings
 # changes, so that a stage is redone for content and not for file dates.
@@ -88,15 +98,48 @@ $(BUILD)/3_1_global_place.stamp: $(BUILD)/2_3_scan.odb FORCE
 $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.stamp
 	$(call run_stage,$(PNR_RUN) flow/global_place.tcl)
 
-$(BUILD)/3_2_repair.stamp: $(BUILD)/3_1_global_place.odb FORCE
-	$(call stamp,$(BUILD)/3_1_global_place.def flow/repair.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
-$(BUILD)/3_2_repair.odb: $(BUILD)/3_2_repair.stamp
+$(BUILD)/3_2_scan_stitch.stamp: $(BUILD)/3_1_global_place.odb FORCE
+	$(call stamp,$(BUILD)/3_1_global_place.def flow/scan_stitch.tcl $(SETTINGS),$(VT_FLAVOURS))
+$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_2_scan_stitch.stamp
+	$(call run_stage,$(PNR_RUN) flow/scan_stitch.tcl)
+
+$(BUILD)/3_3_repair.stamp: $(BUILD)/3_2_scan_stitch.odb FORCE
+	$(call stamp,$(BUILD)/3_2_scan_stitch.def flow/repair.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/3_3_repair.odb: $(BUILD)/3_3_repair.stamp
 	$(call run_stage,$(PNR_RUN) flow/repair.tcl)
 
-$(BUILD)/3_3_detail_place.stamp: $(BUILD)/3_2_repair.odb FORCE
-	$(call stamp,$(BUILD)/3_2_repair.def flow/detail_place.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
-$(BUILD)/3_3_detail_place.odb: $(BUILD)/3_3_detail_place.stamp
+$(BUILD)/3_4_detail_place.stamp: $(BUILD)/3_3_repair.odb FORCE
+	$(call stamp,$(BUILD)/3_3_repair.def flow/detail_place.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/3_4_detail_place.odb: $(BUILD)/3_4_detail_place.stamp
 	$(call run_stage,$(PNR_RUN) flow/detail_place.tcl)
+
+$(BUILD)/4_1_cts.stamp: $(BUILD)/3_4_detail_place.odb FORCE
+	$(call stamp,$(BUILD)/3_4_detail_place.def flow/cts.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.stamp
+	$(call run_stage,$(PNR_RUN) flow/cts.tcl)
+
+$(BUILD)/5_1_global_route.stamp: $(BUILD)/4_1_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_1_cts.def flow/global_route.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.stamp
+	$(call run_stage,$(PNR_RUN) flow/global_route.tcl)
+
+$(BUILD)/5_2_detail_route.stamp: $(BUILD)/5_1_global_route.odb FORCE
+	$(call stamp,$(BUILD)/5_1_global_route.def flow/detail_route.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/5_2_detail_route.odb: $(BUILD)/5_2_detail_route.stamp
+	$(call run_stage,$(PNR_RUN) flow/detail_route.tcl)
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_2_detail_route.odb FORCE
+	$(call stamp,$(BUILD)/5_2_detail_route.def flow/final.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(SDC_FILE))
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	$(call run_stage,$(PNR_RUN) flow/final.tcl)
+
+# Stream the layout with the cells' own layouts, from the final DEF
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/stream_gds.py
+	@echo "6_final.gds: streaming, log in $(LOGS)/6_final_gds.log"
+	@$(STREAM_RUN) scripts/stream_gds.py -rd def_file=$(abspath $(BUILD))/6_final.def -rd gds_file=$(abspath $@) \
+		-rd platform_dir=$(PLATFORM_DIR) -rd vt_flavours="$(VT_FLAVOURS)" -rd empty_cells="$(GDS_EMPTY_CELLS)" \
+		> $(LOGS)/6_final_gds.log 2>&1 || { tail -n 40 $(LOGS)/6_final_gds.log; echo "6_final.gds: FAILED"; exit 1; }
+	@test -s $@ && echo "6_final.gds: wrote $@"
 
 # Every stage writes its DEF beside its database
 $(BUILD)/%.def: $(BUILD)/%.odb
@@ -109,15 +152,24 @@ check-floorplan: $(CHECK_DEF)
 	@CHECK_DEF=$(abspath $(CHECK_DEF)) $(VIEWER_RUN) scripts/check_floorplan.tcl 2>&1 \
 		| tee $(LOGS)/check_$(notdir $(basename $(CHECK_DEF))).log | grep -E '^(PASS|FAIL|INFO |Checking|check_floorplan|Error)'
 
-ci-flow: place
+# Trace the scan chains in a DEF and hold them to the chain report
+SCAN_DEF ?= $(BUILD)/6_final.def
+check-scan: $(SCAN_DEF)
+	@echo "check_scan: $(SCAN_DEF)"
+	@CHECK_DEF=$(abspath $(SCAN_DEF)) CHAIN_REPORT=$(abspath $(BUILD))/reports/scan_chains.txt \
+		$(VIEWER_RUN) scripts/check_scan.tcl 2>&1 | tee $(LOGS)/check_scan.log | grep -E '^(PASS|FAIL|INFO |Checking|check_scan)'
+
+ci-flow: stitch
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/2_1_floorplan.def
-	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/3_1_global_place.def
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/3_2_scan_stitch.def
+	@$(MAKE) --no-print-directory check-scan SCAN_DEF=$(BUILD)/3_2_scan_stitch.def
 
 # Timing per clock in both rates, cells by unit and flavour
-reports: $(BUILD)/3_3_detail_place.odb
+REPORT_STAGE ?= 3_4_detail_place
+reports: $(BUILD)/$(REPORT_STAGE).odb
 	@for mode in r1 r2; do \
 		echo "report: $$mode"; \
-		SDC_FILE=$(dir $(SDC_FILE))$$mode.sdc REPORT_MODE=$$mode $(PNR_RUN) flow/report.tcl \
+		SDC_FILE=$(dir $(SDC_FILE))$$mode.sdc REPORT_MODE=$$mode REPORT_STAGE=$(REPORT_STAGE) $(PNR_RUN) flow/report.tcl \
 			> $(LOGS)/report_$$mode.log 2>&1 || { tail -n 40 $(LOGS)/report_$$mode.log; exit 1; }; \
 	done
 	@cat $(BUILD)/reports/summary_r1.txt $(BUILD)/reports/summary_r2.txt
@@ -135,13 +187,138 @@ units: $(BUILD)/1_synth.v
 		for (i = 1; i <= n; i++) {u = order[i]; printf "%-18s %8d %10.1f %8d\n", u, cells[u], area[u], flops[u]}}' \
 		$(BUILD)/units/reports/units.rpt | tee $(BUILD)/reports/units.txt
 
-PICTURE_DEF ?= $(BUILD)/3_3_detail_place.def
+PICTURE_DEF ?= $(BUILD)/3_4_detail_place.def
 picture: $(BUILD)/layout.png
 $(BUILD)/layout.png: $(PICTURE_DEF) scripts/layout_picture.tcl
 	@echo "picture: $(PICTURE_DEF)"
 	@PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=800 \
 		$(VIEWER_GUI) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
 	@test -s $@ && echo "picture: wrote $@"
+
+# Equivalence of a layout stage with the RTL
+# The scan muxes are held in functional mode. scan_out is left out on both
+# sides, because the RTL ties it to 0 and the stitched chains drive it.
+EQUIV_STAGE ?= 3_1_global_place
+EQUIV_CLOCKS := sys_hi sys_lo lclk_lc lclk_ro mac_clk scan_clk
+EQUIV_CONSTANTS := scan_en=0 test_mode=0
+EQUIV_DROP_PORTS := scan_out
+EQUIV_TIME_LIMIT ?= 600
+EQUIV_NETLIST ?=
+equiv: $(BUILD)/$(EQUIV_STAGE).odb
+	@EQUIV_STAGE=$(EQUIV_STAGE) EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" \
+		EQUIV_DROP_PORTS="$(EQUIV_DROP_PORTS)" EQUIV_TIME_LIMIT=$(EQUIV_TIME_LIMIT) \
+		EQUIV_NETLIST=$(if $(EQUIV_NETLIST),$(abspath $(EQUIV_NETLIST))) $(EQUIV_RUN)
+
+# Simulation models and logs
+CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeregfile_64x64.v
+SIM_LOGS := $(LOGS)/sim
+SIM_MODELS := $(call SIM_LIBRARY,$(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS))
+
+# Run one simulation, print its result and count it
+# A run passes when the simulator exits with 0, its log matches the pass
+# pattern, and no line reports a failure or an error.
+define run_sim
+	log=$(SIM_LOGS)/$(1).log; begin=$$(date +%s%N); \
+	if $(call SIM_RUN,$(2),$(3) $(4),$(5)) > $$log 2>&1 && grep -q -E '$(6)' $$log && ! grep -q -E '\b(FAIL|ERROR)\b' $$log; then \
+		passed=$$((passed + 1)); result=PASS; \
+	else \
+		failed=$$((failed + 1)); result=FAIL; \
+	fi; \
+	line=$$(grep -E 'PASS|FAIL|FATAL|passed|failed' $$log | tail -n 1); \
+	echo "$(1): $$result in $$(( ($$(date +%s%N) - begin) / 1000000 )) ms$${line:+, $$line}"; \
+	if [ $$result = FAIL ]; then tail -n 8 $$log | sed 's/^/    /'; echo "    log in $$log"; fi
+endef
+
+# Print the closing count and fail on any failed run
+define sim_total
+	echo "$(1): $$((passed + failed)) runs in $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
+# Unit testbenches, from the file list of a bench where it has one
+UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tests/unit/*_tb.sv))))
+unit:
+	@mkdir -p $(SIM_LOGS)
+	@start=$$(date +%s); passed=0; failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+		list=tests/unit/$${bench%_tb}.f; \
+		if [ -f $$list ]; then \
+			sources="$(SIM_FILE_LIST) $$list"; library="$(call SIM_LIBRARY,$(CELL_MODELS))"; \
+		else \
+			sources=tests/unit/$$bench.sv; library="$(SIM_MODELS)"; \
+		fi; \
+		$(call run_sim,$$bench,$$bench,$$sources,$$library,,.); \
+	done; \
+	$(call sim_total,unit)
+
+# Top-level testbench, one run for each test
+BENCH_TESTS := workload r2 stall reset_link reset_core reset_mac ecc skew_ok skew_bad lock_loss regs
+BENCH_SOURCES := tb/dprx_tb_harness.sv
+bench:
+	@mkdir -p $(SIM_LOGS)
+	@start=$$(date +%s); passed=0; failed=0; \
+	for test in $(BENCH_TESTS); do \
+		$(call run_sim,bench_$$test,dprx_tb,tb/dprx_tb.sv $(BENCH_SOURCES),$(SIM_MODELS),+test=$$test,^BENCH PASS$$); \
+	done; \
+	$(call sim_total,bench)
+
+switch-test:
+	@mkdir -p $(SIM_LOGS)
+	@start=$$(date +%s); passed=0; failed=0; \
+	$(call run_sim,switch,dprx_switch_tb,tb/dprx_switch_tb.sv $(BENCH_SOURCES),$(SIM_MODELS),,^BENCH PASS$$); \
+	$(call sim_total,switch-test)
+
+# Test vectors from the reference model
+cases:
+	@mkdir -p $(LOGS)
+	@echo "cases: regenerating tests/cases"
+	@start=$$(date +%s); failed=0; \
+	PYTHONDONTWRITEBYTECODE=1 python3 model/make_cases.py 2>&1 | tee $(LOGS)/cases.log || failed=1; \
+	passed=$$(grep -c ' written to ' $(LOGS)/cases.log || true); \
+	if [ $$passed -eq 0 ]; then failed=1; fi; \
+	echo "cases: done in $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Reference model tests
+test-model:
+	@mkdir -p $(LOGS)
+	@start=$$(date +%s); status=0; \
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/model 2>&1 | tee $(LOGS)/test_model.log || status=$$?; \
+	count() { tail -n 1 $(LOGS)/test_model.log | awk -v pattern="$$1" \
+		'{for (i = 2; i <= NF; i++) if ($$i ~ pattern) total += $$(i - 1)} END {print total + 0}'; }; \
+	passed=$$(count '^passed'); failed=$$(count '^(failed|errors?)'); \
+	if [ $$status -ne 0 ] && [ $$failed -eq 0 ]; then failed=1; fi; \
+	echo "test-model: done in $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+.PHONY: equiv unit bench switch-test cases test-model
+
+# Continuous integration: every check that needs no routed layout
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := $(dir $(BUILD))signoff
+CI_STAGE := 3_2_scan_stitch
+.PHONY: ci ci-signoff ci-early
+ci:
+	@$(MAKE) --no-print-directory test-model
+	@$(MAKE) --no-print-directory unit
+	@$(MAKE) --no-print-directory ci-signoff
+	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(CI_STAGE)
+	@$(MAKE) --no-print-directory ci-early
+	@echo "ci: all checks passed"
+
+ci-signoff:
+	@echo "signoff: lock, design, bench, coverage and mutants"
+	$(SIGNOFF) run signoff/dprx.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci
+
+ci-early: $(BUILD)/$(CI_STAGE).odb
+	@echo "signoff: early run on $(CI_STAGE).def"
+	$(SIGNOFF) run signoff/dprx.toml --early $(BUILD)/$(CI_STAGE).def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 clean:
 	rm -rf $(BUILD)

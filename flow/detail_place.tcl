@@ -1,7 +1,7 @@
 # Detailed placement
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 3_2_repair
+load_stage 3_3_repair
 read_constraints $::env(SDC_FILE)
 set_layer_parasitics
 
@@ -17,4 +17,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_design_area
-save_stage 3_3_detail_place
+save_stage 3_4_detail_place

@@ -1,11 +1,26 @@
-# Placed timing and cell report
+# Timing and cell report
 source [file join [file dirname [info script]] settings.tcl]
 
+# Time a stage at the slow corner
+# A stage with extracted wires is timed on them with its clock trees, and
+# a placed stage on estimated wires with ideal clocks.
 set mode $::env(REPORT_MODE)
-load_stage 3_3_detail_place
-read_constraints $::env(SDC_FILE)
+set stage $::env(REPORT_STAGE)
+load_stage $stage
 set_layer_parasitics
-estimate_parasitics -placement
+set spef $build_dir/$stage.spef
+if {[file exists $spef]} {
+    read_spef $spef
+    set ::clock_tree_built 1
+    set timing "Routed timing at the slow corner, stage $stage, mode $mode (ps)"
+} else {
+    estimate_parasitics -placement
+    set timing "Placed timing at the slow corner, mode $mode (ps)"
+}
+read_constraints $::env(SDC_FILE)
+if {[file exists $spef]} {
+    set_propagated_clock [all_clocks]
+}
 set summary [open $report_dir/summary_$mode.txt w]
 set paths [open $report_dir/paths_$mode.rpt w]
 
@@ -21,7 +36,7 @@ foreach line [split $ends "\n"] {
         dict lappend groups $group $slack
     }
 }
-puts $summary "Placed timing at the slow corner, mode $mode (ps)"
+puts $summary $timing
 puts $summary [format "%-18s %9s %9s %7s %11s %9s %9s" group period wns wns_pct tns failing endpoints]
 
 foreach clock [all_clocks] {
@@ -68,7 +83,7 @@ set logic_cells 0
 set flops 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master_name]} {
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER)} $master_name]} {
         continue
     }
     incr logic_cells

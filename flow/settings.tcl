@@ -67,6 +67,14 @@ set stack_cuts 3
 set stack_cut_pitch 0.078
 set stack_m7_end 0.027
 
+# Scan chains
+set scan_chains 16
+set scan_max_length 1300
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_port_buffer BUFx4_ASAP7_75t_R
+# Least drive in the scan_en tree, whose nets reach up to ten loads
+set scan_enable_drive 4
+
 # Placement
 # M1 holds the cell pins and rails, and M7 is the top layer of the block.
 set signal_layers M2-M7
@@ -81,9 +89,112 @@ set slew_margin 10
 set cap_margin 10
 set setup_margin 0.0
 
+# Timing from the clock tree on
+# Every mode is timed at each corner, the mode of SDC_FILE first. A corner
+# takes the Liberty files with its tag.
+set timing_modes {r1 r2 shift}
+set timing_corners {ss SS ff FF}
+
+# Clock trees
+# One tree hangs on each mux output. The mux control flops and the reset
+# synchronizers of the mux sides stay on the short nets ahead of them.
+set tree_roots {
+    core u_clocking.u_core_mux.u_or
+    link u_clocking.u_link_mux.u_or
+    mac  u_clocking.u_mac_test.u_ao
+}
+set macro_clock_pins {clk wclk rclk}
+# Test muxes ahead of the glitch-free muxes. Each drives its clock gate,
+# and its other loads (the mux control flops, the side's reset synchronizer
+# and the scan lockup latch) hang on one buffer, so they stay clocked ahead
+# of the trees.
+set clock_side_cells {
+    u_clocking.u_core_test_a.u_ao
+    u_clocking.u_core_test_b.u_ao
+    u_clocking.u_link_test_a.u_ao
+    u_clocking.u_link_test_b.u_ao
+}
+set clock_side_buffer BUFx4f_ASAP7_75t_SL
+# Clock cells that the wrappers place, by instance pattern, and the sizes
+# they get. The wrappers use the smallest RVT test mux, clock gate and OR,
+# whose slow edges put the link tree 25 ps over its insertion target. The
+# tree builder balances every branch to the slowest clock gate.
+set clock_path_cells {
+    u_clocking.*.u_ao AO22x2_ASAP7_75t_SL
+    *.u_icg ICGx4_ASAP7_75t_SL
+    u_clocking.*_mux.u_or OR2x6_ASAP7_75t_SL
+}
+# Clock wires are estimated on M5, where the trunks run. The platform's
+# default clock value (51 ohm/um) is nearly three times that layer's.
+set clock_wire_layer M5
+# SLVT buffers keep the insertion delay low at the slow corner. BUFx24 and
+# BUFx16f drive the trunks across the die, BUFx12f and BUFx8 the branches,
+# and BUFx6f the register clusters, which keeps clock pins under 60 ps at
+# the typical corner.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew 50
+set clock_max_slew 45
+# Keep 10 ps of hold slack in hand after the tree, because routed clock
+# wires move the arrivals by a few ps and hold repair after routing costs a
+# new route. Global routes come within a few ps of the extracted wires, so
+# 5 ps serves there. Only the ends that miss the margin get buffers.
+set hold_margin 10
+set route_hold_margin 5
+
+# Global routing
+# Share of each layer's tracks that the global router keeps back for the
+# detailed router. M2 loses most to the rails and to pin access, M3 to the
+# vias down to the pins. M4 to M6 keep a tenth, since their straps are
+# already taken off as blockages and the detailed router clears what the
+# global router leaves on them within a few iterations. M7 is held to two
+# thirds of what its free tracks give, because the reserved tracks and the
+# pads of the strap via stacks leave its free tracks in short pieces.
+set layer_adjustments {
+    M2 0.40
+    M3 0.25
+    M4 0.10
+    M5 0.10
+    M6 0.10
+    M7 0.33
+}
+set congestion_iterations 100
+
+# Detailed routing and fill
+set route_bottom_layer M2
+set route_top_layer M7
+# Each flavour fills its own gaps, since the flavours differ in implant.
+set fill_cells {}
+foreach vt $vt_flavours {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
 # Library and database access
-proc read_libraries {} {
-    global tech_lef platform_dir lib_dir vt_flavours macro_masters dont_use_cells
+# Slow-corner Liberty of the chosen flavours, macros last. Another corner
+# takes the file of the same release with its own tag.
+proc liberty_files {{tag SS}} {
+    global lib_dir vt_flavours macro_masters
+    set files {}
+    foreach vt $vt_flavours {
+        foreach family {INVBUF SIMPLE AO OA SEQ} {
+            foreach lib [glob $lib_dir/asap7sc7p5t_${family}_${vt}VT_SS_nldm_*.lib*] {
+                lappend files [string map [list _SS_ _${tag}_] $lib]
+            }
+        }
+    }
+    # The macros have a typical view only, which serves every corner.
+    foreach macro $macro_masters {
+        lappend files $lib_dir/$macro.lib
+    }
+    return $files
+}
+
+proc read_libraries {{corners {}}} {
+    global tech_lef platform_dir vt_flavours macro_masters dont_use_cells
     read_lef $tech_lef
     foreach vt $vt_flavours {
         read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -91,24 +202,82 @@ proc read_libraries {} {
     foreach macro $macro_masters {
         read_lef $platform_dir/lef/$macro.lef
     }
-    foreach vt $vt_flavours {
-        foreach family {INVBUF SIMPLE AO OA SEQ} {
-            foreach lib [glob $lib_dir/asap7sc7p5t_${family}_${vt}VT_SS_nldm_*.lib*] {
-                read_liberty $lib
+    if {[llength $corners] == 0} {
+        foreach lib [liberty_files] {
+            read_liberty $lib
+        }
+    } else {
+        define_corners {*}[lmap corner [dict keys $corners] {scene_name [main_mode] $corner}]
+        dict for {corner tag} $corners {
+            foreach lib [liberty_files $tag] {
+                read_liberty -corner [scene_name [main_mode] $corner] $lib
             }
         }
-    }
-    foreach macro $macro_masters {
-        read_liberty $lib_dir/$macro.lib
     }
     set_dont_use $dont_use_cells
 }
 
-proc read_constraints {sdc} {
+proc main_mode {} {
+    return [file rootname [file tail $::env(SDC_FILE)]]
+}
+
+proc scene_name {mode corner} {
+    return ${mode}_$corner
+}
+
+proc timing_scenes {} {
+    global timing_modes timing_corners
+    set scenes {}
+    foreach mode [concat [list [main_mode]] [lsearch -all -inline -not -exact $timing_modes [main_mode]]] {
+        foreach corner [dict keys $timing_corners] {
+            lappend scenes [scene_name $mode $corner]
+        }
+    }
+    return $scenes
+}
+
+# Give every other mode a scene at each corner
+# The main mode takes over the corners of the session and loses the
+# constraints that it had, so all modes are read again afterwards.
+proc define_modes {} {
+    global timing_modes timing_corners
+    set_mode [main_mode]
+    foreach mode $timing_modes {
+        if {$mode eq [main_mode]} {
+            continue
+        }
+        set_mode $mode
+        dict for {corner tag} $timing_corners {
+            define_scene [scene_name $mode $corner] -mode $mode -liberty [liberty_files $tag]
+        }
+    }
+    set_mode [main_mode]
+}
+
+# Read the constraints of every mode on a built clock tree
+proc read_mode_constraints {} {
+    global timing_modes
+    set ::clock_tree_built 1
+    set sdc_dir [file dirname $::env(SDC_FILE)]
+    foreach mode [concat [list [main_mode]] [lsearch -all -inline -not -exact $timing_modes [main_mode]]] {
+        set_mode $mode
+        read_constraints [file join $sdc_dir $mode.sdc] $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [main_mode]
+}
+
+proc read_constraints {sdc {mode ""}} {
     # Stop on any warning while the SDC is read, since a name that matches
     # nothing is only a warning to the timer.
-    tee -variable messages -quiet "read_sdc $sdc"
+    set command [expr {$mode eq "" ? [list read_sdc $sdc] : [list read_sdc -mode $mode $sdc]}]
+    tee -variable messages -quiet $command
+    # Two warnings may come from the first timing that the port budgets
+    # start: STA-1556 says that a mode has scenes at several corners, and
+    # STA-1122 that the fast Liberty of XOR2x2 and XNOR2x2 has an arc more
+    # than the slow one, which is passed by.
     set warnings [lsearch -all -inline -regexp [split $messages "\n"] {WARNING|ERROR}]
+    set warnings [lsearch -all -inline -not -regexp $warnings {STA-1556|STA-1122}]
     if {[llength $warnings] > 0} {
         puts [join $warnings "\n"]
         error "[llength $warnings] problems while reading $sdc"
@@ -161,14 +330,15 @@ proc check_constraints {} {
 }
 
 proc set_layer_parasitics {} {
-    global platform_dir signal_layers clock_layers
+    global platform_dir signal_layers clock_layers clock_wire_layer
     source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners {}}} {
     global build_dir
-    read_libraries
+    read_libraries $corners
     read_db $build_dir/$name.odb
     puts "Loaded $name"
 }
@@ -232,11 +402,159 @@ proc check_supplies {cells_on_rows} {
     puts "Every supply pin is on its net"
 }
 
-proc run_hook {name} {
-    if {[info procs hook_$name] ne ""} {
-        puts "Running hook $name"
-        hook_$name
+# Collect the clock pins of the registers and macros behind a clock net
+# Buffers, inverters and clock gates are followed from their clock input.
+# Any other cell on a clock network needs a decision of its own, so it
+# stops the stage.
+proc clock_tree_pins {net} {
+    set pins {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set master_name [$master getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL)} $master_name]} {
+                lappend pins $iterm
+            } elseif {([regexp {^(BUF|INV|CKINV|HB)} $master_name] && $pin eq "A") ||
+                      ([string match ICG* $master_name] && $pin eq "CLK")} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {![string match ICG* $master_name]} {
+                error "clock net [$net getName] reaches [$inst getName]/$pin ($master_name)"
+            }
+        }
     }
+    return $pins
+}
+
+proc tree_root_net {root} {
+    set inst [[ord::get_db_block] findInst $root]
+    if {$inst eq "NULL"} {
+        error "cannot find the tree root $root"
+    }
+    return [[$inst findITerm Y] getNet]
+}
+
+# Early and late arrival of the rising clock edge at a pin
+proc clock_arrival {pin corner} {
+    tee -variable text -quiet [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock edge reaches [get_full_name $pin]"
+    }
+    return [list $early $late]
+}
+
+# Report the arrival at the clock pins of each tree, per scene
+# The latency of a pin is the mean of its early and late arrival, which
+# takes the derates out. Skew is the spread of these latencies, and
+# insertion the largest of them. Macros are listed apart.
+proc report_clock_trees {file} {
+    global tree_roots
+    set out [open $file w]
+    puts $out [format "%-5s %-9s %-9s %7s %10s %10s %10s %8s %10s" tree scene kind pins early_min mean late_max skew insertion]
+    dict for {domain root} $tree_roots {
+        set registers {}
+        set macros {}
+        foreach iterm [clock_tree_pins [tree_root_net $root]] {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend macros [get_pins $name]
+            } else {
+                lappend registers [get_pins $name]
+            }
+        }
+        foreach corner [timing_scenes] {
+            foreach {kind pins} [list registers $registers macros $macros] {
+                if {[llength $pins] == 0} {
+                    continue
+                }
+                set early_min 1e9
+                set late_max -1e9
+                set middles {}
+                foreach pin $pins {
+                    lassign [clock_arrival $pin $corner] early late
+                    set early_min [expr {min($early_min, $early)}]
+                    set late_max [expr {max($late_max, $late)}]
+                    lappend middles [expr {($early + $late) / 2.0}]
+                }
+                set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+                set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
+                set insertion [tcl::mathfunc::max {*}$middles]
+                set line [format "%-5s %-9s %-9s %7d %10.1f %10.1f %10.1f %8.1f %10.1f" $domain $corner $kind \
+                    [llength $pins] $early_min $mean $late_max $skew $insertion]
+                puts $out $line
+                puts "Clock tree $line"
+            }
+        }
+    }
+    close $out
+}
+
+# Report setup and hold in every scene, and return the worst hold slack
+proc report_scenes {file} {
+    set out [open $file w]
+    puts $out [format "%-9s %10s %12s %8s %10s %12s %8s" scene setup_wns setup_tns failing hold_wns hold_tns failing]
+    foreach scene [timing_scenes] {
+        set row [list $scene]
+        foreach side {max min} {
+            tee -variable text -quiet [list report_checks -scene $scene -path_delay $side -format end \
+                -group_path_count 1000000 -slack_max 1e9]
+            set worst 1e9
+            set total 0.0
+            set failing 0
+            foreach line [split $text "\n"] {
+                if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+                    set worst [expr {min($worst, $slack)}]
+                    if {$slack < 0} {
+                        set total [expr {$total + $slack}]
+                        incr failing
+                    }
+                }
+            }
+            lappend row $worst $total $failing
+        }
+        set line [format "%-9s %10.1f %12.1f %8d %10.1f %12.1f %8d" {*}$row]
+        puts $out $line
+        puts "Timing $line"
+        lappend worst_hold [lindex $row 4]
+    }
+    close $out
+    return [tcl::mathfunc::min {*}$worst_hold]
+}
+
+# Count the violations in a router report
+proc route_violations {file} {
+    if {![file exists $file]} {
+        error "the router wrote no report $file"
+    }
+    set stream [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+
+# Run a tool hook if there is one, and tell whether it ran
+proc run_hook {name args} {
+    if {[info procs hook_$name] eq ""} {
+        return 0
+    }
+    puts "Running hook $name"
+    hook_$name {*}$args
+    return 1
 }
 
 proc snap_down {value step} {

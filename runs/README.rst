@@ -72,10 +72,99 @@ area including the macros, in um2.
      - not run
      - 33,756
      - Placed timing of the full design
+   * - 6, trees on the mux outputs
+     - clock trees
+     - -1,705.7
+     - -18,072.8
+     - not timed
+     - -1,824.8
+     - not run
+     - not run
+     - not kept
+     - Clock trees on the mux outputs
+   * - 7, trees from the clock ports
+     - clock trees
+     - -704.8
+     - -704.8
+     - not timed
+     - -134.3 (``shift``)
+     - not run
+     - not run
+     - 34,350
+     - Clock trees on the mux outputs
+   * - 8, first routed layout
+     - GDS
+     - -659.4
+     - -659.4
+     - +82.1
+     - -14.1 (``shift``)
+     - 28 edges
+     - 0
+     - 34,565
+     - Routed layout and GDS
+   * - 9, scan inputs buffered
+     - GDS
+     - -659.4
+     - -659.4
+     - +39.7
+     - -0.4 (``shift``)
+     - 23 edges
+     - 0
+     - 34,564
+     - Routed layout and GDS
+   * - 10, routed hold repair
+     - GDS
+     - -656.9
+     - -656.9
+     - +23.8
+     - +10.8
+     - 3 edges
+     - 0
+     - 34,578
+     - Routed layout and GDS
+   * - 11, hold repair at missing ends
+     - GDS
+     - -660.5
+     - -660.5
+     - +55.0
+     - +9.1
+     - 2 edges
+     - 0
+     - 34,462
+     - Final layout
+   * - 12, scan enable tree sized
+     - GDS
+     - -660.3
+     - -660.3
+     - +108.3
+     - +9.8
+     - 1 edge
+     - 0
+     - 34,423
+     - Final layout
+   * - 13, current RTL, ``build/dprx``
+     - GDS
+     - -658.7
+     - -658.7
+     - +119.6
+     - +8.9
+     - 3 edges
+     - 0
+     - 34,502
+     - Final layout
 
-Runs 2 to 5 use a working copy of the constraints that adds input and output
-delays to the asynchronous ports (see "Committed constraints stop the
-floorplan"). In each of
+From run 6 on, timing is taken with the clock trees propagated, over the
+modes ``r1``, ``r2`` and ``shift`` at the slow and the fast corner. WNS and
+TNS are the setup figures of ``r1`` at the slow corner, and hold is the
+worst hold slack over all six scenes. From run 8 on, the figures are on the
+extracted wires of the final layout. Overflow counts the gcell edges that
+the last global route left over their adjusted capacity, all with free
+tracks. The DRC count is the router's own check of the filled layout.
+
+Runs 2 to 13 use a working copy of the constraints that adds input and
+output delays to the asynchronous ports (see "Committed constraints stop the
+floorplan"). Runs 6 to 12 start from the netlist of run 5, and run 13 from a
+synthesis of the RTL as it stood when it ran. In each of
 them the one failing endpoint is ``m_axis_tvalid``, reached combinationally
 from ``mac_rst_n``, which is a constraint question and not a long path. The
 RTL changed between runs 2 to 4 and run 5, so their figures differ by a few

@@ -1,0 +1,307 @@
+Layout flow
+===========
+
+The layout of ``dprx`` is built by ``make`` from the synthesized netlist to
+a routed and filled database and its GDS. Each stage is a script in
+``flow/`` that reads the database of the stage before it and writes its own
+database and DEF to the build folder (``build/dprx`` unless you give
+``BUILD``). The tools that run each stage are listed in ``tools/README.rst``.
+
+Running the flow
+----------------
+
+Run ``make gds`` for the whole flow, or name a stage to stop there. A stage
+is run again only when the content of its inputs, scripts, settings or
+constraints changes. The flow uses ``THREADS`` threads (8 by default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Writes
+     - Time on 8 threads
+   * - ``place``
+     - ``global_place.tcl``
+     - ``3_1_global_place``
+     - 15 s
+   * - ``stitch``
+     - ``scan_stitch.tcl``
+     - ``3_2_scan_stitch``, ``reports/scan_chains.txt``, ``reports/scan_order.txt``
+     - 1 s
+   * - ``repair``
+     - ``repair.tcl``
+     - ``3_3_repair``
+     - 9 s
+   * - ``detail``
+     - ``detail_place.tcl``
+     - ``3_4_detail_place``
+     - 2 s
+   * - ``cts``
+     - ``cts.tcl``
+     - ``4_1_cts``, clock and timing reports
+     - 2 min
+   * - ``global-route``
+     - ``global_route.tcl``
+     - ``5_1_global_route``, ``reports/5_1_congestion.rpt``
+     - 1.5 min
+   * - ``route``
+     - ``detail_route.tcl``
+     - ``5_2_detail_route``, ``reports/5_2_route_drc.rpt``
+     - 1.5 min
+   * - ``final``
+     - ``final.tcl``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``
+     - 45 s
+   * - ``gds``
+     - ``scripts/stream_gds.py``
+     - ``6_final.gds``
+     - 2 min
+
+The stages before placement (synthesis, floorplan, power grid and the scan
+flop swap) take about half a minute together. ``make check-scan`` traces the
+scan chains in ``6_final.def`` (or in ``SCAN_DEF``) and holds them to the
+chain report. ``make reports REPORT_STAGE=6_final`` gives the timing per
+clock on the extracted wires of the final layout.
+
+Timing from the clock trees on
+------------------------------
+
+From the clock tree stage on, every stage times the three modes of
+``constraints/`` at two corners, so six scenes in all. The slow corner uses
+the ``SS`` Liberty files and the fast corner the ``FF`` files of the same
+flavours. The macros have a typical view only, which serves both corners
+with the derate that the constraints give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Mode
+     - Liberty
+   * - ``r1_ss``, ``r1_ff``
+     - ``r1``, the mode of ``SDC_FILE``
+     - ``SS``, ``FF``
+   * - ``r2_ss``, ``r2_ff``
+     - ``r2``
+     - ``SS``, ``FF``
+   * - ``shift_ss``, ``shift_ff``
+     - ``shift``
+     - ``SS``, ``FF``
+
+The port budgets count from the mean clock arrival at the registers, so
+the constraints are read again once the trees are built, with
+``::clock_tree_built`` set to 1. Repair works on all six scenes at once.
+
+Hold is repaired only at the ends that miss the margin, and the margin
+shrinks as the wires become known:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Hold margin
+     - Reason
+   * - clock trees
+     - 10 ps
+     - routed clock wires move arrivals by a few ps, and a repair after
+       routing costs a new route of the changed nets
+   * - global routing
+     - 5 ps
+     - global routes come within a few ps of the extracted wires
+   * - detailed routing
+     - 2 ps, only if some scene misses hold
+     - the extracted wires are those of sign-off
+
+Scan chains
+-----------
+
+After the first global placement, ``scan_stitch.tcl`` links every scan
+flop into one of 16 chains between ``scan_in[i]`` and ``scan_out[i]``. The
+reset synchronizers (``DFFASRHQNx1``) stay off the chains.
+
+Each chain lies inside one clock domain. A flop's domain is the tree that
+reaches its clock pin: the core tree behind ``u_core_mux``, the link tree
+behind ``u_link_mux`` or the MAC tree behind ``u_mac_test``. The chains are
+shared out one at a time to the domain whose chains are longest, which
+keeps the longest chain, and so the shift time, as short as it can be:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Scan flops
+     - Chains
+     - Longest chain
+   * - link
+     - 8,348
+     - 8
+     - 1,047
+   * - core
+     - 6,098
+     - 6
+     - 1,020
+   * - MAC
+     - 1,205
+     - 2
+     - 603
+
+A load of 1,047 bits takes 10.5 us at the 100 MHz of ``scan_clk``, and no
+chain comes near the limit of 1,300 flops.
+
+The flops of a domain are cut into groups of equal size by halving the
+longer side of their bounding box. Each group is ordered in upright columns,
+up one column and down the next. The column width is about twice the mean
+spacing of the flops, and the count of columns is even, so every chain
+starts and ends at the bottom of its group, near the scan pins on the
+south edge. Chains are given their ports from west to east.
+
+The four control flops of each glitch-free mux are clocked ahead of the
+trees. They stand at the head of the chain of their domain that lies
+nearest them, followed by a lockup latch (``DLLx1``) on the clock of the
+last of them, so that the first flop on the tree takes their last bit half
+a cycle later. No chain ends on the first stage of a synchronizer: where
+one would, the nearest other flop is moved to the end.
+
+``SDFHx1`` has only an inverted output, so each flop inverts the data that
+passes it. A chain whose flop count is odd gives its data at ``scan_out``
+inverted. Inverter pairs that repair adds on a chain leave its parity as
+it is.
+
+``reports/scan_chains.txt`` has one line per chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``chain``
+     - the index of ``scan_in`` and ``scan_out``
+   * - ``domain``
+     - ``core``, ``link`` or ``mac``
+   * - ``length``
+     - scan flops on the chain, mux control flops included
+   * - ``parity``
+     - ``true`` if ``scan_out`` gives the bit that ``scan_in`` took,
+       ``invert`` if it gives its complement
+   * - ``wire_um``
+     - the sum of the flop-to-flop distances at global placement
+   * - ``lockup``
+     - the lockup latch, or ``none``
+   * - ``head``, ``tail``
+     - the first and the last flop
+
+``reports/scan_order.txt`` lists every element of each chain from its
+``scan_in`` on. Each ``scan_in`` gets a buffer at its pin, and ``scan_clk``
+one in the clock tree stage, since port repair passes over inputs under
+case analysis. ``scan_en`` gets its buffer tree in the repair stage. Case
+analysis holds it in every mode, so the timer gives its nets no slew and
+the later repairs would not see a slow edge there. The clock tree stage
+therefore gives every buffer and inverter of the tree a drive of at least
+x4 and keeps them from later resizing.
+
+Clock trees
+-----------
+
+One tree is built on each mux output and serves both rates, so ``r2`` is
+timed on the trees that were built for ``r1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Root
+     - Registers
+     - Macro clock pins
+   * - core
+     - ``u_clocking.u_core_mux.u_or``
+     - 6,096
+     - 16 banks and 8 register file write clocks
+   * - link
+     - ``u_clocking.u_link_mux.u_or``
+     - 8,346
+     - none
+   * - MAC
+     - ``u_clocking.u_mac_test.u_ao``
+     - 1,207
+     - 8 register file read clocks
+
+Before the trees are built, the clock cells that the wrappers place are
+sized up: the test muxes to ``AO22x2``, every clock gate to ``ICGx4`` and
+the mux ORs to ``OR2x6``, all SLVT. The tree builder balances every branch
+to the slowest clock gate, and the smallest RVT cells would put the link
+tree about 25 ps over its insertion target.
+
+Each test mux ahead of a glitch-free mux drives only its clock gate. Its
+other loads (the control flops, the side's reset synchronizer and the
+lockup latch) hang on a buffer of their own, and neither net gets a tree.
+The control flops are so clocked about 100 ps after the clock pin and
+about 200 ps before the registers on the trees. Left to itself, the tree
+builder would put them on chains of a dozen buffers to the trees' latency.
+
+The macro clock pins are taken off their nets while the trees are built,
+since the tree builder would balance them to their Liberty insertion delay
+on a tree of their own. Afterwards each gets a ``BUFx12f`` beside the
+nearest leaf buffer of its tree, on that buffer's input.
+
+The trees use SLVT buffers from ``BUFx6f`` at the register clusters to
+``BUFx24`` at the root, with at most 24 sinks a cluster within 20 um. Clock
+wires are estimated with the values of M5, where the trunks run, because
+the platform's default for clock wires (51 ohm/um) is nearly three times
+that layer's.
+
+A pin's latency is the mean of its early and late arrival, which takes the
+5% derates out. Skew is the spread of these latencies over a tree's
+registers, and insertion the largest of them, from the clock pin through
+the mux. The targets are a skew of at most 80 ps and an insertion of at most
+350 ps in ``r1`` and ``r2`` at both corners. ``reports/6_final_clocks.txt``
+gives both per tree and scene.
+
+Routing
+-------
+
+Signals are routed on M2 to M7. The clock nets above the register
+clusters are kept to M4 to M7, and the nets that reach the clock pins take
+the signal layers. The M7
+reservation obstructions of the floorplan stay in the database and keep
+the router off every third M7 track. The global router keeps back a share
+of each layer's tracks for the detailed router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kept back
+     - Reason
+   * - M2
+     - 40%
+     - rails and pin access
+   * - M3
+     - 25%
+     - vias down to the cell pins
+   * - M4 to M6
+     - 10%
+     - straps are already taken off as blockages, and the detailed router
+       clears what is left on them within a few iterations
+   * - M7
+     - 33%
+     - the reserved tracks and the pads of the strap via stacks leave the
+       free tracks in short pieces
+
+Timing is repaired on the global routes. The detailed route must end with
+no violation, and ``final.tcl`` checks the routing again after the rows are
+filled. The kit has no antenna rules and no diode cell, so
+``check_antennas`` is run only to show that nothing is found.
+
+Final layout and GDS
+--------------------
+
+``final.tcl`` fills every gap in the rows with the filler cells of the
+flavours in use, keeps the taps, connects the supplies and writes
+``6_final.odb``, ``6_final.def``, ``6_final.v`` (without fillers and taps)
+and ``6_final.spef``. The GDS is streamed by KLayout from ``6_final.def``
+with the platform's ``asap7.lyt`` and its layer map, and each standard cell
+takes its layout from the platform's GDS of its flavour. The kit has no
+layout for ``fakeram_256x128`` and ``fakeregfile_64x64``, so they stay
+empty cells of their own name (``GDS_EMPTY_CELLS``), and any other cell
+without a layout stops the stream.
