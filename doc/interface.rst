@@ -278,8 +278,8 @@ at least once every 1,024 blocks. The block aligns the lanes on these
 blocks. Lanes whose ALIGN blocks arrive at most ``DESKEW_DEPTH - 2`` blocks
 apart are aligned. At ``DESKEW_DEPTH`` blocks apart or more, alignment fails,
 ``DESKEW_ERRORS`` counts the failure and alignment is tried again at the next
-ALIGN. With the default depth of 8 the block tolerates 6 blocks (792 bits,
-or 39.6 ns at UHBR20) of skew. An aligned link that finds ALIGN on some lanes
+ALIGN. ``dprx`` is built with a depth of 12, so it tolerates 10 blocks
+(1,320 bits, or 66 ns at UHBR20) of skew. An aligned link that finds ALIGN on some lanes
 but not on others has lost alignment, and counts it the same way.
 
 A block set is one data block from each lane at the same index after

@@ -334,8 +334,8 @@ Sizes and margins
      - 24 to 28 ns in R1, 30 to 34 ns in R2 (at most 9 and 11 beats)
      - read pointer register, synchronizer, issue, 9 cycles to the write, write count register, synchronizer, prefetch
    * - Deskew depth
-     - 8 blocks per lane
-     - tolerates 6 blocks of skew (39.6 ns at UHBR20, 79.2 ns at UHBR10)
+     - 12 blocks per lane
+     - tolerates 10 blocks of skew (66 ns at UHBR20, 132 ns at UHBR10); chosen at the first synthesis, where it brings the cell count nearest 50,000
    * - Scan chains
      - 16, at most 1,300 flip-flops each
      - 16 ports, one domain per chain

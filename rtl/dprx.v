@@ -1,6 +1,6 @@
 // PITON-DPRX top
 module dprx #(
-    parameter DESKEW_DEPTH = 8
+    parameter DESKEW_DEPTH = 12
 ) (
     input  wire [127:0] phy_data,
     input  wire [3:0]   phy_lock,

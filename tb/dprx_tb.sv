@@ -495,7 +495,7 @@ module dprx_tb;
     task automatic run_skew_ok();
         h.watchdog_ns = 60000.0;
         h.load_case("short");
-        h.set_skew(792);
+        h.set_skew(1320);
         h.reset_all();
         h.apply_regs(1'b1);
         h.phy_start(0);
@@ -509,7 +509,7 @@ module dprx_tb;
         logic [31:0] status;
         h.watchdog_ns = 60000.0;
         h.load_case("short");
-        h.set_skew(1056);
+        h.set_skew(1584);
         h.reset_all();
         h.apply_regs(1'b1);
         h.phy_start(0);
@@ -522,7 +522,7 @@ module dprx_tb;
         h.wait_phy_done(40000);
         #2000.0;
         if (h.packets_seen != 0) begin
-            h.fail($sformatf("%0d packets left a link with 8 blocks of skew", h.packets_seen));
+            h.fail($sformatf("%0d packets left a link with 12 blocks of skew", h.packets_seen));
         end
         h.expect_count(DESKEW_ERRORS, 1, h.aligns_sent, "DESKEW_ERRORS");
         h.expect_count(LINES_RECEIVED, 0, 0, "LINES_RECEIVED");
