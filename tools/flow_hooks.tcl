@@ -6,12 +6,10 @@ proc hook_buffer_case_ports {} {
     repair_design -case_ports
 }
 
-# Build the trees with a bound on skew and on the slew at the registers,
-# and leave the nets ahead of the muxes without a tree. Without -max_skew
-# the tree builder spends skew on data paths, and without -no_gate_clones
-# it copies the test muxes.
-proc hook_clock_tree {options skip_nets} {
-    set_cts_config -skip_nets $skip_nets
+# Build the trees with a bound on skew and on the slew at the registers.
+# Without -max_skew the tree builder spends skew on data paths, and without
+# -no_gate_clones it copies the test muxes.
+proc hook_clock_tree {options} {
     clock_tree_synthesis {*}$options -max_skew $::clock_max_skew -max_sink_slew $::clock_max_slew -no_gate_clones
 }
 
@@ -26,8 +24,8 @@ proc hook_reached_endpoints {ports} {
 }
 
 # Repair hold only at the ends that miss the margin. Without
-# -hold_missed_only the repair also pads ends that meet it, and on this
-# design that put thousands of buffers on setup-critical paths.
+# -hold_missed_only the repair also pads ends that meet it, which on global
+# routes added over 2,000 buffers, some on setup-critical paths.
 proc hook_repair_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
