@@ -149,7 +149,7 @@ $(BUILD)/%.def: $(BUILD)/%.odb
 CHECK_DEF ?= $(BUILD)/3_1_global_place.def
 check-floorplan: $(CHECK_DEF)
 	@echo "check_floorplan: $(CHECK_DEF)"
-	@CHECK_DEF=$(abspath $(CHECK_DEF)) $(VIEWER_RUN) scripts/check_floorplan.tcl 2>&1 \
+	@CHECK_DEF=$(abspath $(CHECK_DEF)) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
 		| tee $(LOGS)/check_$(notdir $(basename $(CHECK_DEF))).log | grep -E '^(PASS|FAIL|INFO |Checking|check_floorplan|Error)'
 
 # Trace the scan chains in a DEF and hold them to the chain report
@@ -319,6 +319,126 @@ ci-signoff:
 ci-early: $(BUILD)/$(CI_STAGE).odb
 	@echo "signoff: early run on $(CI_STAGE).def"
 	$(SIGNOFF) run signoff/dprx.toml --early $(BUILD)/$(CI_STAGE).def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+
+# Scan shift through every chain of the final netlist
+SCAN_NETLIST ?= $(BUILD)/6_final.v
+SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
+SCAN_DIR := $(BUILD)/scan
+NETLIST_MODELS := $(SCAN_DIR)/models/asap7sc7p5t_primitives.v \
+	$(foreach vt,$(VT_FLAVOURS),$(foreach family,AO INVBUF OA SEQ SIMPLE,$(SCAN_DIR)/models/asap7sc7p5t_$(family)_$(vt).v))
+scan-shift:
+	@mkdir -p $(SIM_LOGS) $(SCAN_DIR)
+	@test -s $(SCAN_NETLIST) || { echo "scan-shift: cannot run without $(SCAN_NETLIST)"; exit 1; }
+	@python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(SCAN_DIR)/models $(VT_FLAVOURS)
+	@python3 scripts/scan_chains.py $(SCAN_REPORT) $(SCAN_DIR)/chains.txt
+	@start=$$(date +%s); passed=0; failed=0; \
+	$(call run_sim,scan_shift,dprx_scan_tb,tests/scan/dprx_scan_tb.sv $(SCAN_NETLIST),$(call SIM_LIBRARY,$(NETLIST_MODELS) $(MACRO_MODELS)),+chains=$(SCAN_DIR)/chains.txt,^SCAN PASS$$); \
+	$(call sim_total,scan-shift)
+
+# Four-state reset check of the RTL
+reset-check:
+	@mkdir -p $(SIM_LOGS)
+	@start=$$(date +%s); passed=0; failed=0; \
+	$(call run_sim,reset_check,dprx_reset_tb,tb/dprx_reset_tb.sv,$(SIM_MODELS),,^1 passed); \
+	$(call sim_total,reset-check)
+
+# Hand-off views of the final layout
+VIEW_DIR := $(BUILD)/views
+VIEW_WORK_DIR := $(BUILD)/view_work
+VIEW_CORNERS := SS TT FF
+VIEW_ENV = VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_WORK_DIR=$(abspath $(VIEW_WORK_DIR))
+
+# Write the abstract and the constraints again only for a newer layout
+abstract:
+	@mkdir -p $(LOGS) $(VIEW_DIR)
+	@test -s $(BUILD)/6_final.odb || { echo "abstract: cannot run without $(BUILD)/6_final.odb"; exit 1; }
+	@lef=$(VIEW_DIR)/$(DESIGN).lef; stale=0; \
+	for input in $(BUILD)/6_final.odb scripts/write_abstract.tcl $(SDC_INPUTS); do \
+		[ $$lef -nt $$input ] || stale=1; \
+	done; \
+	if [ $$stale -eq 0 ]; then \
+		echo "abstract: $$lef is newer than the layout, the script and the constraints"; \
+	else \
+		echo "abstract: writing $$lef, log in $(LOGS)/abstract.log"; \
+		rm -f $$lef; \
+		$(VIEW_ENV) $(PNR_RUN) scripts/write_abstract.tcl > $(LOGS)/abstract.log 2>&1 && test -s $$lef \
+			|| { tail -n 20 $(LOGS)/abstract.log; echo "abstract: FAILED"; exit 1; }; \
+		grep -E '^(Wrote|Took|Exact)' $(LOGS)/abstract.log | sed 's/^/abstract: /'; \
+	fi
+
+views: abstract
+	@test $(BUILD)/6_final.gds -nt $(BUILD)/6_final.def \
+		|| { echo "views: $(BUILD)/6_final.gds is missing or older than the final DEF"; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+		echo "views: timing view at $$corner, log in $(LOGS)/views_$$corner.log"; \
+		rm -f $(VIEW_DIR)/$(DESIGN)_$$corner.lib; \
+		VIEW_CORNER=$$corner $(VIEW_ENV) $(PNR_RUN) scripts/write_timing_view.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+			&& test -s $(VIEW_DIR)/$(DESIGN)_$$corner.lib \
+			|| { tail -n 20 $(LOGS)/views_$$corner.log; echo "views: $$corner FAILED"; exit 1; }; \
+	done
+	@cp $(BUILD)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
+	@cp $(BUILD)/6_final.v $(VIEW_DIR)/$(DESIGN).v
+	@cp $(BUILD)/6_final.spef $(VIEW_DIR)/$(DESIGN)_SS.spef
+	@ls -l $(VIEW_DIR) | tail -n +2
+	@echo "views: $$(ls $(VIEW_DIR) | wc -l) files in $(VIEW_DIR)"
+
+# Floorplan targets on the floorplan and the final DEF, then the final layout
+FLOORPLAN_DEF ?= $(BUILD)/2_1_floorplan.def
+LAYOUT_DEF ?= $(BUILD)/6_final.def
+LAYOUT_SPEF ?= $(BUILD)/6_final.spef
+LAYOUT_LEF ?= $(VIEW_DIR)/$(DESIGN).lef
+check-layout: abstract
+	@failed=""; \
+	for def in $(abspath $(FLOORPLAN_DEF) $(LAYOUT_DEF)); do \
+		log=$(LOGS)/check_layout_$$(basename $$def .def).log; \
+		echo "check_floorplan: $$def"; \
+		CHECK_DEF=$$def $(PNR_RUN) scripts/check_floorplan.tcl > $$log 2>&1 || failed="$$failed, check_floorplan on $$(basename $$def)"; \
+		grep -E '^(PASS|FAIL|INFO |check_floorplan)' $$log; \
+	done; \
+	echo "check_layout: $(LAYOUT_DEF)"; \
+	CHECK_DEF=$(abspath $(LAYOUT_DEF)) CHECK_SPEF=$(abspath $(LAYOUT_SPEF)) CHECK_LEF=$(abspath $(LAYOUT_LEF)) \
+		$(PNR_RUN) scripts/check_layout.tcl > $(LOGS)/check_layout.log 2>&1 || failed="$$failed, check_layout"; \
+	grep -E '^(PASS|FAIL|INFO |check_layout)' $(LOGS)/check_layout.log; \
+	if [ -n "$$failed" ]; then echo "check-layout: FAIL in $${failed#, }"; exit 1; fi; \
+	echo "check-layout: all checks passed"
+
+# Flow to GDS, the sign-off run and the own checks, with a summary
+# Every step runs even when one before it fails, but none runs on a layout
+# that the flow could not finish, since the build folder may hold an older one.
+SIGNOFF_OWN_STEPS := scan-shift check-layout reset-check switch-test views
+signoff:
+	@mkdir -p $(LOGS)
+	@rows=(); passed=0; failed=0; \
+	run_step() { \
+		local name=$$1 begin=$$(date +%s) result=PASS; shift; \
+		echo "signoff: $$name, log in $(LOGS)/signoff_$$name.log"; \
+		"$$@" 2>&1 | tee $(LOGS)/signoff_$$name.log || result=FAIL; \
+		if [ $$result = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+		rows+=("$$name|$$result|$$(( $$(date +%s) - begin ))|$$(grep -v -E '^\s*$$|^make(\[[0-9]+\])?: ' $(LOGS)/signoff_$$name.log | tail -n 1 | cut -c 1-60)"); \
+	}; \
+	run_step gds $(MAKE) --no-print-directory gds; \
+	if [ $$failed -eq 0 ]; then \
+		run_step signoff-run $(SIGNOFF) run signoff/dprx.toml -j $(SIGNOFF_JOBS); \
+		for step in $(SIGNOFF_OWN_STEPS); do \
+			run_step $$step $(MAKE) --no-print-directory $$step; \
+		done; \
+	else \
+		for step in signoff-run $(SIGNOFF_OWN_STEPS); do \
+			rows+=("$$step|NOT RUN|0|no final layout"); \
+			failed=$$((failed + 1)); \
+		done; \
+	fi; \
+	echo; \
+	printf '%-14s %-8s %8s  %s\n' step result seconds "last line"; \
+	for row in "$${rows[@]}"; do \
+		IFS='|' read -r name result seconds detail <<< "$$row"; \
+		printf '%-14s %-8s %8s  %s\n' "$$name" "$$result" "$$seconds" "$$detail"; \
+	done; \
+	echo "Flat timing across a hierarchy does not apply, because the block is flat."; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: scan-shift reset-check abstract views check-layout signoff
 
 clean:
 	rm -rf $(BUILD)

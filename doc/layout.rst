@@ -93,8 +93,8 @@ The port budgets count from the mean clock arrival at the registers, so
 the constraints are read again once the trees are built, with
 ``::clock_tree_built`` set to 1. Repair works on all six scenes at once.
 
-Hold is repaired only at the ends that miss the margin, and the margin
-shrinks as the wires become known:
+Hold is repaired at the ends that miss the margin, and the margin shrinks
+as the wires become known:
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,8 @@ shrinks as the wires become known:
      - global routes come within a few ps of the extracted wires
    * - detailed routing
      - 2 ps, only if some scene misses hold
-     - the extracted wires are those of sign-off
+     - the wires are extracted with the platform's rules, as at sign-off;
+       this repair also pads ends near the margin
 
 Scan chains
 -----------
@@ -124,7 +125,8 @@ Each chain lies inside one clock domain. A flop's domain is the tree that
 reaches its clock pin: the core tree behind ``u_core_mux``, the link tree
 behind ``u_link_mux`` or the MAC tree behind ``u_mac_test``. The chains are
 shared out one at a time to the domain whose chains are longest, which
-keeps the longest chain, and so the shift time, as short as it can be:
+keeps the longest chain, and so the shift time, as short as it can be. With
+the deskew depth of 12 this gives:
 
 .. list-table::
    :header-rows: 1
@@ -134,20 +136,21 @@ keeps the longest chain, and so the shift time, as short as it can be:
      - Chains
      - Longest chain
    * - link
-     - 8,348
-     - 8
-     - 1,047
+     - 10,444
+     - 9
+     - 1,164
    * - core
      - 6,098
      - 6
      - 1,020
    * - MAC
      - 1,205
-     - 2
-     - 603
+     - 1
+     - 1,205
 
-A load of 1,047 bits takes 10.5 us at the 100 MHz of ``scan_clk``, and no
-chain comes near the limit of 1,300 flops.
+The counts include the four mux control flops of the core and the link
+domain. A load of 1,205 bits takes 12.1 us at the 100 MHz of ``scan_clk``.
+A domain whose chains would pass 1,300 flops stops the stage.
 
 The flops of a domain are cut into groups of equal size by halving the
 longer side of their bounding box. Each group is ordered in upright columns,
@@ -219,7 +222,7 @@ timed on the trees that were built for ``r1``.
      - 16 banks and 8 register file write clocks
    * - link
      - ``u_clocking.u_link_mux.u_or``
-     - 8,346
+     - 10,442
      - none
    * - MAC
      - ``u_clocking.u_mac_test.u_ao``

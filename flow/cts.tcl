@@ -76,13 +76,15 @@ set root_net_domain {}
 dict for {domain root} $tree_roots {
     dict set root_net_domain [[tree_root_net $root] getName] $domain
 }
+set_cts_config -skip_nets $side_nets
 set options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
-if {![run_hook clock_tree $options $side_nets]} {
+if {![run_hook clock_tree $options]} {
     clock_tree_synthesis {*}$options
 }
 
 # Find the leaf buffers of a tree
+# Clock gates are not passed, so that no macro hangs on a gated branch.
 proc tree_leaves {net} {
     set leaves {}
     set pending [list $net]
@@ -95,7 +97,7 @@ proc tree_leaves {net} {
             }
             set inst [$iterm getInst]
             set master_name [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|CKINV)} $master_name] || ([string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "CLK")} {
+            if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]

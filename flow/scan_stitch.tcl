@@ -239,10 +239,12 @@ proc connect_scan_input {inst net} {
     $iterm connect $net
 }
 
-# Stitch each chain from its scan_in port to its scan_out port
+# Name instances as the netlist does, without the escapes of the database
 proc plain_name {name} {
     return [string map {\\ {}} $name]
 }
+
+# Stitch each chain from its scan_in port to its scan_out port
 set rows {}
 set orders {}
 set number 0

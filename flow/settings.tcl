@@ -511,7 +511,7 @@ proc report_scenes {file} {
     foreach scene [timing_scenes] {
         set row [list $scene]
         foreach side {max min} {
-            tee -variable text -quiet [list report_checks -scene $scene -path_delay $side -format end \
+            tee -variable text -quiet [list report_checks -scenes $scene -path_delay $side -format end \
                 -group_path_count 1000000 -slack_max 1e9]
             set worst 1e9
             set total 0.0

@@ -152,6 +152,16 @@ area including the macros, in um2.
      - 0
      - 34,502
      - Final layout
+   * - 14, committed constraints, ``build/dprx``
+     - GDS
+     - +108.2
+     - 0
+     - +108.2
+     - +10.1
+     - 2 edges
+     - 0
+     - 35,350
+     - Final layout
 
 From run 6 on, timing is taken with the clock trees propagated, over the
 modes ``r1``, ``r2`` and ``shift`` at the slow and the fast corner. WNS and
@@ -163,10 +173,10 @@ tracks. The DRC count is the router's own check of the filled layout.
 
 Runs 2 to 13 use a working copy of the constraints that adds input and
 output delays to the asynchronous ports (see "Committed constraints stop the
-floorplan"). Runs 6 to 12 start from the netlist of run 5, and run 13 from a
-synthesis of the RTL as it stood when it ran. In each of
-them the one failing endpoint is ``m_axis_tvalid``, reached combinationally
-from ``mac_rst_n``, which is a constraint question and not a long path. The
-RTL changed between runs 2 to 4 and run 5, so their figures differ by a few
+floorplan"), and run 14 the committed constraints. Runs 6 to 12 start from
+the netlist of run 5, and runs 13 and 14 from a synthesis of the RTL as it
+stood when they ran. In runs 2 to 13 the one failing endpoint is
+``m_axis_tvalid``, reached combinationally from ``mac_rst_n``, which is a
+constraint question and not a long path. The RTL changed between runs 2 to 4 and run 5, so their figures differ by a few
 hundred cells. The grid is described in "Power grid through the M7
 reservation".

@@ -1,10 +1,10 @@
 Final layout
 ============
 
-Runs 11 and 12 settled the flow on the netlist of run 5, and run 13 is the
-flow as committed, on a synthesis of the current RTL in ``build/dprx``. All
-three use the working copy of the constraints. The flow from the floorplan
-to the GDS took 7 to 10 minutes on 8 threads.
+Runs 11 and 12 settled the flow on the netlist of run 5 with the working
+copy of the constraints. Runs 13 and 14 are the committed flow in
+``build/dprx`` on later RTL. The flow from the floorplan to the GDS took 7
+to 10 minutes on 8 threads.
 
 Run 11, hold repair at the missing ends
 ---------------------------------------
@@ -79,24 +79,32 @@ The ``sys_hi`` WNS of runs 11 and 12 is still set by paths from
 ``core_rst_n`` ("Routed layout and GDS"), and how many hold buffers those
 take moves it from run to run.
 
-Run 13, the committed flow
+Run 13, current RTL of the time
+-------------------------------
+
+Run 13 took the RTL of that hour through the committed flow in
+``build/dprx``, still with the working constraints. Every scene met hold
+(+8.9 ps), ``sys_hi`` kept +119.6 ps, and only ``mac_rst_n`` to
+``m_axis_tvalid`` missed setup (-658.7 ps in r1).
+
+Run 14, the committed flow
 --------------------------
 
-Every scene but one path meets setup, and every scene meets hold, on the
-router's extraction of the filled layout:
+Run 14 is the committed flow on the RTL with a deskew depth of 12 (17,761
+flops) and the committed constraints, which now bound ``mac_rst_n`` to
+``m_axis_tvalid`` and give the asynchronous ports no input delay. It took
+7 minutes from synthesis to the GDS. Every scene meets setup and hold on
+the router's extraction of the filled layout:
 
 .. code-block:: text
 
    scene      setup_wns    setup_tns  failing   hold_wns     hold_tns  failing
-   r1_ss         -658.7       -658.7        1       26.1          0.0        0
-   r1_ff         -601.3       -601.3        1        8.9          0.0        0
-   r2_ss         -214.2       -214.2        1       26.1          0.0        0
-   r2_ff         -156.8       -156.8        1        8.9          0.0        0
-   shift_ss      4598.6          0.0        0       26.1          0.0        0
-   shift_ff      4652.4          0.0        0        8.9          0.0        0
-
-The failing path is ``mac_rst_n`` to ``m_axis_tvalid``, the constraint
-question of run 1.
+   r1_ss          108.2          0.0        0       26.4          0.0        0
+   r1_ff          396.2          0.0        0       10.1          0.0        0
+   r2_ss          485.6          0.0        0       26.4          0.0        0
+   r2_ff          582.1          0.0        0       10.1          0.0        0
+   shift_ss      4596.1          0.0        0       26.4          0.0        0
+   shift_ff      4653.0          0.0        0       10.1          0.0        0
 
 .. list-table::
    :header-rows: 1
@@ -107,24 +115,29 @@ question of run 1.
      - WNS in r2 (ps)
    * - ``sys_hi``
      - 888.9
-     - +119.6 (13.5%)
+     - +108.2 (12.2%)
      - not the core clock
    * - ``sys_lo``
      - 1333.3
      - not the core clock
-     - +534.2 (40.1%)
+     - +533.8 (40.0%)
    * - ``lclk_lc``
      - 1600.0
-     - +519.4 (32.5%)
+     - +643.6 (40.2%)
      - not the link clock
    * - ``lclk_ro``
      - 3200.0
      - not the link clock
-     - +1410.8 (44.1%)
+     - +1407.8 (44.0%)
    * - ``mac_clk``
      - 3103.0
-     - +973.1 (31.4%)
-     - +973.1 (31.4%)
+     - +962.6 (31.0%)
+     - +962.6 (31.0%)
+
+The worst ``sys_hi`` paths are the SEC-DED syndrome after the read mux
+(``u_linebuf.mux_code[117]`` to ``u_linebuf.u_decode.syndrome[5]``) and the
+IPv4 header sum, as at placement. Without input delays on the reset pins,
+the paths of "Routed layout and GDS" are no longer timed.
 
 The trees, from ``reports/6_final_clocks.txt``, with skew and insertion
 from the mean of early and late arrival at each register:
@@ -133,41 +146,53 @@ from the mean of early and late arrival at each register:
    :header-rows: 1
 
    * - Tree
-     - Skew SS / FF (ps)
-     - Insertion SS / FF (ps)
+     - Registers
+     - Skew r1 SS / FF (ps)
+     - Insertion r1 SS / FF (ps)
+     - Insertion r2 SS (ps)
      - Macros, mean after the registers (ps)
    * - core
-     - 30.8 / 26.5
-     - 312.8 / 204.3
-     - 12
+     - 6,096
+     - 30.2 / 22.5
+     - 309.4 / 196.6
+     - 309.4
+     - 10
    * - link
-     - 28.1 / 29.9
-     - 302.2 / 198.0
+     - 10,442
+     - 27.2 / 23.6
+     - 331.7 / 215.9
+     - 333.4
      - none
    * - MAC
-     - 8.4 / 7.7
-     - 210.8 / 144.3
-     - 4
+     - 1,207
+     - 11.0 / 5.9
+     - 213.0 / 138.7
+     - 213.0
+     - 3
 
-These are the ``r1`` figures. ``r2`` runs on the same trees, and in run 12
-its insertion was 3 to 6 ps larger, through the other side of each mux. The
-mux control flops are clocked about 100 ps after the clock pins at the
-slow corner.
+Skew is the same in ``r2``, which runs on the same trees. The mux control
+flops are clocked about 100 ps after the clock pins at the slow corner.
 
+Hold took 3,220 buffers after the tree, 331 on the global routes and 871
+in the routed repair. One end missing by 1.2 ps in ``shift`` set that
+repair off, and it padded the ends near the margin as well.
 Detailed routing closed at zero violations, and the router's check of the
-filled layout finds none. The global route left 3 edges one track over the
-adjusted capacity, with free tracks on each. The tightest spot is beside
-the register file column (119% of what detailed routing can fill). The GDS
-holds every standard cell's layout, with the two macros as empty cells.
+filled layout finds none. The global route left 2 edges one track over the
+adjusted capacity, with free tracks on both, and the tightest spot is beside
+the register file column (118% of what detailed routing can fill). The cell
+area with the macros is 35,350 um2, 58% of the core. The GDS holds every
+standard cell's layout, with the two macros as empty cells.
 
-``make check-scan`` passes on the final DEF: every scan flop on exactly one
-chain, one tree a chain, the mux control flops ahead of one lockup latch,
-no chain longer than 1,047 or ending on a synchronizer's first stage, the
-parity of each chain as reported, and ``scan_en`` reaching all 15,776
-enable pins through 896 buffers and inverters without inversion. The check
-was seen to fail on a copy of a final DEF with one scan input moved to
-another chain and one enable inverted, and on a report with one parity
-changed.
+The chains, from ``reports/scan_chains.txt``, are 9 link chains of 1,160
+flops (one of 1,164 with the mux control flops), 6 core chains of 1,015 to
+1,020 and one MAC chain of 1,205. ``make check-scan`` passes on the final
+DEF: every scan flop on exactly one chain, one tree a chain, the mux
+control flops ahead of one lockup latch, no chain over 1,300 or ending on a
+synchronizer's first stage, the parity of each chain as reported, and
+``scan_en`` reaching all 17,888 enable pins through 1,008 buffers and
+inverters without inversion. The check was seen to fail on a copy of a
+final DEF with one scan input moved to another chain and one enable
+inverted, and on a report with one parity changed.
 
 Sign-off
 --------

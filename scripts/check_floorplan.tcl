@@ -236,13 +236,19 @@ if {[catch {
         }
     }
     set high_wires {}
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
+            $iterator begin $wire
+            while {[$iterator next $shape]} {
+                if {[$shape isVia]} {
+                    continue
+                }
                 if {[[$shape getTechLayer] getRoutingLevel] > $top_layer} {
                     lappend high_wires [$net getName]
                     break
