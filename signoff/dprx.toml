@@ -29,6 +29,86 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 3.0]
 
+# Scan is stitched in the layout: compare in functional mode
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL has the scan ports with scan_out tied low"
+
+[[allow]]
+what = "latch"
+names = ["u_clocking.scan_lockup_core", "u_clocking.scan_lockup_link"]
+reason = "lockup latches after the clock mux control flops at the head of a chain, which are clocked ahead of the trees"
+
+# Crossings, by kind
+[[crossing]]
+scheme = "synchroniser"
+from = ["time_gray"]
+to = ["u_time.u_sync.stage1"]
+reason = "Gray-coded time count from the top, one bit changes per step, one synchronizer per bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_regs.u_port.u_req_sync.stage1"]
+reason = "four-phase register request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["phy_lock_q", "u_link.lanes[*].u_lane.block_lock", "u_link.u_deskew.aligned", "u_link.u_fifo.core_ack", "u_link.u_fifo.core_request", "u_link.u_fifo.link_ack", "u_link.u_fifo.link_request", "u_link.u_fifo.read_gray", "u_link.u_fifo.write_gray", "u_output.u_egress.u_read.mac_ack", "u_output.u_egress.u_read.mac_request", "u_output.u_egress.u_read.read_gray", "u_output.u_egress.u_write.count_gray", "u_output.u_egress.u_write.write_request", "u_regs.u_deskew_error.toggle", "u_regs.u_overflow.toggle"]
+reason = "Gray pointers and packet count, reset handshake flags, event toggles and link status, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_wdata", "reg_we", "reg_addr"]
+to = ["u_regs.u_port.write_data", "u_regs.u_port.write", "u_regs.u_port.address"]
+reason = "held by the master from before reg_req rises until reg_ack rises; captured once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_fifo.entry[*].storage"]
+reason = "link-to-core FIFO entries, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_output.u_egress.u_side.g_entry[*].value"]
+to = ["u_output.u_egress.u_read.in_packet", "u_output.u_egress.u_read.side_held"]
+reason = "egress side array entries, read only for packets that the synchronized packet count shows complete"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clocking.u_core_mux.u_rst_a.u_stage1", "u_clocking.u_core_mux.u_rst_a.u_stage2", "u_clocking.u_core_mux.u_rst_b.u_stage1", "u_clocking.u_core_mux.u_rst_b.u_stage2", "u_clocking.u_core_rst.u_stage1", "u_clocking.u_core_rst.u_stage2"]
+reason = "core reset into its synchronizers, one per mux side and one on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_clocking.u_link_mux.u_rst_a.u_stage1", "u_clocking.u_link_mux.u_rst_a.u_stage2", "u_clocking.u_link_mux.u_rst_b.u_stage1", "u_clocking.u_link_mux.u_rst_b.u_stage2", "u_clocking.u_link_rst.u_stage1", "u_clocking.u_link_rst.u_stage2"]
+reason = "link reset into its synchronizers, one per mux side and one on link_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["mac_rst_n"]
+to = ["u_clocking.u_mac_rst.u_stage1", "u_clocking.u_mac_rst.u_stage2"]
+reason = "MAC reset into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clocking.u_link_rst.u_stage2"]
+reason = "synchronized link reset, which the core side of the link-to-core FIFO sees only through its handshake synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "link_rst_n", "mac_rst_n"]
+reason = "test-mode bypass of the reset synchronizers, and the reset gating of m_axis_tvalid and reg_ack, which fall as soon as their reset asserts"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clocking.u_link_mux.a_on", "u_clocking.u_link_mux.a_sync", "u_clocking.u_link_mux.u_rst_a.u_stage2", "u_clocking.u_link_mux.b_on", "u_clocking.u_link_mux.b_sync", "u_clocking.u_link_mux.u_rst_b.u_stage2", "u_regs.link_sel_bit", "u_clocking.u_core_mux.a_on", "u_clocking.u_core_mux.a_sync", "u_clocking.u_core_mux.u_rst_a.u_stage2", "u_clocking.u_core_mux.b_on", "u_clocking.u_core_mux.b_sync", "u_clocking.u_core_mux.u_rst_b.u_stage2", "u_regs.core_sel_bit", "u_clocking.u_core_rst.u_stage2"]
+reason = "glitch-free clock mux interlock: each side synchronizes its request ANDed with the other side's state, and the select is held until the switch completes; the core reset holds the selects at R1; tested by the clocking unit test and the switch test"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
