@@ -238,14 +238,15 @@ tree about 25 ps over its insertion target.
 Each test mux ahead of a glitch-free mux drives only its clock gate. Its
 other loads (the control flops, the side's reset synchronizer and the
 lockup latch) hang on a buffer of their own, and neither net gets a tree.
-The control flops are so clocked about 100 ps after the clock pin and
+The control flops are then clocked about 100 ps after the clock pin and
 about 200 ps before the registers on the trees. Left to itself, the tree
 builder would put them on chains of a dozen buffers to the trees' latency.
 
 The macro clock pins are taken off their nets while the trees are built,
 since the tree builder would balance them to their Liberty insertion delay
 on a tree of their own. Afterwards each gets a ``BUFx12f`` beside the
-nearest leaf buffer of its tree, on that buffer's input.
+nearest leaf buffer of its tree that is not behind a clock gate, on that
+buffer's input.
 
 The trees use SLVT buffers from ``BUFx6f`` at the register clusters to
 ``BUFx24`` at the root, with at most 24 sinks a cluster within 20 um. Clock
@@ -265,9 +266,8 @@ Routing
 
 Signals are routed on M2 to M7. The clock nets above the register
 clusters are kept to M4 to M7, and the nets that reach the clock pins take
-the signal layers. The M7
-reservation obstructions of the floorplan stay in the database and keep
-the router off every third M7 track. The global router keeps back a share
+the signal layers. The M7 reservation obstructions of the floorplan stay
+in the database and keep the router off every third M7 track. The global router keeps back a share
 of each layer's tracks for the detailed router:
 
 .. list-table::

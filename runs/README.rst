@@ -152,7 +152,7 @@ area including the macros, in um2.
      - 0
      - 34,502
      - Final layout
-   * - 14, committed constraints, ``build/dprx``
+   * - 14, committed constraints
      - GDS
      - +108.2
      - 0
@@ -161,6 +161,16 @@ area including the macros, in um2.
      - 2 edges
      - 0
      - 35,350
+     - Final layout
+   * - 15, macro clocks ungated, ``build/dprx``
+     - GDS
+     - +93.5
+     - 0
+     - +93.5
+     - +9.1
+     - 0
+     - 0
+     - 35,400
      - Final layout
 
 From run 6 on, timing is taken with the clock trees propagated, over the
@@ -173,9 +183,10 @@ tracks. The DRC count is the router's own check of the filled layout.
 
 Runs 2 to 13 use a working copy of the constraints that adds input and
 output delays to the asynchronous ports (see "Committed constraints stop the
-floorplan"), and run 14 the committed constraints. Runs 6 to 12 start from
-the netlist of run 5, and runs 13 and 14 from a synthesis of the RTL as it
-stood when they ran. In runs 2 to 13 the one failing endpoint is
+floorplan"), and runs 14 and 15 the committed constraints. Runs 6 to 12
+start from the netlist of run 5, and runs 13 to 15 from a synthesis of the
+RTL as it stood when they ran. Runs 8 to 14 hung nine macro clock pins on
+gated branches of their trees, which run 15 corrects ("Final layout"). In runs 2 to 13 the one failing endpoint is
 ``m_axis_tvalid``, reached combinationally from ``mac_rst_n``, which is a
 constraint question and not a long path. The RTL changed between runs 2 to 4 and run 5, so their figures differ by a few
 hundred cells. The grid is described in "Power grid through the M7

@@ -2,7 +2,7 @@ Final layout
 ============
 
 Runs 11 and 12 settled the flow on the netlist of run 5 with the working
-copy of the constraints. Runs 13 and 14 are the committed flow in
+copy of the constraints. Runs 13 to 15 are the committed flow in
 ``build/dprx`` on later RTL. The flow from the floorplan to the GDS took 7
 to 10 minutes on 8 threads.
 
@@ -87,24 +87,56 @@ Run 13 took the RTL of that hour through the committed flow in
 (+8.9 ps), ``sys_hi`` kept +119.6 ps, and only ``mac_rst_n`` to
 ``m_axis_tvalid`` missed setup (-658.7 ps in r1).
 
-Run 14, the committed flow
+Run 14, committed constraints
+-----------------------------
+
+Run 14 took the RTL with a deskew depth of 12 (17,761 flops) through the
+committed flow with the committed constraints, which now bound
+``mac_rst_n`` to ``m_axis_tvalid`` and give the asynchronous ports no input
+delay. Every scene met setup and hold (``sys_hi`` +108.2 ps, hold +10.1 ps),
+and sign-off passed every layout and timing check that was asked of it.
+
+The equivalence check of the final netlist with the RTL
+(``make equiv EQUIV_STAGE=6_final``) failed, though:
+
+.. code-block:: text
+
+   equiv: Found difference for PO: u_output.u_egress.g_slice[0].u_regfile.u_ram.rclk (index 0)
+   equiv: Verdict: NOT-EQUIVALENT (exit 1)
+
+The clock tree stage hangs each macro clock pin beside the nearest leaf
+buffer of its tree, and its search for leaf buffers passed through the
+clock gates. Nine of the 32 macro clock pins had so been put on gated
+branches: the read clocks of all eight register files behind
+``u_egress.u_read.u_tail_gate`` and one write clock behind a packetizer slot
+gate. This was so in every routed run from run 8 on. The search now stops
+at clock gates, so that every macro hangs on an ungated branch of its tree.
+
+Run 15, the committed flow
 --------------------------
 
-Run 14 is the committed flow on the RTL with a deskew depth of 12 (17,761
-flops) and the committed constraints, which now bound ``mac_rst_n`` to
-``m_axis_tvalid`` and give the asynchronous ports no input delay. It took
-7 minutes from synthesis to the GDS. Every scene meets setup and hold on
-the router's extraction of the filled layout:
+Run 15 is run 14 with that fix, in ``build/dprx``. The stages from the clock
+tree to the GDS took 7 minutes on 8 threads. The final netlist is proved
+equal to the RTL in the functional mode, with ``scan_en`` and ``test_mode``
+at 0:
+
+.. code-block:: text
+
+   equiv: Verdict: EQUIVALENT (exit 0): ... boxes, compared at their pins alone: 24
+   equiv: PASS
+
+Every scene meets setup and hold on the router's extraction of the filled
+layout:
 
 .. code-block:: text
 
    scene      setup_wns    setup_tns  failing   hold_wns     hold_tns  failing
-   r1_ss          108.2          0.0        0       26.4          0.0        0
-   r1_ff          396.2          0.0        0       10.1          0.0        0
-   r2_ss          485.6          0.0        0       26.4          0.0        0
-   r2_ff          582.1          0.0        0       10.1          0.0        0
-   shift_ss      4596.1          0.0        0       26.4          0.0        0
-   shift_ff      4653.0          0.0        0       10.1          0.0        0
+   r1_ss           93.5          0.0        0       26.8          0.0        0
+   r1_ff          384.6          0.0        0        9.1          0.0        0
+   r2_ss          484.9          0.0        0       26.8          0.0        0
+   r2_ff          582.2          0.0        0        9.1          0.0        0
+   shift_ss      4596.0          0.0        0       26.8          0.0        0
+   shift_ff      4652.9          0.0        0        9.1          0.0        0
 
 .. list-table::
    :header-rows: 1
@@ -115,29 +147,28 @@ the router's extraction of the filled layout:
      - WNS in r2 (ps)
    * - ``sys_hi``
      - 888.9
-     - +108.2 (12.2%)
+     - +93.5 (10.5%)
      - not the core clock
    * - ``sys_lo``
      - 1333.3
      - not the core clock
-     - +533.8 (40.0%)
+     - +524.7 (39.4%)
    * - ``lclk_lc``
      - 1600.0
-     - +643.6 (40.2%)
+     - +630.1 (39.4%)
      - not the link clock
    * - ``lclk_ro``
      - 3200.0
      - not the link clock
-     - +1407.8 (44.0%)
+     - +1407.7 (44.0%)
    * - ``mac_clk``
      - 3103.0
-     - +962.6 (31.0%)
-     - +962.6 (31.0%)
+     - +901.7 (29.1%)
+     - +901.7 (29.1%)
 
-The worst ``sys_hi`` paths are the SEC-DED syndrome after the read mux
-(``u_linebuf.mux_code[117]`` to ``u_linebuf.u_decode.syndrome[5]``) and the
-IPv4 header sum, as at placement. Without input delays on the reset pins,
-the paths of "Routed layout and GDS" are no longer timed.
+The worst ``sys_hi`` paths are the IPv4 header sum
+(``held_src_ip[16]`` to ``low_sum[9]``) and the SEC-DED syndrome after the
+read mux, as at placement.
 
 The trees, from ``reports/6_final_clocks.txt``, with skew and insertion
 from the mean of early and late arrival at each register:
@@ -153,35 +184,37 @@ from the mean of early and late arrival at each register:
      - Macros, mean after the registers (ps)
    * - core
      - 6,096
-     - 30.2 / 22.5
-     - 309.4 / 196.6
-     - 309.4
-     - 10
+     - 34.2 / 22.4
+     - 312.9 / 196.2
+     - 311.2
+     - 9
    * - link
      - 10,442
-     - 27.2 / 23.6
-     - 331.7 / 215.9
-     - 333.4
+     - 27.5 / 24.8
+     - 336.1 / 219.2
+     - 334.9
      - none
    * - MAC
      - 1,207
-     - 11.0 / 5.9
-     - 213.0 / 138.7
-     - 213.0
-     - 3
+     - 12.9 / 12.0
+     - 207.7 / 138.5
+     - 207.7
+     - 12
 
-Skew is the same in ``r2``, which runs on the same trees. The mux control
-flops are clocked about 100 ps after the clock pins at the slow corner.
+Skew is the same in ``r2``, which runs on the same trees. The register
+file read clocks, now on the ungated part of the MAC tree, spread over
+25 ps among themselves. The mux control flops are clocked about 100 ps
+after the clock pins at the slow corner.
 
-Hold took 3,220 buffers after the tree, 331 on the global routes and 871
-in the routed repair. One end missing by 1.2 ps in ``shift`` set that
-repair off, and it padded the ends near the margin as well.
+Hold took 3,269 buffers after the tree, 545 on the global routes and 1,235
+in the routed repair. Three ends in ``shift`` that missed by up to 11.7 ps
+set that repair off, and it padded the ends near the margin as well.
 Detailed routing closed at zero violations, and the router's check of the
-filled layout finds none. The global route left 2 edges one track over the
-adjusted capacity, with free tracks on both, and the tightest spot is beside
-the register file column (118% of what detailed routing can fill). The cell
-area with the macros is 35,350 um2, 58% of the core. The GDS holds every
-standard cell's layout, with the two macros as empty cells.
+filled layout finds none. The global route ended within the adjusted
+capacity, and its tightest spot is beside the register file column (121% of
+what detailed routing can fill). The cell area with the macros is
+35,400 um2, 58% of the core. The GDS holds every standard cell's layout,
+with the two macros as empty cells.
 
 The chains, from ``reports/scan_chains.txt``, are 9 link chains of 1,160
 flops (one of 1,164 with the mux control flops), 6 core chains of 1,015 to
@@ -197,40 +230,44 @@ inverted, and on a report with one parity changed.
 Sign-off
 --------
 
-Sign-off was run in parts on the layouts of runs 10 to 12, with the working
-constraints:
+Sign-off was run in parts, on runs 10 to 12 with the working constraints
+and on runs 14 and 15 with the committed ones:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Run
-     - Result
+     - Runs 10 to 12
+     - Run 14
+     - Run 15
    * - placement, macros, grid
-     - 11
+     - pass (11)
+     - pass
      - pass
    * - routing
-     - 10, 11
+     - pass (10, 11)
      - pass
-   * - drc (124 of 616 windows), lvs
-     - 11
+     - pass
+   * - drc (a fifth of the windows), lvs
+     - pass (11)
+     - pass
      - pass
    * - electrical
-     - 12
+     - pass (12), after two fixes
+     - pass
      - pass
    * - slack
-     - 12
-     - only ``mac_rst_n`` to ``m_axis_tvalid`` misses, in r1 and r2 at
-       every corner; hold passes everywhere (+9.8 ps)
+     - only ``mac_rst_n`` to ``m_axis_tvalid``
+     - pass, hold +8.4 ps
+     - pass, setup +106.0 ps, hold +7.2 ps
    * - clocks
-     - 10, 11
-     - the slew and tree items pass; port skew fails on the mux control
-       flops
+     - port skew of the mux control flops
+     - pass
+     - pass
 
-The port skew items fail because sign-off counts ``u_core_mux.a_sync``
-(``r1``) and ``u_core_mux.b_on`` (``r2``) as registers on port paths. With
-the working constraints, ``core_rst_n`` reaches them through the reset
-synchronizer of their mux side, and they are clocked ahead of the trees by
+With the working constraints, ``core_rst_n`` reached the mux control flops
+through the reset synchronizer of their mux side, so sign-off counted them
+as registers on port paths, and they are clocked ahead of the trees by
 design:
 
 .. code-block:: text
@@ -238,15 +275,15 @@ design:
    fail port_skew/r1/SS/sys_hi: 0.18002 ns (at most 0.044445),
         u_clocking.u_core_mux.a_sync$_DFF_P_/CLK at 0.09, mean 0.27
 
-Listing the eight mux control flops as registers clocked apart, or an
-exception on the reset pins, would settle it. Both are for the owners of
-the sign-off configuration and the constraints.
+The committed constraints time no such path. Should the reset pins get an
+input delay again, the eight flops would need listing as registers clocked
+apart.
 
 Not checked
 -----------
 
-Sign-off was not run on run 13 itself, nor on the committed constraints,
-which still stop the floorplan. Equivalence of the routed netlist with the
-synthesized one, simulation of the final netlist, power and IR drop were
-not run. The drc deck ran on a fifth of the die. Timing rests on the
-typical-only macro views with their 10% derate.
+Simulation of the final netlist, the scan chains in simulation, power and
+IR drop were not run. The equivalence check holds ``scan_en`` and
+``test_mode`` at 0, so it covers the functional mode alone. The drc deck
+ran on a fifth of the die. Timing rests on the typical-only macro views
+with their 10% derate.
