@@ -195,6 +195,13 @@ $(BUILD)/layout.png: $(PICTURE_DEF) scripts/layout_picture.tcl
 		$(VIEWER_GUI) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
 	@test -s $@ && echo "picture: wrote $@"
 
+# The README's picture: the final layout, small, with two signal layers
+doc-picture: $(BUILD)/6_final.def scripts/layout_picture.tcl
+	@echo "picture: $(BUILD)/6_final.def"
+	@PICTURE_DEF=$(abspath $(BUILD))/6_final.def PICTURE_FILE=$(abspath doc/layout.png) PICTURE_WIDTH=420 PICTURE_LAYERS="M3 M4" \
+		$(VIEWER_GUI) scripts/layout_picture.tcl > $(LOGS)/doc_picture.log 2>&1; test -s doc/layout.png
+	@echo "picture: wrote doc/layout.png"
+
 # Equivalence of a layout stage with the RTL
 # The scan muxes are held in functional mode. scan_out is left out on both
 # sides, because the RTL ties it to 0 and the stitched chains drive it.

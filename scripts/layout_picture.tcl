@@ -14,10 +14,16 @@ if {[catch {
     read_def $::env(PICTURE_DEF)
     puts "Read $::env(PICTURE_DEF)"
 
-    # Show cells and macros without the grid
-    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
-        gui::set_display_controls "Layers/$layer" visible false
+    # Show cells and macros without the grid, with the signal layers asked for
+    set shown {}
+    if {[info exists ::env(PICTURE_LAYERS)]} {
+        set shown $::env(PICTURE_LAYERS)
     }
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
+        gui::set_display_controls "Layers/$layer" visible [expr {$layer in $shown}]
+    }
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
 
     # Give the area, since an offscreen window has no size of its own
