@@ -41,8 +41,8 @@ typical only (10% derate at every corner).
 | video rate at egress, workload | reported | 75.3 Gb/s |
 | DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass (macros as black boxes) |
 | coverage (lines, branches) | at least 90% | 99.2%, 98.7% |
-| mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (at depth 8; rerun in CI) |
-| static IR drop | under 3% per rail | IRDROP |
+| mutants (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 |
+| static IR drop | under 3% per rail | 2.23% (14 mV) at 156 mW, fed over the 27 M8 pin straps; an estimate, since the macros' power comes from their Liberty and `power.macro_mw`, and the chip's M9 landing points are not modelled |
 
 
 ## Status
@@ -59,7 +59,21 @@ clocks, electrical, placement, macros, grid, routing, drc, lvs, power,
 crossings, structure, size, design, bench, coverage; and the project's own
 scan shift, four-state reset, clock, SLVT, utilization and M7 checks.
 
-Open: SIGNOFFOPEN
+Open:
+
+- The design is not signed off. Every check of `signoff run` has passed on
+  the layout of run 15, but in three runs of it rather than one (the layout
+  and timing groups, the function and logic groups, and equivalence with
+  the RTL after the scan entry was added). The `record` check has no
+  `runs/signoff.csv` row yet and stands in `signoff/pending`. The next step
+  is one whole `make signoff` from a clean checkout, with `--record`.
+- The IR drop is fed over the block's M8 pin straps. Feed points at the
+  chip's M9 landing points need the chip's strap pitch, which is not known
+  here.
+- The drc check samples 128 of the die's 638 windows on each run.
+- Mutants that survive: a lost reset of a lane's fault pulse, the check
+  that an attribute record fits in the stream's slots, a bank-15 conflict
+  flag that only delays reads, and the packetizer's idle flag.
 
 RTL freeze: the RTL is frozen at commit `27e7854`. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit
