@@ -182,6 +182,16 @@ area including the macros, in um2.
      - 0
      - 35,400
      - First sign-off of the routed layout
+   * - 16, ``make signoff`` on a clean checkout
+     - SIGNOFF PASS
+     - +106.0
+     - 0
+     - +106.0
+     - +7.2
+     - 0
+     - 0
+     - 35,400
+     - First sign-off of the routed layout
 
 From run 6 on, timing is taken with the clock trees propagated, over the
 modes ``r1``, ``r2`` and ``shift`` at the slow and the fast corner. WNS and
