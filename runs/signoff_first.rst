@@ -102,4 +102,5 @@ and the whole sign-off took 2,031 s on 8 cores:
 
 The lock check was not applicable because that checkout stood outside the
 project's folder, where the locked limits are found; it passes in the
-project's folder. The run wrote ``runs/signoff.csv``.
+project's folder. The run wrote ``runs/signoff.csv``. The picture of this
+layout is ``doc/layout.png`` (``make doc-picture``), shown in the README.
