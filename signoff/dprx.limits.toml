@@ -83,3 +83,10 @@ min = 100.0
 [[goal]]
 figure = "bench_egress_beats_per_cycle"
 min = 1.0
+
+# outline, fixed at RTL freeze: 1.3 tall to 1 wide at 53% starting utilization
+# (synthesized cells and macros over 0.53 give 61,430 um2; 1% either way for the site and row grid)
+[[goal]]
+figure = "die_area_um2"
+min = 60800.0
+max = 62050.0
