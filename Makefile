@@ -39,7 +39,7 @@ export SDC_FILE := $(abspath $(SDC_FILE))
 
 SETTINGS := flow/settings.tcl tools/tools.mk tools/flow_hooks.tcl
 
-.PHONY: all synth floorplan power scan place stitch repair detail cts global-route route final gds
+.PHONY: all synth floorplan power scan place stitch repair detail cts global-route route fill eco final gds
 .PHONY: ci-flow check-floorplan check-scan reports units picture clean FORCE
 all: gds reports picture
 
@@ -54,14 +54,16 @@ detail: $(BUILD)/3_4_detail_place.odb
 cts: $(BUILD)/4_1_cts.odb
 global-route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_2_detail_route.odb
-final: $(BUILD)/6_final.odb
+fill: $(BUILD)/6_1_fill.odb
+eco final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
 # Rewrite a stage's stamp only when the content of its inputs or settings
 # changes, so that a stage is redone for content and not for file dates.
+# Paths are kept relative to the checkout, so a copy of it keeps its stamps.
 define stamp
 	@mkdir -p $(LOGS)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@{ sha256sum $(1); echo "$(2)"; } | sed 's|$(CURDIR)/||g' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -128,10 +130,16 @@ $(BUILD)/5_2_detail_route.stamp: $(BUILD)/5_1_global_route.odb FORCE
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/5_2_detail_route.stamp
 	$(call run_stage,$(PNR_RUN) flow/detail_route.tcl)
 
-$(BUILD)/6_final.stamp: $(BUILD)/5_2_detail_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_detail_route.def flow/final.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(SDC_FILE))
+$(BUILD)/6_1_fill.stamp: $(BUILD)/5_2_detail_route.odb FORCE
+	$(call stamp,$(BUILD)/5_2_detail_route.def flow/fill.tcl $(SETTINGS),$(VT_FLAVOURS))
+$(BUILD)/6_1_fill.odb: $(BUILD)/6_1_fill.stamp
+	$(call run_stage,$(PNR_RUN) flow/fill.tcl)
+
+# Repair what still fails on the routed layout, or pass it on unchanged
+$(BUILD)/6_final.stamp: $(BUILD)/6_1_fill.odb FORCE
+	$(call stamp,$(BUILD)/6_1_fill.def flow/eco.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
-	$(call run_stage,$(PNR_RUN) flow/final.tcl)
+	$(call run_stage,$(PNR_RUN) flow/eco.tcl)
 
 # Stream the layout with the cells' own layouts, from the final DEF
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/stream_gds.py
@@ -174,6 +182,18 @@ reports: $(BUILD)/$(REPORT_STAGE).odb
 	done
 	@cat $(BUILD)/reports/summary_r1.txt $(BUILD)/reports/summary_r2.txt
 
+# Hold buffers of the final layout by path class and mode
+.PHONY: hold-census
+hold-census:
+	@test -s $(BUILD)/6_final.def && test -s $(BUILD)/6_final.spef \
+		|| { echo "hold-census: cannot run without $(BUILD)/6_final.def and $(BUILD)/6_final.spef"; exit 1; }
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@echo "hold-census: $(BUILD)/6_final.def, log in $(LOGS)/hold_census.log"
+	@CENSUS_DEF=$(abspath $(BUILD))/6_final.def CENSUS_SPEF=$(abspath $(BUILD))/6_final.spef \
+		CENSUS_TABLE=$(abspath $(BUILD))/reports/hold_buffers.txt CENSUS_LIST=$(abspath $(BUILD))/reports/hold_buffers.csv \
+		$(PNR_RUN) scripts/hold_buffers.tcl > $(LOGS)/hold_census.log 2>&1 || { tail -n 20 $(LOGS)/hold_census.log; exit 1; }
+	@cat $(BUILD)/reports/hold_buffers.txt
+
 # Cells, area and flops by unit, from a synthesis that keeps the units apart
 UNIT_MODULES ?= dprx_link dprx_unpack dprx_linebuf dprx_output dprx_regs dprx_time_sync
 units: $(BUILD)/1_synth.v
@@ -201,6 +221,41 @@ doc-picture: $(BUILD)/6_final.def scripts/layout_picture.tcl
 	@PICTURE_DEF=$(abspath $(BUILD))/6_final.def PICTURE_FILE=$(abspath doc/layout.png) PICTURE_WIDTH=420 PICTURE_LAYERS="M3 M4" \
 		$(VIEWER_GUI) scripts/layout_picture.tcl > $(LOGS)/doc_picture.log 2>&1; test -s doc/layout.png
 	@echo "picture: wrote doc/layout.png"
+
+# Pin order, supply pins, M7 reservation and scan chains of the final layout,
+# for the integration notes. LAYOUT_RUN names the run in the generated files.
+LAYOUT_RUN ?=
+PIN_DOC ?= doc/pin_order.rst
+pin-table:
+	@for input in $(BUILD)/6_final.def $(BUILD)/reports/scan_chains.txt $(BUILD)/reports/m7_reservation.txt; do \
+		test -s $$input || { echo "pin-table: cannot run without $$input"; exit 1; }; \
+	done
+	@python3 scripts/pin_table.py --def $(BUILD)/6_final.def --chains $(BUILD)/reports/scan_chains.txt \
+		--m7 $(BUILD)/reports/m7_reservation.txt --out $(PIN_DOC) --run "$(LAYOUT_RUN)"
+
+# Clock insertion delay of the final layout, one session a corner. The last
+# corner joins the corners into the table and the generated document.
+CLOCK_CORNERS := SS TT FF
+CLOCK_TABLE := $(BUILD)/reports/clock_insertion.txt
+CLOCK_DOC ?= doc/clock_insertion.rst
+clock-insertion:
+	@for input in $(BUILD)/6_final.def $(BUILD)/6_final.spef; do \
+		test -s $$input || { echo "clock-insertion: cannot run without $$input"; exit 1; }; \
+	done
+	@mkdir -p $(LOGS) $(dir $(CLOCK_TABLE))
+	@rm -f $(foreach corner,$(CLOCK_CORNERS),$(basename $(CLOCK_TABLE))_$(corner).txt)
+	@for corner in $(CLOCK_CORNERS); do \
+		log=$(LOGS)/clock_insertion_$$corner.log; \
+		echo "clock-insertion: $$corner, log in $$log"; \
+		CHECK_DEF=$(abspath $(BUILD))/6_final.def CHECK_SPEF=$(abspath $(BUILD))/6_final.spef \
+		CLOCK_CORNER=$$corner CLOCK_CORNERS="$(CLOCK_CORNERS)" CLOCK_TABLE=$(abspath $(CLOCK_TABLE)) \
+		CLOCK_DOC=$(abspath $(CLOCK_DOC)) LAYOUT_RUN="$(LAYOUT_RUN)" \
+			$(PNR_RUN) scripts/clock_insertion.tcl > $$log 2>&1; status=$$?; \
+		grep '^clock_insertion: ' $$log; \
+		[ $$status -eq 0 ] || { tail -n 20 $$log; echo "clock-insertion: $$corner FAILED"; exit 1; }; \
+	done
+
+.PHONY: pin-table clock-insertion
 
 # Equivalence of a layout stage with the RTL
 # The scan muxes are held in functional mode. scan_out is left out on both
@@ -352,42 +407,109 @@ reset-check:
 # Hand-off views of the final layout
 VIEW_DIR := $(BUILD)/views
 VIEW_WORK_DIR := $(BUILD)/view_work
-VIEW_CORNERS := SS TT FF
+VIEW_MODES := r1 r2 shift
+# Timing views by mode and corner. Scan shift needs no typical view, because
+# the tester's clock is slow and only setup at SS and hold at FF are at stake.
+VIEW_TIMING := r1:SS r1:TT r1:FF r2:SS r2:TT r2:FF shift:SS shift:FF
+VIEW_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SETTINGS) $(SDC_INPUTS)
 VIEW_ENV = VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_WORK_DIR=$(abspath $(VIEW_WORK_DIR))
+VIEW_FILES = $(DESIGN).lef $(DESIGN).gds $(DESIGN).v $(DESIGN).spef $(VIEW_MODES:%=$(DESIGN)_%.sdc) \
+	$(foreach view,$(VIEW_TIMING),$(DESIGN)_$(subst :,_,$(view)).lib)
 
-# Write the abstract and the constraints again only for a newer layout
+# Give a recipe write_view NAME FILE SCRIPT [VARIABLE=VALUE ...]
+# A view is written again only when the content of its inputs, its script,
+# its settings or the view itself has changed, so a damaged view is replaced.
+define view_writer
+mkdir -p $(LOGS) $(VIEW_DIR) $(VIEW_WORK_DIR); \
+for input in $(VIEW_INPUTS); do \
+	test -s $$input || { echo "views: cannot run without $$input"; exit 1; }; \
+done; \
+inputs=$$(cat $(VIEW_INPUTS) | sha256sum | cut -c 1-64); \
+write_view() { \
+	local name=$$1 file=$(VIEW_DIR)/$$2 script=$$3; shift 3; \
+	local stamp=$(VIEW_WORK_DIR)/$$name.stamp log=$(LOGS)/views_$$name.log; \
+	local settings="$$*" root="$(CURDIR)/"; \
+	local want="$$inputs $$(sha256sum < $$script | cut -c 1-64) $${settings//"$$root"/}"; \
+	if [ -s $$file ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$want $$(sha256sum < $$file | cut -c 1-64)" ]; then \
+		echo "views: $$(basename $$file) is up to date"; \
+		return 0; \
+	fi; \
+	echo "views: writing $$(basename $$file), log in $$log"; \
+	rm -f $$file $$stamp; \
+	env $(VIEW_ENV) "$$@" $(PNR_RUN) $$script > $$log 2>&1 && test -s $$file \
+		|| { tail -n 20 $$log; echo "views: $$(basename $$file) FAILED"; return 1; }; \
+	grep -E '^(Wrote|Took|Exact|Dropped)' $$log | sed 's/^/views: /'; \
+	echo "$$want $$(sha256sum < $$file | cut -c 1-64)" > $$stamp; \
+}
+endef
+
 abstract:
-	@mkdir -p $(LOGS) $(VIEW_DIR)
-	@test -s $(BUILD)/6_final.odb || { echo "abstract: cannot run without $(BUILD)/6_final.odb"; exit 1; }
-	@lef=$(VIEW_DIR)/$(DESIGN).lef; stale=0; \
-	for input in $(BUILD)/6_final.odb scripts/write_abstract.tcl $(SDC_INPUTS); do \
-		[ $$lef -nt $$input ] || stale=1; \
-	done; \
-	if [ $$stale -eq 0 ]; then \
-		echo "abstract: $$lef is newer than the layout, the script and the constraints"; \
-	else \
-		echo "abstract: writing $$lef, log in $(LOGS)/abstract.log"; \
-		rm -f $$lef; \
-		$(VIEW_ENV) $(PNR_RUN) scripts/write_abstract.tcl > $(LOGS)/abstract.log 2>&1 && test -s $$lef \
-			|| { tail -n 20 $(LOGS)/abstract.log; echo "abstract: FAILED"; exit 1; }; \
-		grep -E '^(Wrote|Took|Exact)' $(LOGS)/abstract.log | sed 's/^/abstract: /'; \
-	fi
+	@$(view_writer); \
+	write_view abstract $(DESIGN).lef scripts/write_abstract.tcl
 
+# Write the constraints of every mode, then the timing views one session each
 views: abstract
+	@$(view_writer); \
+	for mode in $(VIEW_MODES); do \
+		write_view sdc_$$mode $(DESIGN)_$$mode.sdc scripts/write_sdc_view.tcl SDC_FILE=$(dir $(SDC_FILE))$$mode.sdc || exit 1; \
+	done; \
+	for view in $(VIEW_TIMING); do \
+		mode=$${view%:*}; corner=$${view#*:}; \
+		write_view lib_$${mode}_$$corner $(DESIGN)_$${mode}_$$corner.lib scripts/write_timing_view.tcl \
+			SDC_FILE=$(dir $(SDC_FILE))$$mode.sdc VIEW_CORNER=$$corner || exit 1; \
+	done
 	@test $(BUILD)/6_final.gds -nt $(BUILD)/6_final.def \
 		|| { echo "views: $(BUILD)/6_final.gds is missing or older than the final DEF"; exit 1; }
-	@for corner in $(VIEW_CORNERS); do \
-		echo "views: timing view at $$corner, log in $(LOGS)/views_$$corner.log"; \
-		rm -f $(VIEW_DIR)/$(DESIGN)_$$corner.lib; \
-		VIEW_CORNER=$$corner $(VIEW_ENV) $(PNR_RUN) scripts/write_timing_view.tcl > $(LOGS)/views_$$corner.log 2>&1 \
-			&& test -s $(VIEW_DIR)/$(DESIGN)_$$corner.lib \
-			|| { tail -n 20 $(LOGS)/views_$$corner.log; echo "views: $$corner FAILED"; exit 1; }; \
-	done
 	@cp $(BUILD)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
 	@cp $(BUILD)/6_final.v $(VIEW_DIR)/$(DESIGN).v
-	@cp $(BUILD)/6_final.spef $(VIEW_DIR)/$(DESIGN)_SS.spef
-	@ls -l $(VIEW_DIR) | tail -n +2
-	@echo "views: $$(ls $(VIEW_DIR) | wc -l) files in $(VIEW_DIR)"
+	@cp $(BUILD)/6_final.spef $(VIEW_DIR)/$(DESIGN).spef
+	@echo "views: copied the GDS, the netlist and the SPEF"
+	@for file in $$(ls $(VIEW_DIR)); do \
+		case " $(VIEW_FILES) " in \
+			*" $$file "*) ;; \
+			*) rm -f $(VIEW_DIR)/$$file; echo "views: removed $$file, which is no longer a view";; \
+		esac; \
+	done
+	@$(MAKE) --no-print-directory check-views
+
+# Read the views back: each file, the constraints on the netlist, and each
+# timing view with the abstract in a wrapper, one path per clock and side
+CHECK_VIEW_DIR ?= $(VIEW_DIR)
+.PHONY: check-views
+check-views:
+	@mkdir -p $(LOGS) $(VIEW_WORK_DIR)
+	@start=$$(date +%s); passed=0; failed=0; \
+	for file in $(VIEW_FILES); do \
+		if [ ! -s $(CHECK_VIEW_DIR)/$$file ]; then \
+			failed=$$((failed + 1)); echo "FAIL file_$$file: missing or empty in $(CHECK_VIEW_DIR)"; \
+		elif [[ $$file == *.spef ]] && ! head -n 20 $(CHECK_VIEW_DIR)/$$file | grep -q '^\*DESIGN "$(DESIGN)"'; then \
+			failed=$$((failed + 1)); echo "FAIL file_$$file: no *DESIGN \"$(DESIGN)\" in its header"; \
+		else \
+			passed=$$((passed + 1)); echo "PASS file_$$file: $$(stat -L -c %s $(CHECK_VIEW_DIR)/$$file) bytes"; \
+		fi; \
+	done; \
+	run_check() { \
+		local name=$$1 script=$$2 log=$(LOGS)/check_views_$$1.log status=0; shift 2; \
+		env CHECK_VIEW_DIR=$(abspath $(CHECK_VIEW_DIR)) $(VIEW_ENV) "$$@" $(VIEWER_RUN) $$script > $$log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL) ' $$log; \
+		local good=$$(grep -c '^PASS ' $$log) bad=$$(grep -c '^FAIL ' $$log); \
+		passed=$$((passed + good)); failed=$$((failed + bad)); \
+		if ! grep -q '^Finished with ' $$log || [ $$good -eq 0 ] || { [ $$status -ne 0 ] && [ $$bad -eq 0 ]; }; then \
+			failed=$$((failed + 1)); \
+			echo "FAIL $$name: the check did not finish, log in $$log"; \
+			tail -n 5 $$log | sed 's/^/    /'; \
+		fi; \
+	}; \
+	echo "check_views: constraints of $(VIEW_MODES) on $(DESIGN).v"; \
+	run_check constraints scripts/check_view_constraints.tcl VIEW_MODES="$(VIEW_MODES)"; \
+	for view in $(VIEW_TIMING); do \
+		mode=$${view%:*}; corner=$${view#*:}; \
+		echo "check_views: $(DESIGN)_$${mode}_$$corner.lib with $(DESIGN).lef"; \
+		run_check $${mode}_$$corner scripts/check_views.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner; \
+	done; \
+	echo "check-views: done in $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # Floorplan targets on the floorplan and the final DEF, then the final layout
 FLOORPLAN_DEF ?= $(BUILD)/2_1_floorplan.def
@@ -409,10 +531,14 @@ check-layout: abstract
 	if [ -n "$$failed" ]; then echo "check-layout: FAIL in $${failed#, }"; exit 1; fi; \
 	echo "check-layout: all checks passed"
 
-# Flow to GDS, the sign-off run and the own checks, with a summary
-# Every step runs even when one before it fails, but none runs on a layout
-# that the flow could not finish, since the build folder may hold an older one.
-SIGNOFF_OWN_STEPS := scan-shift check-layout reset-check switch-test views
+# Flow to GDS, the views, the sign-off run at the release bars and the own
+# checks, with a summary. Every step runs even when one before it fails, but
+# none runs on a layout that the flow could not finish, since the build
+# folder may hold an older one. The views come before the sign-off run,
+# whose faults damage copies of them. SIGNOFF_FLAGS adds options to the run
+# (--record to renew runs/signoff.csv).
+SIGNOFF_OWN_STEPS := scan-shift check-layout reset-check switch-test
+SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p $(LOGS)
 	@rows=(); passed=0; failed=0; \
@@ -425,12 +551,13 @@ signoff:
 	}; \
 	run_step gds $(MAKE) --no-print-directory gds; \
 	if [ $$failed -eq 0 ]; then \
-		run_step signoff-run $(SIGNOFF) run signoff/dprx.toml -j $(SIGNOFF_JOBS); \
+		run_step views $(MAKE) --no-print-directory views; \
+		run_step signoff-run $(SIGNOFF) run signoff/dprx.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 		for step in $(SIGNOFF_OWN_STEPS); do \
 			run_step $$step $(MAKE) --no-print-directory $$step; \
 		done; \
 	else \
-		for step in signoff-run $(SIGNOFF_OWN_STEPS); do \
+		for step in views signoff-run $(SIGNOFF_OWN_STEPS); do \
 			rows+=("$$step|NOT RUN|0|no final layout"); \
 			failed=$$((failed + 1)); \
 		done; \

@@ -49,10 +49,14 @@ constraints changes. The flow uses ``THREADS`` threads (8 by default).
      - ``detail_route.tcl``
      - ``5_2_detail_route``, ``reports/5_2_route_drc.rpt``
      - 1.5 min
-   * - ``final``
-     - ``final.tcl``
+   * - ``fill``
+     - ``fill.tcl``
+     - ``6_1_fill``, ``reports/6_1_fill_drc.rpt``
+     - 30 s
+   * - ``eco`` (or ``final``)
+     - ``eco.tcl``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``
-     - 45 s
+     - 1 min with nothing to repair
    * - ``gds``
      - ``scripts/stream_gds.py``
      - ``6_final.gds``
@@ -63,6 +67,85 @@ flop swap) take about half a minute together. ``make check-scan`` traces the
 scan chains in ``6_final.def`` (or in ``SCAN_DEF``) and holds them to the
 chain report. ``make reports REPORT_STAGE=6_final`` gives the timing per
 clock on the extracted wires of the final layout.
+
+Outline and pins
+----------------
+
+The die is fixed at 217.512 x 282.420 um (``die_width`` and ``die_height``
+in ``flow/settings.tcl``), the outline frozen with the RTL. The floorplan
+prints the starting utilization of the netlist that it is given against
+the planned 53%, and the floorplan check holds it there within one point.
+
+The south edge is placed by ``place_south_pins`` in ``flow/settings.tcl``
+from the table ``south_pin_groups``. Each group is centred at a share of
+the width of a region that the floorplan script finds (the west strip, the
+macro block or the east strip). Pins stand 0.192 um apart (four M5 tracks),
+and clock and reset pins 1.92 um apart, so that no clock pin has a signal
+pin on the next track. Buses run in bit order from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, west to east
+     - Centre
+     - Reason
+   * - ``scan_in`` and ``scan_out`` 0 to 8
+     - west strip, 30%
+     - the link chains, whose flops fill the west strip
+   * - ``lclk_lc``, ``link_rst_n``, ``lclk_ro``
+     - west strip, 85%
+     - under the link domain, and on the way to the link clock cells
+   * - ``scan_in`` and ``scan_out`` 9 to 14
+     - macro block, 12%
+     - the core chains, between the link and core groups
+   * - ``test_mode``, ``scan_en``
+     - macro block, 38%
+     - near the middle, since every scan flop and test mux takes them
+   * - ``sys_hi``, ``core_rst_n``, ``sys_lo``
+     - macro block, 50%
+     - under the core clock cells and the centre of the macro block
+   * - register port (``reg_*``)
+     - macro block, 70%
+     - under the register block and its request synchronizer
+   * - ``time_gray``
+     - macro block, 92%
+     - under the time count synchronizer
+   * - ``scan_clk``
+     - east strip, 15%
+     - nearest the MAC clock cells and furthest from the link ones (see below)
+   * - ``mac_clk``, ``mac_rst_n``
+     - east strip, 40%
+     - under the MAC domain
+   * - ``scan_in`` and ``scan_out`` 15
+     - east strip, 80%
+     - the MAC chain
+
+The west edge carries ``phy_data`` and ``phy_lock`` and the east edge the
+``m_axis_*`` egress. Each bus there is one group in bit order, and the pin
+placer chooses where along the edge each group goes. The integration notes
+give every pin's position, generated from the final layout.
+
+Clock cells
+-----------
+
+After global placement, ``place_clock_cells`` moves the clock cells of each
+tree to the centre of the box round that tree's registers and macros (the
+table ``clock_cell_groups``): the two test muxes, and the rate mux with its
+clock gates, OR gate, control flops and reset synchronizers. Left to the
+placer, the rate muxes sat near the register block that drives their
+selects, and a test mux drove the 100 um to 150 um of wire between its pin
+and the rate mux. Together, the clock pin's buffer drives the long wire and
+each test mux a short one, and the tree starts at the middle of its sinks.
+
+In shift, ``scan_clk`` drives all five test muxes. It has a ``BUFx24`` at
+its pin and a ``BUFx12f`` beside each tree's test muxes (``cts.tcl``), and
+its pin stands in the east strip, so it reaches the MAC tree first and the
+link tree last. The trees are then clocked in shift in the order of the
+data flow (MAC, core, link), like their functional clocks, and a path from
+one domain into the next is captured no later than it is launched. With
+``scan_clk`` in the middle of the south edge and a single buffer at its pin,
+the core tree came 90 ps after the link tree in shift, and the layout had
+5,300 more hold buffers, most of them on the link-to-core paths.
 
 Timing from the clock trees on
 ------------------------------
@@ -123,10 +206,9 @@ reset synchronizers (``DFFASRHQNx1``) stay off the chains.
 
 Each chain lies inside one clock domain. A flop's domain is the tree that
 reaches its clock pin: the core tree behind ``u_core_mux``, the link tree
-behind ``u_link_mux`` or the MAC tree behind ``u_mac_test``. The chains are
-shared out one at a time to the domain whose chains are longest, which
-keeps the longest chain, and so the shift time, as short as it can be. With
-the deskew depth of 12 this gives:
+behind ``u_link_mux`` or the MAC tree behind ``u_mac_test``. Each domain has a fixed
+share of the chains, chosen so that the longest chain, and so the shift
+time, is as short as it can be. With the deskew depth of 12 this gives:
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +231,10 @@ the deskew depth of 12 this gives:
      - 1,205
 
 The counts include the four mux control flops of the core and the link
-domain. A load of 1,205 bits takes 12.1 us at the 100 MHz of ``scan_clk``.
+domain. The shares are set in ``flow/settings.tcl`` (``scan_chain_shares``)
+rather than found at each run, so that the scan ports can be placed at the
+floorplan, before the flops are. The stage stops if a share would make a
+chain longer than 1,300 flops. A load of 1,205 bits takes 12.1 us at the 100 MHz of ``scan_clk``.
 A domain whose chains would pass 1,300 flops stops the stage.
 
 The flops of a domain are cut into groups of equal size by halving the
@@ -157,7 +242,9 @@ longer side of their bounding box. Each group is ordered in upright columns,
 up one column and down the next. The column width is about twice the mean
 spacing of the flops, and the count of columns is even, so every chain
 starts and ends at the bottom of its group, near the scan pins on the
-south edge. Chains are given their ports from west to east.
+south edge. Each domain's chains take consecutive ports (link 0 to 8, core
+9 to 14, MAC 15), given from west to east by the centre of each chain's
+group, and the ports of each domain sit on the south edge below it.
 
 The four control flops of each glitch-free mux are clocked ahead of the
 trees. They stand at the head of the chain of their domain that lies
@@ -292,17 +379,24 @@ of each layer's tracks for the detailed router:
        free tracks in short pieces
 
 Timing is repaired on the global routes. The detailed route must end with
-no violation, and ``final.tcl`` checks the routing again after the rows are
+no violation, and ``fill.tcl`` checks the routing again after the rows are
 filled. The kit has no antenna rules and no diode cell, so
 ``check_antennas`` is run only to show that nothing is found.
 
 Final layout and GDS
 --------------------
 
-``final.tcl`` fills every gap in the rows with the filler cells of the
+``fill.tcl`` fills every gap in the rows with the filler cells of the
 flavours in use, keeps the taps, connects the supplies and writes
-``6_final.odb``, ``6_final.def``, ``6_final.v`` (without fillers and taps)
-and ``6_final.spef``. The GDS is streamed by KLayout from ``6_final.def``
+``6_1_fill``. ``eco.tcl`` (``make eco``) then extracts the filled layout and
+times all six scenes. It counts the failing setup and hold ends and the
+slew, capacitance and fanout violations. If any fails, it takes the fill
+out, repairs on the routed database (sizing, buffering and hold buffers),
+routes and extracts each round again, fills the rows again and checks the
+routing. If nothing fails it says so and leaves the layout as it is. Either
+way it writes ``6_final.odb``, ``6_final.def``, ``6_final.v`` (without
+fillers and taps) and ``6_final.spef``, and stops if anything still fails.
+The GDS is streamed by KLayout from ``6_final.def``
 with the platform's ``asap7.lyt`` and its layer map, and each standard cell
 takes its layout from the platform's GDS of its flavour. The kit has no
 layout for ``fakeram_256x128`` and ``fakeregfile_64x64``, so they stay

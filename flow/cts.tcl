@@ -42,11 +42,34 @@ foreach cell $clock_side_cells {
 }
 detailed_placement
 
-# Buffer the scan clock at its pin
+# Buffer the scan clock at each tree's clock cells and at its pin
 # The functional modes hold scan_clk low, so the tree builder sees no clock
-# on it, and port repair passes over it.
+# on it, and port repair passes over it. Each tree's test muxes get a
+# buffer beside them, so that scan_clk reaches the three trees about when
+# their own clocks do, and shift keeps the order of the functional trees.
 set scan_clock [[$block findBTerm scan_clk] getNet]
-insert_buffer -buffer_cell $clock_side_buffer -net [$scan_clock getName] \
+dict for {domain patterns} $clock_cell_groups {
+    set loads {}
+    foreach iterm [$scan_clock getITerms] {
+        set name [[$iterm getInst] getName]
+        foreach pattern $patterns {
+            if {[$iterm isInputSignal] && [string match $pattern $name]} {
+                lappend loads [get_pins "$name/[[$iterm getMTerm] getName]"]
+                break
+            }
+        }
+    }
+    if {[llength $loads] == 0} {
+        error "scan_clk reaches no clock cell of the $domain tree"
+    }
+    insert_buffer -buffer_cell $scan_clock_branch_buffer -load_pins $loads \
+        -buffer_name scan_clk_${domain}_buffer -net_name scan_clk_$domain
+    puts "scan_clk drives [llength $loads] test mux pins of the $domain tree through scan_clk_${domain}_buffer"
+}
+if {[llength [$scan_clock getITerms]] != [dict size $clock_cell_groups]} {
+    error "scan_clk has loads besides the test muxes"
+}
+insert_buffer -buffer_cell $clock_root_buffer -net [$scan_clock getName] \
     -buffer_name scan_clk_buffer -net_name scan_clk_buffered
 detailed_placement
 

@@ -7,7 +7,7 @@ link_design $design_top
 read_constraints $::env(SDC_FILE)
 check_constraints
 
-# Size the core from the synthesized area
+# Report the starting utilization of the fixed outline
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -29,11 +29,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width [snap_down [expr {sqrt($core_area / $aspect_ratio)}] $site_width]
-set core_height [snap_down [expr {$core_width * $aspect_ratio}] [expr {2 * $row_height}]]
-puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+if {abs([snap_down $die_width $site_width] - $die_width) > 1e-6 ||
+    abs([snap_down $die_height [expr {2 * $row_height}]] - $die_height) > 1e-6} {
+    error "the outline $die_width x $die_height um is off the site and row grid"
+}
+set core_width $die_width
+set core_height $die_height
+puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.1f%% (planned %.0f%%)" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $start_utilization}]]
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $core_width $core_height] \
@@ -145,7 +149,10 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $placed] macros inside the core and clear of each other"
 
-# Place the pins by side
+# Place the south pins by group, then the buses on the other edges
+set regions [dict create west [list 0 $west_strip] block [list $west_strip $block_east] \
+    east [list $block_east $core_width]]
+place_south_pins $regions
 constrain_pins
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 

@@ -8,10 +8,11 @@ set_layer_parasitics
 
 # Place once to find where the pins belong
 global_placement -skip_io -density $place_density
-constrain_pins
+constrain_pins 0
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 global_placement -timing_driven -routability_driven -density $place_density
+place_clock_cells
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -66,27 +66,19 @@ if {[llength $stray] > 0} {
 }
 puts "All $flop_count scan flops have a domain"
 
-# Share the chains by flop count
-# Each chain in turn goes to the domain whose chains are longest, which
-# keeps the longest chain, and so the shift time, as short as it can be.
+# Give each domain its share of the chains
 set counts {}
 set chains_of {}
 dict for {domain flops} $members {
     set heads [expr {[dict exists $head_flops $domain] ? [dict get $head_flops $domain] : {}}]
     dict set counts $domain [expr {[llength $flops] + [llength $heads]}]
-    dict set chains_of $domain 1
-}
-for {set given [dict size $counts]} {$given < $scan_chains} {incr given} {
-    set longest_domain ""
-    set longest 0.0
-    dict for {domain count} $counts {
-        set length [expr {double($count) / [dict get $chains_of $domain]}]
-        if {$length > $longest} {
-            set longest $length
-            set longest_domain $domain
-        }
+    if {![dict exists $scan_chain_shares $domain]} {
+        error "no chain share is set for domain $domain"
     }
-    dict incr chains_of $longest_domain
+    dict set chains_of $domain [dict get $scan_chain_shares $domain]
+}
+if {[tcl::mathop::+ {*}[dict values $chains_of]] != $scan_chains} {
+    error "the chain shares $scan_chain_shares do not add up to $scan_chains chains"
 }
 dict for {domain count} $counts {
     set chains [dict get $chains_of $domain]
@@ -213,18 +205,26 @@ dict for {domain flops} $members {
     }
 }
 
-# Give the ports to the chains from west to east
-proc port_x {name} {
-    set box [[[ord::get_db_block] findBTerm $name] getBBox]
-    return [expr {([$box xMin] + [$box xMax]) / 2}]
+# Give each domain's chains its own ports, west to east
+# The ports of a domain follow one another, in the order of the shares.
+set first_port 0
+set port_of {}
+dict for {domain share} $scan_chain_shares {
+    set domain_chains {}
+    foreach chain $chains {
+        if {[dict get $chain domain] eq $domain} {
+            lappend domain_chains [list $chain [dict get $chain x]]
+        }
+    }
+    set port $first_port
+    foreach entry [lsort -real -index 1 $domain_chains] {
+        dict set port_of $port [lindex $entry 0]
+        incr port
+    }
+    incr first_port $share
 }
-set port_order {}
-for {set i 0} {$i < $scan_chains} {incr i} {
-    lappend port_order [list $i [port_x "scan_in\[$i\]"]]
-}
-set port_order [lsort -integer -index 1 $port_order]
-set chains [lsort -integer -index 1 [lmap chain $chains {list $chain [dict get $chain x]}]]
-set chains [lmap entry $chains {lindex $entry 0}]
+set chains [lmap port [lsort -integer [dict keys $port_of]] {dict get $port_of $port}]
+set port_order [lmap port [lsort -integer [dict keys $port_of]] {list $port}]
 
 set lockup_master [$db findMaster $lockup_cell]
 set port_buffer_master [$db findMaster $scan_port_buffer]

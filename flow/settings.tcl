@@ -18,8 +18,11 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
 }
 
 # Floorplan
+# The outline is fixed at RTL freeze, from 53% starting utilization of the
+# frozen netlist at 1.3 tall to 1 wide: 4,028 sites wide and 1,046 rows tall.
+set die_width 217.512
+set die_height 282.420
 set start_utilization 0.53
-set aspect_ratio 1.3
 set bank_master fakeram_256x128
 set regfile_master fakeregfile_64x64
 # Database names escape the brackets of generate blocks.
@@ -35,6 +38,31 @@ set macro_halo 1.0
 set macro_grid_y 2.16
 set west_ports {phy_data[*] phy_lock[*]}
 set east_ports {m_axis_*}
+
+# Pins
+# The west and east buses are placed in groups in bit order. The south edge
+# is placed by position: each group is centred at a share of the width of a
+# floorplan region (west strip, macro block, east strip), west to east, with
+# buses in bit order. A scan group holds the input and output pairs of one
+# domain's chains. Clock and reset pins stand further apart than the rest.
+# scan_clk enters beside the MAC tree, so that in shift the trees are clocked
+# in the order of the data flow, MAC first and link last, and the crossings
+# between domains meet hold by that order rather than by buffers.
+set south_pin_layer M5
+set south_pin_pitch 0.192
+set clock_pin_pitch 1.92
+set south_pin_groups {
+    west  0.30 scan  link
+    west  0.85 clock {lclk_lc link_rst_n lclk_ro}
+    block 0.12 scan  core
+    block 0.38 pins  {test_mode scan_en}
+    block 0.50 clock {sys_hi core_rst_n sys_lo}
+    block 0.70 pins  {reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata}
+    block 0.92 pins  {time_gray}
+    east  0.15 clock {scan_clk}
+    east  0.40 clock {mac_clk mac_rst_n}
+    east  0.80 scan  mac
+}
 # Put the 579 egress pins on both horizontal layers below the reserved M7.
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
@@ -68,7 +96,11 @@ set stack_cut_pitch 0.078
 set stack_m7_end 0.027
 
 # Scan chains
+# Chains per clock domain, from the domains' flop counts (10,442 link, 6,096
+# core and 1,207 MAC flops), so that no chain is longer than 1,205 flops.
+# Each domain's chains take consecutive ports, west to east.
 set scan_chains 16
+set scan_chain_shares {link 9 core 6 mac 1}
 set scan_max_length 1300
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_port_buffer BUFx4_ASAP7_75t_R
@@ -104,6 +136,15 @@ set tree_roots {
     mac  u_clocking.u_mac_test.u_ao
 }
 set macro_clock_pins {clk wclk rclk}
+# Clock cells of each tree, placed together after global placement at the
+# centre of the box round the tree's registers and macros: the test muxes,
+# the rate mux with its control flops and reset synchronizers. The port's
+# buffer then drives the long wire from the pin, and the test mux a short one.
+set clock_cell_groups {
+    core {u_clocking.u_core_test_* u_clocking.u_core_mux.*}
+    link {u_clocking.u_link_test_* u_clocking.u_link_mux.*}
+    mac  {u_clocking.u_mac_test.*}
+}
 # Test muxes ahead of the glitch-free muxes. Each drives its clock gate,
 # and its other loads (the mux control flops, the side's reset synchronizer
 # and the scan lockup latch) hang on one buffer, so they stay clocked ahead
@@ -115,6 +156,7 @@ set clock_side_cells {
     u_clocking.u_link_test_b.u_ao
 }
 set clock_side_buffer BUFx4f_ASAP7_75t_SL
+set scan_clock_branch_buffer BUFx12f_ASAP7_75t_SL
 # Clock cells that the wrappers place, by instance pattern, and the sizes
 # they get. The wrappers use the smallest RVT test mux, clock gate and OR,
 # whose slow edges put the link tree 25 ps over its insertion target. The
@@ -350,26 +392,141 @@ proc save_stage {name} {
     puts "Saved $name"
 }
 
-proc constrain_pins {} {
+# The pin groups are kept in the database, so only the first call sets them.
+proc constrain_pins {{set_groups 1}} {
     global west_ports east_ports
-    set west [get_ports $west_ports]
-    set east [get_ports $east_ports]
-    set edge_ports {}
-    foreach port [concat $west $east] {
-        dict set edge_ports [get_full_name $port] 1
+    set west {}
+    foreach pattern $west_ports {
+        set bus [bus_ports $pattern]
+        if {$set_groups} {
+            set_io_pin_constraint -pin_names $bus -group -order
+        }
+        set west [concat $west $bus]
     }
-    set south {}
-    foreach port [get_ports *] {
-        set name [get_full_name $port]
-        set bterm [[ord::get_db_block] findBTerm $name]
-        if {![dict exists $edge_ports $name] && [$bterm getSigType] ni {POWER GROUND}} {
-            lappend south $port
+    set east {}
+    set east_buses {}
+    foreach pattern $east_ports {
+        foreach port [get_ports $pattern] {
+            dict set east_buses [regsub {\[\d+\]$} [get_full_name $port] {}] 1
         }
     }
-    puts "Pins: [llength $west] west, [llength $east] east, [llength $south] south"
+    foreach bus [dict keys $east_buses] {
+        set ports [bus_ports $bus]
+        if {$set_groups && [llength $ports] > 1} {
+            set_io_pin_constraint -pin_names $ports -group -order
+        }
+        set east [concat $east $ports]
+    }
+    puts "Pins: [llength $west] west, [llength $east] east, in [expr {[llength $west_ports] + [dict size $east_buses]}] buses"
     set_io_pin_constraint -pin_names $west -region left:*
     set_io_pin_constraint -pin_names $east -region right:*
-    set_io_pin_constraint -pin_names $south -region bottom:*
+}
+
+# Ports of a bus or a single port, in bit order
+proc bus_ports {name} {
+    set base [regsub {\[\*\]$} $name {}]
+    set bits {}
+    foreach port [get_ports -quiet "$base\[*\]"] {
+        if {![regexp {\[(\d+)\]$} [get_full_name $port] -> bit]} {
+            error "cannot read the bit of [get_full_name $port]"
+        }
+        lappend bits [list $bit $port]
+    }
+    if {[llength $bits] == 0} {
+        set ports [get_ports -quiet $base]
+        if {[llength $ports] != 1} {
+            error "no port matches $name"
+        }
+        return $ports
+    }
+    return [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]
+}
+
+# Place the south pins by group, centred on a share of a region's width
+proc place_south_pins {regions} {
+    global south_pin_groups south_pin_layer south_pin_pitch clock_pin_pitch scan_chain_shares west_ports east_ports
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $south_pin_layer]
+    set dbu [$block getDbUnitsPerMicron]
+    set pin_width [expr {double([$layer getWidth]) / $dbu}]
+    set pin_depth [expr {4 * $pin_width}]
+    set track_x [[$block findTrackGrid $layer] getGridX]
+    set first_track [expr {double([lindex $track_x 0]) / $dbu}]
+    set track_pitch [expr {double([lindex $track_x 1] - [lindex $track_x 0]) / $dbu}]
+    set first_chain {}
+    set chain 0
+    dict for {domain share} $scan_chain_shares {
+        dict set first_chain $domain $chain
+        incr chain $share
+    }
+    if {abs(round($south_pin_pitch / $track_pitch) * $track_pitch - $south_pin_pitch) > 1e-6 ||
+        abs(round($clock_pin_pitch / $track_pitch) * $track_pitch - $clock_pin_pitch) > 1e-6} {
+        error "the south pin pitches are not whole multiples of the $south_pin_layer track pitch $track_pitch um"
+    }
+    set placed 0
+    set previous_end 0.0
+    foreach {region share kind members} $south_pin_groups {
+        switch $kind {
+            scan {
+                set names {}
+                set first [dict get $first_chain $members]
+                for {set chain $first} {$chain < $first + [dict get $scan_chain_shares $members]} {incr chain} {
+                    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+                }
+                set ports [lmap name $names {get_ports $name}]
+                set pitch $south_pin_pitch
+            }
+            clock {
+                set ports [lmap name $members {get_ports $name}]
+                set pitch $clock_pin_pitch
+            }
+            pins {
+                set ports {}
+                foreach name $members {
+                    set ports [concat $ports [bus_ports $name]]
+                }
+                set pitch $south_pin_pitch
+            }
+            default {
+                error "unknown pin group kind $kind"
+            }
+        }
+        lassign [dict get $regions $region] low high
+        set center [expr {$low + $share * ($high - $low)}]
+        set start [expr {$first_track + [snap_down [expr {$center - $pitch * ([llength $ports] - 1) / 2.0 - $first_track}] $track_pitch]}]
+        if {$start < $previous_end + $south_pin_pitch} {
+            error "the south pin group at $region $share overlaps the group before it"
+        }
+        set x $start
+        foreach port $ports {
+            place_pin -pin_name [get_full_name $port] -layer $south_pin_layer \
+                -location [list $x [expr {$pin_depth / 2}]] -pin_size [list $pin_width $pin_depth]
+            set x [expr {$x + $pitch}]
+            incr placed
+        }
+        set previous_end [expr {$x - $pitch}]
+        puts [format "South pins %-6s %.2f %-5s %3d pins from %.3f to %.3f um" $region $share $kind \
+            [llength $ports] $start $previous_end]
+    }
+    set south 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set edge_port 0
+        foreach pattern [concat $west_ports $east_ports] {
+            if {[string match [regsub {\[\*\]$} $pattern {}] [regsub {\[\d+\]$} $name {}]]} {
+                set edge_port 1
+            }
+        }
+        if {!$edge_port} {
+            incr south
+        }
+    }
+    if {$placed != $south} {
+        error "placed $placed south pins of $south"
+    }
 }
 
 proc check_supplies {cells_on_rows} {
@@ -447,6 +604,44 @@ proc tree_root_net {root} {
         error "cannot find the tree root $root"
     }
     return [[$inst findITerm Y] getNet]
+}
+
+# Move each tree's clock cells to the centre of its sinks
+proc place_clock_cells {} {
+    global tree_roots clock_cell_groups
+    set block [ord::get_db_block]
+    dict for {domain patterns} $clock_cell_groups {
+        set x_min 1e18
+        set y_min 1e18
+        set x_max -1e18
+        set y_max -1e18
+        foreach iterm [clock_tree_pins [tree_root_net [dict get $tree_roots $domain]]] {
+            set box [[$iterm getInst] getBBox]
+            set x_min [expr {min($x_min, [$box xMin])}]
+            set y_min [expr {min($y_min, [$box yMin])}]
+            set x_max [expr {max($x_max, [$box xMax])}]
+            set y_max [expr {max($y_max, [$box yMax])}]
+        }
+        set x [expr {($x_min + $x_max) / 2}]
+        set y [expr {($y_min + $y_max) / 2}]
+        set moved 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    $inst setLocation $x $y
+                    incr moved
+                    break
+                }
+            }
+        }
+        if {$moved == 0} {
+            error "no clock cell matches $patterns"
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        puts [format "Clock cells %-4s %2d cells at %.1f %.1f um, the centre of the sinks" $domain $moved \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
 }
 
 # Early and late arrival of the rising clock edge at a pin
@@ -537,6 +732,41 @@ proc report_scenes {file} {
 }
 
 # Count the violations in a router report
+# Count what fails over every scene: failing setup and hold ends from the
+# scene table, and slew, capacitance and fanout limits in each mode
+proc timing_failures {file} {
+    global timing_modes
+    report_scenes $file
+    set failures [dict create setup 0 hold 0 slew 0 capacitance 0 fanout 0]
+    set stream [open $file]
+    gets $stream
+    set rows 0
+    while {[gets $stream line] >= 0} {
+        if {![regexp {^\S+\s+\S+\s+\S+\s+(\d+)\s+\S+\s+\S+\s+(\d+)$} $line -> setup hold]} {
+            error "cannot read the scene line '$line' of $file"
+        }
+        dict incr failures setup $setup
+        dict incr failures hold $hold
+        incr rows
+    }
+    close $stream
+    if {$rows != [llength [timing_scenes]]} {
+        error "$file has $rows scenes, [llength [timing_scenes]] expected"
+    }
+    foreach mode $timing_modes {
+        set_mode $mode
+        dict incr failures slew [sta::max_slew_violation_count]
+        dict incr failures capacitance [sta::max_capacitance_violation_count]
+        dict incr failures fanout [sta::max_fanout_violation_count]
+    }
+    set_mode [main_mode]
+    return $failures
+}
+
+proc format_failures {failures} {
+    return [join [lmap {kind count} $failures {format "%d %s" $count $kind}] ", "]
+}
+
 proc route_violations {file} {
     if {![file exists $file]} {
         error "the router wrote no report $file"

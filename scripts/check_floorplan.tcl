@@ -46,6 +46,10 @@ if {[catch {
     set aspect [expr {$height / $width}]
     result [expr {abs($aspect - $target_aspect_ratio) < 0.01}] aspect_ratio \
         [format "%.3f x %.3f um, height over width %.3f (target %.2f)" $width $height $aspect $target_aspect_ratio]
+    result [expr {abs($width - $die_width) < 1e-6 && abs($height - $die_height) < 1e-6 &&
+                  [$die xMin] == 0 && [$die yMin] == 0}] outline \
+        [format "die %.3f x %.3f um at the origin, %.0f um2 (fixed at %.3f x %.3f)" $width $height \
+        [expr {$width * $height}] $die_width $die_height]
 
     # Sort the instances
     set macros {}
@@ -118,6 +122,54 @@ if {[catch {
     }
     result [expr {[llength $misplaced] == 0}] pin_sides \
         "[dict get $counts west] west, [dict get $counts east] east, [dict get $counts south] south; misplaced: [lrange $misplaced 0 9]"
+
+    # Check the south pin order against the groups of the settings
+    set expected {}
+    set first_chain 0
+    dict for {domain share} $scan_chain_shares {
+        dict set chain_start $domain $first_chain
+        incr first_chain $share
+    }
+    foreach {region share kind members} $south_pin_groups {
+        if {$kind eq "scan"} {
+            set first [dict get $chain_start $members]
+            for {set chain $first} {$chain < $first + [dict get $scan_chain_shares $members]} {incr chain} {
+                lappend expected "scan_in\[$chain\]" "scan_out\[$chain\]"
+            }
+            continue
+        }
+        foreach member $members {
+            set bits {}
+            foreach bterm [$block getBTerms] {
+                if {[regexp {^([^\[]+)(?:\[(\d+)\])?$} [$bterm getName] -> base bit] && $base eq $member} {
+                    lappend bits [list [expr {$bit eq "" ? -1 : $bit}] [$bterm getName]]
+                }
+            }
+            if {[llength $bits] == 0} {
+                lappend expected "$member (missing)"
+            }
+            foreach entry [lsort -integer -index 0 $bits] {
+                lappend expected [lindex $entry 1]
+            }
+        }
+    }
+    set out_of_order {}
+    set previous_x -1
+    foreach name $expected {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            lappend out_of_order "$name (no port)"
+            continue
+        }
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[$box yMin] != [$die yMin] || $x <= $previous_x} {
+            lappend out_of_order $name
+        }
+        set previous_x $x
+    }
+    result [expr {[llength $out_of_order] == 0 && [llength $expected] == [dict get $counts south]}] south_order \
+        "[llength $expected] south pins in [expr {[llength $south_pin_groups] / 4}] groups, west to east; out of order: [lrange $out_of_order 0 9]"
 
     # Check that the macro pins face a channel
     # Every pin of these macros is on the left edge of the master, so an

@@ -24,9 +24,9 @@ if {[catch {
         }
     }
 
-    # Read the routed layout with its parasitics at the slow corner
+    # Read the routed layout with its parasitics at the slow and fast corners
     set timing_modes $check_modes
-    set timing_corners {ss SS}
+    set timing_corners {ss SS ff FF}
     read_libraries $timing_corners
     read_def $def_file
     define_modes
@@ -56,9 +56,8 @@ if {[catch {
                 lappend registers $pin
             }
         }
-        foreach mode $check_modes {
-            set_mode $mode
-            set scene [scene_name $mode ss]
+        foreach scene [timing_scenes] {
+            set_mode [lindex [split $scene _] 0]
             foreach kind {registers macros} {
                 set latencies {}
                 foreach pin [set $kind] {
@@ -73,9 +72,9 @@ if {[catch {
                     [llength $latencies] $kind $earliest $latest [expr {$latest - $earliest}] $latest]
                 if {$kind eq "registers"} {
                     result [expr {$latest - $earliest <= $max_skew && $latest <= $max_insertion}] \
-                        clock_tree_${domain}_$mode "$detail (at most $max_skew and $max_insertion)"
+                        clock_tree_${domain}_$scene "$detail (at most $max_skew and $max_insertion)"
                 } else {
-                    puts "INFO clock_tree_${domain}_$mode: $detail"
+                    puts "INFO clock_tree_${domain}_$scene: $detail"
                 }
             }
         }
