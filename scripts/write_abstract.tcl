@@ -1,4 +1,4 @@
-# Abstract view and constraints of the final layout
+# Abstract view of the final layout
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set view_dir $::env(VIEW_DIR)
@@ -6,15 +6,6 @@ set work_dir $::env(VIEW_WORK_DIR)
 file mkdir $view_dir $work_dir
 
 load_stage 6_final
-set_layer_parasitics
-read_spef $build_dir/6_final.spef
-
-# Write the main mode as the timer holds it on the built trees
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-write_sdc $view_dir/$design_top.sdc
-puts "Wrote $view_dir/$design_top.sdc"
 
 # Open the reserved tracks
 # The reservation obstructions only keep the block's own router off the

@@ -1,9 +1,10 @@
-# Timing view of the final layout at one corner
+# Timing view of the final layout in one mode at one corner
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set view_dir $::env(VIEW_DIR)
 set work_dir $::env(VIEW_WORK_DIR)
 set tag $::env(VIEW_CORNER)
+set mode [main_mode]
 file mkdir $view_dir $work_dir
 
 # Load one corner only
@@ -17,7 +18,7 @@ read_spef $build_dir/6_final.spef
 # Copy the constraints without the input drivers
 # A driver on the clock ports would be counted into every arc of the view.
 set sdc_dir [file dirname $::env(SDC_FILE)]
-set copy_dir $work_dir/constraints_$corner
+set copy_dir $work_dir/constraints_${mode}_$corner
 file mkdir $copy_dir
 set dropped 0
 foreach file [glob -directory $sdc_dir *.sdc *.tcl] {
@@ -42,7 +43,8 @@ set ::clock_tree_built 1
 read_constraints [file join $copy_dir [file tail $::env(SDC_FILE)]]
 set_propagated_clock [all_clocks]
 
-set view_file $view_dir/${design_top}_$tag.lib
-write_timing_model -scene [scene_name [main_mode] $corner] -library_name ${design_top}_$tag \
-    -cell_name $design_top $view_file
+# Write the view with the mode in its name
+set name ${design_top}_${mode}_$tag
+set view_file $view_dir/$name.lib
+write_timing_model -scene [scene_name $mode $corner] -library_name $name -cell_name $design_top $view_file
 puts "Wrote $view_file"
