@@ -54,6 +54,59 @@ apply to this block, which is flat.
 You can run each own step on its own. They read the layout in ``BUILD``
 (``build/dprx``) as it is and never start the flow.
 
+Faults for the own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The faults check of the sign-off command plants each ``[[fault]]`` of
+``signoff/dprx.toml`` in a copy of the project and its build. The own step
+must pass on a clean copy and fail on the planted one with the message
+given. The faults are made by the patch and the scripts in ``tests/faults/``.
+Each script finds its object in the DEF, the netlist or the chain report
+rather than by name, so the faults also hold for a rebuilt layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What is planted
+     - Step
+     - What fails
+   * - ``reset_lost_in_packet``
+     - the RTL loses the reset of ``in_packet`` on the egress read side
+     - ``reset-check``
+     - ``m_axis_tvalid`` stays unknown after the release
+   * - ``scan_chain_broken``
+     - the scan input of the first flop of the first chain in
+       ``reports/scan_chains.txt`` is tied to 0 in ``6_final.v``
+     - ``scan-shift``
+     - that chain does not shift
+   * - ``floorplan_macro_moved``
+     - the first macro of ``2_1_floorplan.def`` is moved 10 um sideways
+     - ``check-floorplan``
+     - ``keep_outs``, because rows lie inside its halo, and
+       ``macro_orientation``, because the channel is no longer 14 um wide
+   * - ``floorplan_pin_side``
+     - the first pin on the west edge of ``2_1_floorplan.def`` is mirrored
+       onto the east edge
+     - ``check-floorplan``
+     - ``pin_sides``
+   * - ``layout_reserved_track``
+     - the first vertical M7 signal wire of ``6_final.def`` is moved onto
+       the nearest reserved track
+     - ``check-layout``
+     - ``reservation_routed``, and ``abstract_covers`` because the abstract
+       has no obstruction there
+   * - ``routing_layer_m8``
+     - the same wire is moved to M8
+     - ``check-floorplan`` on ``6_final.def``
+     - ``routing_layers``
+
+The layout faults call make with ``-o`` on the checked DEF, or on
+``abstract`` for ``check-layout``, so that make takes the built files of
+the copy as they are and rebuilds nothing, whatever their file dates. With
+``-o abstract`` the abstract of the build is checked as it stands, and the
+copy needs no final database.
+
 Scan shift
 ----------
 
@@ -118,27 +171,53 @@ utilization is reported too, with the cells and taps but not the fill.
 Hand-off views
 --------------
 
-``make views`` writes the views to ``build/dprx/views``. The abstract and
-the constraints are written again only when the layout, the script or the
-constraints are newer than the abstract (``make abstract``).
+``make views`` writes the views of the final layout to ``build/dprx/views``
+and then reads them back with ``make check-views``. A view is written again
+only when the content of the final database, the SPEF, the flow settings,
+the constraints, its script or the view itself has changed, and a file that
+is no longer a view is removed. Every Liberty library has the name of its
+file (``dprx_r1_SS``), and its cell is ``dprx``.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Contents
-   * - ``dprx.gds``
-     - the final GDS, with the macros as empty cells
+     - Mode
+     - Corner
+     - Use at the top level
    * - ``dprx.lef``
-     - abstract with pins on M4 to M6, supply pins on M8, and obstructions
-   * - ``dprx_SS.lib``, ``dprx_TT.lib``, ``dprx_FF.lib``
-     - timing views, one corner each
+     - all
+     - all
+     - placement, pins on M4 to M6, supply pins on M8, and obstructions
+   * - ``dprx.gds``
+     - all
+     - all
+     - layout, with the macros as empty cells
    * - ``dprx.v``
+     - all
+     - all
      - final netlist without taps and fill
-   * - ``dprx_SS.spef``
+   * - ``dprx.spef``
+     - all
+     - all
      - parasitics of the final layout
-   * - ``dprx.sdc``
-     - the ``r1`` constraints as the timer holds them on the built trees
+   * - ``dprx_r1.sdc``, ``dprx_r2.sdc``, ``dprx_shift.sdc``
+     - ``r1``, ``r2``, ``shift``
+     - all
+     - the block's constraints, for timing it with ``dprx.v`` and
+       ``dprx.spef``
+   * - ``dprx_r1_SS.lib``, ``dprx_r1_TT.lib``, ``dprx_r1_FF.lib``
+     - ``r1``
+     - SS, TT, FF
+     - timing of the block at R1
+   * - ``dprx_r2_SS.lib``, ``dprx_r2_TT.lib``, ``dprx_r2_FF.lib``
+     - ``r2``
+     - SS, TT, FF
+     - timing of the block at R2
+   * - ``dprx_shift_SS.lib``, ``dprx_shift_FF.lib``
+     - ``shift``
+     - SS, FF
+     - timing of the scan chains, setup at SS and hold at FF
 
 In the abstract, every layer up to M6 and M8 is obstructed where the block
 has metal, with the shapes merged. M7 is obstructed only by the exact shapes
@@ -146,19 +225,125 @@ of the block's own M7 metal, so the reserved tracks stay open to the top.
 The reservation obstructions of the database are removed before the abstract
 is written, because they only serve the block's own router.
 
-Each timing view is written in a session that has only its corner's Liberty
-loaded, from a copy of the constraints without the ``set_driving_cell``
-line. A driver on the clock ports would otherwise be counted into every arc.
-The kit gives one set of extraction rules, so ``dprx_SS.spef`` serves the
-other corners as well.
+Each constraints view is written by the timer after it has read the mode's
+committed constraints on the built trees, at the slow corner in a session
+of its own. The port budgets appear in it as plain numbers against a
+``-reference_pin``, the clock pin of the register nearest the mean clock
+arrival. The file therefore needs none of the procedures that the committed
+constraints source, and it names pins of ``dprx.v``.
+
+Each timing view is written in a session that has only its own mode and
+corner loaded. With several corners loaded, the fast view would take the
+slow clock-to-output delay, which hides hold at the top. The view is written
+from a copy of the constraints without the ``set_driving_cell`` line,
+because a driver on the clock ports would otherwise be counted into every
+arc. The timing views leave out the bounds that name their ends with
+``-to``, so the top must give those paths exceptions of its own.
+
+The kit gives one set of extraction rules, so ``dprx.spef`` serves every
+corner.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs in the viewer, not in the router that wrote the
+views. It checks each view as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Check
+   * - ``file_NAME``
+     - the file is there and not empty, and the SPEF names ``dprx`` in its
+       header
+   * - ``netlist``
+     - ``dprx.v`` links on the kit's slow libraries and the macro views
+   * - ``sdc_MODE_sources``, ``sdc_MODE_read``
+     - the constraints view has no ``source`` line, and it reads on the
+       netlist without a warning and defines every clock that it creates
+   * - ``clocks_MODE``
+     - the clocks of the constraints view are the clocks of the paths
+       below
+   * - ``lef_VIEW``, ``liberty_VIEW``, ``library_VIEW``
+     - the abstract and the timing view read without a warning, and the
+       library has the file's name
+   * - ``pins_VIEW``
+     - the abstract and the timing view have the same pins
+   * - ``link_VIEW``
+     - a wrapper that connects every pin of the block to a port of the
+       same name links with the block as ``u_block``
+   * - ``path_CLOCK_PORT_SIDE``
+     - the path below is found, starts and ends where expected, passes the
+       block's pin, and gives the arc and a slack
+
+Each timing view is read in a session of its own. Every clock of the
+constraints view is created on the wrapper port of its name with its
+period, and each port below gets a budget of 0 against its clock. An input
+is timed from the wrapper port to the block's setup arc (``max``) and hold
+arc (``min``). An output is timed from the block's clock pin through its
+clock-to-output arc to the wrapper port. The slack is reported but not
+judged, because a budget of 0 is no real budget. A hold arc therefore shows
+as negative slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock in ``r1``
+     - Clock in ``r2``
+     - Input
+     - Output
+   * - ``sys_hi``
+     - ``sys_lo``
+     - ``reg_req`` (setup only)
+     - ``reg_ack``
+   * - ``sys_lo``
+     - ``sys_hi``
+     - ``core_rst_n``
+     - none
+   * - ``lclk_lc``
+     - ``lclk_ro``
+     - ``phy_data[0]``
+     - none
+   * - ``lclk_ro``
+     - ``lclk_lc``
+     - ``link_rst_n``
+     - none
+   * - ``mac_clk``
+     - ``mac_clk``
+     - ``m_axis_tready``
+     - ``m_axis_tdata[0]``
+
+In ``shift``, ``scan_clk`` is timed from ``scan_in[0]`` and to
+``scan_out[0]``. The register port inputs have no hold arc, and in each
+rate the idle clock reaches only the reset synchronizers of its mux side, so
+those clocks are timed from a reset input.
+
+A file that is missing, a view that does not read, a path that is not found
+and a report that cannot be parsed each fail. The check was seen to fail on
+a copy of the views in which ``tests/faults/drop_view_arc.py`` had removed
+the arcs of ``phy_data[0]`` from ``lclk_lc`` in ``dprx_r1_SS.lib``. The
+check of that view failed both paths of ``lclk_lc`` and passed its other
+items. It also failed on a missing ``dprx_r2_FF.lib`` and on a
+``dprx_shift_SS.lib`` that was cut short. You can check another folder of
+views with ``CHECK_VIEW_DIR=FOLDER``.
+
+The check times one port for each clock and side, so a view that has lost
+the arcs of any other port still passes.
 
 Known limits
 ------------
 
-``scripts/check_floorplan.tcl`` cannot run on a routed DEF yet. Its check of
-the routing layers asks a wire for its shapes with a call that the installed
-OpenROAD does not have, so ``check-layout`` fails on the final DEF until
-that script is changed.
+``scripts/check_floorplan.tcl`` reads the shapes of routed wires through
+``odb::dbWireShapeItr``, which the router has and the installed OpenROAD
+does not. Run it through ``make check-floorplan`` or ``make check-layout``,
+which start it in the router. On the final DEF of run 16 every item passes,
+and on a copy of that DEF with one M7 signal wire moved to M8,
+``routing_layers`` fails and names the net (fault ``routing_layer_m8``).
+
+The floorplan check's ``reservation_clear`` holds only supply shapes and
+pins to the reserved M7 tracks. Signal wires on them are found by
+``reservation_routed`` of the layout check.
 
 The reset check runs on the RTL alone. A register without a reset that
 clears itself within a few cycles after the release is not found.

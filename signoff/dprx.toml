@@ -116,3 +116,45 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
+
+# Faults for the own checks
+[[fault]]
+name = "reset_lost_in_packet"
+patch = "tests/faults/egress_packet_no_reset.patch"
+command = "make reset-check SIM_THREADS=1"
+says = "m_axis_tvalid unknown"
+
+[[fault]]
+name = "scan_chain_broken"
+build = "python3 tests/faults/break_scan_chain.py"
+command = "make scan-shift SIM_THREADS=1"
+says = "1 chains do not shift"
+needs = ["build/dprx/6_final.v"]
+
+[[fault]]
+name = "floorplan_macro_moved"
+build = "python3 tests/faults/edit_def.py moved_macro build/dprx/2_1_floorplan.def"
+command = "make -o build/dprx/2_1_floorplan.def check-floorplan CHECK_DEF=build/dprx/2_1_floorplan.def THREADS=1"
+says = "FAIL keep_outs"
+needs = ["build/dprx/2_1_floorplan.def"]
+
+[[fault]]
+name = "floorplan_pin_side"
+build = "python3 tests/faults/edit_def.py pin_side build/dprx/2_1_floorplan.def"
+command = "make -o build/dprx/2_1_floorplan.def check-floorplan CHECK_DEF=build/dprx/2_1_floorplan.def THREADS=1"
+says = "FAIL pin_sides"
+needs = ["build/dprx/2_1_floorplan.def"]
+
+[[fault]]
+name = "layout_reserved_track"
+build = "python3 tests/faults/edit_def.py reserved_track build/dprx/6_final.def"
+command = "make -o abstract check-layout THREADS=1"
+says = "FAIL reservation_routed"
+needs = ["build/dprx/2_1_floorplan.def", "build/dprx/6_final.def", "build/dprx/6_final.spef", "build/dprx/views/dprx.lef"]
+
+[[fault]]
+name = "routing_layer_m8"
+build = "python3 tests/faults/edit_def.py wire_on_m8 build/dprx/6_final.def"
+command = "make -o build/dprx/6_final.def check-floorplan CHECK_DEF=build/dprx/6_final.def THREADS=1"
+says = "FAIL routing_layers"
+needs = ["build/dprx/6_final.def"]

@@ -1,0 +1,133 @@
+# Layout faults in a DEF
+
+import os
+import re
+import sys
+
+SETTINGS = "flow/settings.tcl"
+temporary = None
+
+
+def fail(message):
+    print(f"edit_def: {message}")
+    if temporary and os.path.exists(temporary):
+        os.remove(temporary)
+    sys.exit(1)
+
+
+# Read a setting of the flow as a list of words
+def setting(name):
+    with open(SETTINGS) as stream:
+        match = re.search(rf"^set {name} \{{?([^}}\n]*)\}}?$", stream.read(), re.MULTILINE)
+    if match is None:
+        fail(f"no setting {name} in {SETTINGS}")
+    return match.group(1).split()
+
+
+macro_masters = setting("macro_masters")
+reserved_layer = setting("reserved_layer")[0]
+reserved_every = int(setting("reserved_every")[0])
+reserved_phase = int(setting("reserved_phase")[0])
+
+point = r"\( (-?\d+) (-?\d+) \)"
+die_pattern = re.compile(rf"^DIEAREA {point} {point} ;")
+tracks_pattern = re.compile(rf"^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER {reserved_layer} ;")
+component_pattern = re.compile(rf"^(\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED) ){point}(.*)$")
+pin_pattern = re.compile(r"^\s*- (\S+) \+ NET .*\+ USE SIGNAL")
+pin_layer_pattern = re.compile(rf"^\s*\+ LAYER \S+ {point} {point}")
+pin_place_pattern = re.compile(rf"^(\s*\+ (?:FIXED|PLACED) ){point}( N ;.*)$")
+wire_pattern = re.compile(rf"^(\s*(?:\+ ROUTED|NEW) ){reserved_layer} {point} \( \* (-?\d+) \)\s*$")
+state = {"section": None, "die": None, "tracks": None, "pin": None, "pin_left": None, "net": None}
+
+
+# Move the first macro 10 um sideways, away from the nearer die edge
+def moved_macro(line):
+    match = component_pattern.match(line)
+    if state["section"] != "COMPONENTS" or not match or match.group(3) not in macro_masters:
+        return None
+    x, y = int(match.group(4)), int(match.group(5))
+    die = state["die"]
+    shift = -10000 if x - die[0] > die[2] - x else 10000
+    text = f"macro {match.group(2)} moved from x {x} to {x + shift}"
+    return f"{match.group(1)}( {x + shift} {y} ){match.group(6)}\n", text
+
+
+# Mirror the first pin of the west edge onto the east edge
+def pin_side(line):
+    if state["section"] != "PINS":
+        return None
+    if line.lstrip().startswith("- "):
+        match = pin_pattern.match(line)
+        state["pin"], state["pin_left"] = match.group(1) if match else None, None
+    elif state["pin"] is None:
+        return None
+    elif match := pin_layer_pattern.match(line):
+        state["pin_left"] = int(match.group(1))
+    elif state["pin_left"] is not None and (match := pin_place_pattern.match(line)):
+        x, y = int(match.group(2)), int(match.group(3))
+        die = state["die"]
+        if x + state["pin_left"] == die[0]:
+            text = f"pin {state['pin']} moved from x {x} on the west edge to {die[2] - x} on the east edge"
+            return f"{match.group(1)}( {die[2] - x} {y} ){match.group(4)}\n", text
+        state["pin"] = None
+    return None
+
+
+# Shift the first vertical signal wire on the reserved layer onto the nearest reserved track
+def reserved_track(line):
+    match = wire_pattern.match(line)
+    if state["section"] != "NETS" or not match:
+        return None
+    if state["tracks"] is None:
+        fail(f"no {reserved_layer} tracks in {def_file}")
+    x = int(match.group(2))
+    nearest = min(state["tracks"][reserved_phase::reserved_every], key=lambda track: abs(track - x))
+    text = f"{reserved_layer} wire of {state['net']} moved from x {x} to the reserved track at x {nearest}"
+    return f"{match.group(1)}{reserved_layer} ( {nearest} {match.group(3)} ) ( * {match.group(4)} )\n", text
+
+
+# Put the first vertical signal wire of the reserved layer, the top signal layer, on M8
+def wire_on_m8(line):
+    match = wire_pattern.match(line)
+    if state["section"] != "NETS" or not match:
+        return None
+    text = f"{reserved_layer} wire of {state['net']} at x {match.group(2)} moved to M8"
+    return f"{match.group(1)}M8 ( {match.group(2)} {match.group(3)} ) ( * {match.group(4)} )\n", text
+
+
+FAULTS = {"moved_macro": moved_macro, "pin_side": pin_side, "reserved_track": reserved_track, "wire_on_m8": wire_on_m8}
+if len(sys.argv) != 3 or sys.argv[1] not in FAULTS:
+    fail(f"usage: edit_def.py {'|'.join(FAULTS)} DEF")
+fault, def_file = sys.argv[1:]
+edit = FAULTS[fault]
+
+# Copy the DEF line by line, changing the first object that fits
+temporary = def_file + ".edit"
+done = None
+try:
+    with open(def_file) as source, open(temporary, "w") as target:
+        for line in source:
+            word = line.split(None, 1)[0] if line.strip() else ""
+            if word in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                state["section"] = word
+            elif word == "END":
+                state["section"] = None
+            elif word == "-" and state["section"] == "NETS":
+                state["net"] = line.split()[1]
+            elif match := die_pattern.match(line):
+                state["die"] = [int(value) for value in match.groups()]
+            elif match := tracks_pattern.match(line):
+                start, count, step = (int(value) for value in match.groups())
+                state["tracks"] = [start + index * step for index in range(count)]
+            if state["die"] is None and state["section"]:
+                fail(f"no DIEAREA ahead of {state['section']} in {def_file}")
+            if done is None and (result := edit(line)):
+                line, done = result
+            target.write(line)
+except OSError as error:
+    fail(f"cannot edit {def_file}: {error.strerror}")
+
+if done is None:
+    fail(f"found nothing for {fault} in {def_file}")
+os.replace(temporary, def_file)
+print(f"edit_def: {fault}: {done} in {def_file}")
