@@ -397,7 +397,7 @@ core). The floorplan follows the data flow from west to east.
      - packetizer, 8 register files in a column, MAC-side logic, egress port registers
    * - South band
      - full width, about 30 um tall
-     - clock muxes, reset synchronizers, register port, time count, scan ports
+     - register port, time count, the pins' buffers and the scan ports; the clock muxes sit at the centre of their trees
 
 In the macro block the columns form three facing pairs. In each pair the
 west column is mirrored so that its pins face east and the east column is
@@ -421,11 +421,18 @@ Power grid
 Followpin rails run on M1 and M2, and a mesh of M5 and M6 straps covers the
 core and the macros, whose power pins are M4 stripes. M7 carries only the
 vias between M6 and M8, on unreserved tracks. M8 straps are the block's
-power pins. At the slow corner the block draws about 100 mW, 54 mW of it in
-the macros (16 x 3.0 mW and 8 x 0.8 mW), or about 160 mA on each rail at
-0.63 V. A drop of 3% (19 mV) therefore needs an effective grid resistance
-below 0.12 ohm. The static drop is analysed with feed points where the
-chip's M9 grid lands on the M8 straps.
+power pins. The first sign-off of the routed layout (run 15) measured 156.3
+mW at the slow corner, of which 137.0 mW is in the macros, counting their
+Liberty power and the power stated for them (3.0 mW for each of the 16 SRAMs
+and 0.8 mW for each of the 8 register files). That is about 250 mA on each
+rail at 0.63 V, so a drop of 3% (19 mV) needs an effective grid resistance
+below 0.076 ohm. The static drop was analysed with each net fed over its M8
+pin straps, every strap held at the supply along its whole length, and came
+to 2.23% (14.0 mV). The chip's M9 grid is not part of that analysis. For the
+figure to hold, the chip must land M9 straps of each net on every M8 pin
+strap of that net, with vias at each crossing, at a pitch that keeps the
+drop along the M8 between landings small. The integration notes give the
+pattern and the margin that is left.
 
 Timing plan
 -----------

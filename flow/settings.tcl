@@ -63,7 +63,8 @@ set south_pin_groups {
     east  0.40 clock {mac_clk mac_rst_n}
     east  0.80 scan  mac
 }
-# Put the 579 egress pins on both horizontal layers below the reserved M7.
+# Horizontal pins may use both layers below the reserved M7. In bit order
+# the 579 egress pins fit on M4 alone.
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 set tap_master TAPCELL_ASAP7_75t_[lindex $vt_flavours 0]

@@ -1,0 +1,530 @@
+PITON-DPRX integration notes
+============================
+
+``dprx`` is placed on the chip as a hard macro, one copy for each of the
+two DisplayPort inputs. Each copy takes four lanes from its PHY on the west
+edge and sends RTP/UDP packets to its 100GbE MAC from the east edge. Its
+clocks, resets, register port, time count and scan ports are on the south
+edge, and its supplies are M8 straps across the whole block. Two functional
+rates (R1 and R2) and scan shift are closed on one layout, so you integrate
+one set of views for all three modes.
+
+Several tables below are generated from the final layout by ``make
+pin-table`` and ``make clock-insertion`` and are included here. Each names
+the layout that it was measured on by the SHA-256 digest of its final DEF.
+After a new layout you must run both targets again before you use these
+tables.
+
+Views
+-----
+
+``make views`` writes the views from the final layout into
+``build/dprx/views``. They are described in the sign-off and hand-off
+document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use at the top level
+   * - ``dprx.lef``
+     - placement, pins and blockages
+   * - ``dprx_r1_SS.lib``, ``dprx_r1_TT.lib``, ``dprx_r1_FF.lib``
+     - timing at R1, one corner each, on the built trees
+   * - ``dprx_r2_SS.lib``, ``dprx_r2_TT.lib``, ``dprx_r2_FF.lib``
+     - timing at R2
+   * - ``dprx_shift_SS.lib``, ``dprx_shift_FF.lib``
+     - timing of scan shift, setup at SS and hold at FF
+   * - ``dprx_r1.sdc``, ``dprx_r2.sdc``, ``dprx_shift.sdc``
+     - the constraints of each mode as the block was closed, with the port
+       budgets as numbers
+   * - ``dprx.v``
+     - netlist for simulation and equivalence
+   * - ``dprx.spef``
+     - parasitics, which serve every corner because the PDK has one set of extraction rules
+   * - ``dprx.gds``
+     - layout, with the SRAM and register file macros as empty cells
+
+``make views`` reads every view back before it ends: each Liberty file
+with the LEF around a small wrapper, timing one path per clock through the
+block's arcs, and each SDC on the netlist.
+
+The timing views carry none of the bounds that name their end points with
+``-to``. You must give the top level its own exceptions for the paths to
+``reg_ack``, ``reg_rdata`` and ``scan_out``, from ``mac_rst_n`` to
+``m_axis_tvalid``, and from the reset pins into the reset synchronizers.
+
+Pin order
+---------
+
+The pins follow the data flow. The PHY lanes enter on the west edge, where
+the lane front ends and the PHY input registers sit in the west strip. The
+egress stream leaves from the east edge, next to the register files and
+the output registers of the east strip. Every other port is on the south
+edge, below the domain that takes each group. The clock muxes of each
+tree sit at the centre of that tree's registers, and the pin's own buffer
+drives the wire up to them. The north edge has no pins. South pins are on
+M5, and west and east pins on the horizontal layers below the reserved M7
+(M4 and M6). The table gives the layer of each pin.
+
+On the south edge the ports are placed in groups. From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Why it sits there
+   * - link scan
+     - ``scan_in`` and ``scan_out`` of the link-domain chains
+     - the link chains lie in the west strip and start and end at its bottom
+   * - link clocks
+     - ``lclk_lc``, ``link_rst_n``, ``lclk_ro``
+     - under the west strip, near the link clock mux and the link tree
+   * - core scan
+     - ``scan_in`` and ``scan_out`` of the core-domain chains
+     - the core domain begins east of the west strip, and its chains take the ports after the link chains
+   * - test control
+     - ``test_mode``, ``scan_en``
+     - mid-way, since ``test_mode`` reaches all five test muxes and ``scan_en`` every scan flip-flop
+   * - core clocks
+     - ``sys_hi``, ``core_rst_n``, ``sys_lo``
+     - under the core clock mux
+   * - register port
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - beside the register port's synchronizer, which keeps the asynchronous paths short
+   * - time count
+     - ``time_gray``
+     - beside its synchronizer
+   * - scan clock
+     - ``scan_clk``
+     - beside the MAC tree, so that in shift the MAC tree is clocked first
+       and the link tree last, in the order of the data flow, which keeps
+       hold on the paths between domains
+   * - MAC clock
+     - ``mac_clk``, ``mac_rst_n``
+     - toward the east strip, where the MAC tree and its registers are
+   * - MAC scan
+     - ``scan_in`` and ``scan_out`` of the MAC chain
+     - under the east strip, where the MAC chain lies
+
+The core and link resets stand between the two clock pins of their mux, and
+clock and reset pins stand further apart than the other pins, which leaves
+room to shield your clock wires. Buses are placed in bit order. Which chain
+serves which domain is listed under "Scan chains" below.
+
+The table that follows is generated from the final DEF. It gives every
+port's edge, layer, position and order, and it states whether the layout
+follows the group order above and whether each bus keeps its bits in
+monotonic order. Where a bus is not monotonic, its bits are listed in
+shorter runs or one by one, so that you can still find each of them.
+
+.. include:: pin_order.rst
+   :start-after: .. pins start
+   :end-before: .. pins end
+
+Clocks
+------
+
+Every clock enters on a port of its own name. The five functional clocks
+each pass a test mux, which selects ``scan_clk`` in test mode. The core
+clock is then a glitch-free mux of ``sys_hi`` and ``sys_lo``, and the link
+clock one of ``lclk_lc`` and ``lclk_ro``. ``mac_clk`` passes its test mux
+alone. One clock tree hangs on each mux output and serves both rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - In ``r1``
+     - In ``r2``
+     - In ``shift``
+   * - ``sys_hi``
+     - 1.125 GHz
+     - core clock
+     - its own side of the core mux only
+     - held low
+   * - ``sys_lo``
+     - 750 MHz
+     - its own side of the core mux only
+     - core clock
+     - held low
+   * - ``lclk_lc``
+     - 625 MHz
+     - link clock
+     - its own side of the link mux only
+     - held low
+   * - ``lclk_ro``
+     - 312.5 MHz
+     - its own side of the link mux only
+     - link clock
+     - held low
+   * - ``mac_clk``
+     - 322.265625 MHz
+     - MAC clock
+     - MAC clock
+     - held low
+   * - ``scan_clk``
+     - 100 MHz
+     - held low
+     - held low
+     - every tree
+
+The idle source of a mux clocks only two control flip-flops and a reset
+synchronizer on its own side. It may stop, but it must stop low, and it must
+run again before you switch to it. The block was closed with a setup
+uncertainty of 3% of each period and a hold uncertainty of 8 ps, so the
+jitter of your sources must fit in these. Every clock port was closed driven by ``BUFx4_ASAP7_75t_R``, like
+the other inputs.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Use the table below to balance your own trees against the block. The
+earliest and latest registers bound the block's skew, and the reference
+table gives the edge from which every port budget of that clock counts (see
+"Port timing"). The figures are nominal, with no derates, so add your own
+on-chip variation.
+
+.. include:: clock_insertion.rst
+   :start-after: .. clocks start
+   :end-before: .. clocks end
+
+Rate switch
+~~~~~~~~~~~
+
+``CLK_CTRL`` selects the rate. ``CORE_SEL`` (bit 0) and ``LINK_SEL`` (bit 1)
+at 1 select ``sys_lo`` and ``lclk_ro``, and ``CORE_ON_LO`` (bit 8) and
+``LINK_ON_RO`` (bit 9) report the source that each mux runs on. A mux first
+stops the old clock on its low phase and then starts the new one. Both
+sources of a mux must therefore run throughout a switch, and the old source
+must keep running until ``CLK_CTRL`` reports the new selection. A switch of
+the link mux aborts the line being received, so the link is retrained
+around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - R1 to R2
+     - R2 to R1
+   * - 1. Start the new sources and keep the old ones running.
+     - ``sys_lo``, ``lclk_ro``
+     - ``sys_hi``, ``lclk_lc``
+   * - 2. Have the PHY drop ``phy_lock`` on every lane.
+     - the line being received is aborted and counted in ``LINES_ABORTED``
+     - the same
+   * - 3. Write ``CLK_CTRL``.
+     - ``0x00000003``
+     - ``0x00000000``
+   * - 4. Read ``CLK_CTRL`` until it reports the new selection.
+     - ``0x00000303``
+     - ``0x00000000``
+   * - 5. Stop the old sources if you wish, low.
+     - ``sys_hi``, ``lclk_lc``
+     - ``sys_lo``, ``lclk_ro``
+   * - 6. Retrain the PHY on the new word clock.
+     - UHBR10 on ``lclk_ro``
+     - UHBR20 on ``lclk_lc``
+
+After step 6 the lanes regain block lock, the link aligns on the next ALIGN
+blocks (``LINK_STATUS`` bit 8), and reception restarts at the next line
+start. Packets issued before the switch are still sent. The switch test runs
+this sequence in the middle of a line, both ways, with both select bits in
+one write and a pause of 20 link clock cycles between steps 4 and 6.
+
+Resets and test
+---------------
+
+Each domain has its own active-low reset pin. A reset asserts at once,
+whatever the clock is doing, and the domain leaves reset a few of its own
+clock cycles after the pin rises, through synchronizers. You can therefore
+release a reset without regard to any clock edge. The interface document
+gives the full effect of each reset under "Resets".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Resets
+     - While it is low
+     - The clock that must run when it rises
+   * - ``core_rst_n``
+     - registers, so both muxes select R1, and the core side of the block
+     - the core clock is stopped and ``reg_ack`` is low
+     - ``sys_hi``
+   * - ``link_rst_n``
+     - lanes, deskew, the link side of the link-to-core FIFO
+     - the link clock is stopped and the line being received is aborted
+     - ``lclk_lc``, or ``lclk_ro`` if the core is out of reset with ``LINK_SEL`` at 1
+   * - ``mac_rst_n``
+     - the MAC side of the egress FIFO and the output stage
+     - ``m_axis_tvalid`` is low and the packets in the egress FIFO are discarded
+     - ``mac_clk``
+
+At power-up, with ``test_mode`` at 0, hold all three resets low until
+``sys_hi``, ``lclk_lc`` and ``mac_clk`` run, and release them together. This
+is the only power-up sequence that has been simulated. After that you may
+pulse any one reset alone, in any order, because each crossing FIFO is reset
+from either side and waits for the other side's pointer to read zero. The
+testbench runs ``reset_link``, ``reset_core`` and ``reset_mac`` pulse each
+reset alone, in R1.
+
+Note that a core reset selects R1 on the link mux too. If you reset the core
+in R2, both link clocks must run until the link mux has moved to
+``lclk_lc``, and the link must then be retrained at UHBR20, or switched to
+R2 again as under "Rate switch". Software must write the configuration again
+after every core reset.
+
+Test mode and scan enable
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` at 1 puts ``scan_clk`` on every tree, forces the clock mux
+gates so that no scan flip-flop can stop a clock, and hands each domain
+reset straight to its pin. It is static. Change it only while all three
+resets are low. The test muxes are plain gates and can pass a short pulse
+to every tree while ``test_mode`` changes, which is harmless only while the
+domains are in reset. A shift leaves scan data in every register, the mux
+control flip-flops included, so assert all three resets again before you
+return to functional mode.
+
+``scan_en`` at 1 shifts the chains and at 0 captures. It also drives the
+test enable of every clock gate. The shift constraints hold it at 1, so it
+is never timed as a signal. Change it with ``scan_in``, after a rising
+``scan_clk`` edge, and let it settle at its last pin before the next rising
+edge, with the flip-flops' setup to spare. The delay measured on the final
+layout is:
+
+.. include:: clock_insertion.rst
+   :start-after: .. scan enable start
+   :end-before: .. scan enable end
+
+Capture cycles run on ``scan_clk`` at 100 MHz. The shift constraints check
+every functional path against ``scan_clk``, because the scan flip-flops keep
+their data checks in both states of ``SE``. No mode times a capture cycle
+with ``scan_en`` at 0, so the clock gate enables and ``scan_en`` itself are
+not checked for capture.
+
+Scan chains
+~~~~~~~~~~~
+
+Each of the 16 chains lies in one clock domain. Two chains start with the
+control flip-flops of a rate mux, followed by a lockup latch. The scan
+flip-flops have only an inverted output, so a chain with an odd number of
+flip-flops gives its data at ``scan_out`` inverted.
+
+.. include:: pin_order.rst
+   :start-after: .. chains start
+   :end-before: .. chains end
+
+Tester timing
+~~~~~~~~~~~~~
+
+The ``shift`` constraints assume the tester below. Port times count from
+the ``scan_clk`` edge at the block's registers, given for ``shift`` in the
+reference table under "Insertion delay".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumed
+   * - ``scan_clk``
+     - 10,000 ps period, 300 ps setup uncertainty, 8 ps hold uncertainty
+   * - ``test_mode``, ``scan_en``
+     - held at 1 while shifting
+   * - ``scan_in``
+     - changes from 0 to 3,000 ps after the edge
+   * - ``scan_out``
+     - strobed in the last 3,000 ps before the next edge, and stable until that edge
+   * - ``core_rst_n``, ``link_rst_n``, ``mac_rst_n``
+     - held at 1
+   * - functional clocks
+     - held at 0
+   * - ``phy_*``, ``m_axis_tready``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``time_gray``
+     - held at 0
+   * - functional outputs
+     - masked, and bounded at one ``scan_clk`` period
+
+The sign-off configuration holds the scan port budgets to these figures:
+the minimum delay of ``scan_in`` and ``scan_out`` must be at most 0 and the
+maximum at least 3.0 ns.
+
+Port timing
+-----------
+
+Every port budget of a synchronous port counts from the edge of its clock at
+the block's registers, that is the mean latency in the reference table under
+"Insertion delay". Balance your launching and capturing registers to that
+edge, and the budgets below are yours. Every minimum delay is 0, so an input
+must not change before that edge, and an output does not change before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Block closed to
+     - You must give
+   * - ``phy_data``, ``phy_lock``
+     - west
+     - ``lclk_lc`` in R1, ``lclk_ro`` in R2
+     - input delay at most 640 ps in R1 and 1,280 ps in R2, 40% of the period (sign-off limit 40%)
+     - each change at the pin between 0 and 640 ps (R1) or 1,280 ps (R2) after the edge
+   * - ``m_axis_tready``
+     - east
+     - ``mac_clk``
+     - input delay at most 1,551.52 ps, 50% of the period (sign-off limit 50%)
+     - each change at the pin between 0 and 1,551.52 ps after the edge
+   * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - east
+     - ``mac_clk``
+     - output delay at most 1,400 ps (sign-off limit 1.4 ns)
+     - a capture that needs at most 1,400 ps before the next edge and no hold past it
+   * - ``scan_in``, ``scan_out``
+     - south
+     - ``scan_clk``
+     - 3,000 ps each way
+     - the tester timing above
+
+The outputs were closed against a load of 5 fF, and every input against a
+``BUFx4_ASAP7_75t_R`` driver, which the sign-off limits also fix. Put a
+buffer next to each output pin, and drive each input at least as strongly
+from near its pin.
+
+``m_axis_tvalid`` is also gated by the MAC reset. It falls within one
+``mac_clk`` period (3,103.04 ps) of ``mac_rst_n`` falling at the pin, so
+your MAC sees it by its next edge if your own reset wiring adds little.
+
+Asynchronous ports
+~~~~~~~~~~~~~~~~~~
+
+The register port, the time count and the resets have no clock at the
+boundary. Inside the block each of their paths is bounded by one core
+period (888.9 ps in R1, 1,333.34 ps in R2) from the pin to its first
+register, or from the last register to the pin, with no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - What you must keep
+   * - ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - stable at the pins before ``reg_req`` rises there, and until ``reg_ack`` has risen
+   * - ``reg_req``
+     - the four-phase handshake of the interface document, driven from a register
+   * - ``reg_ack``, ``reg_rdata``
+     - sample ``reg_ack`` through your own two-flop synchronizer, and ``reg_rdata`` only after it has seen ``reg_ack`` high; keep the wiring skew between them below one period of that synchronizer's clock
+   * - ``time_gray``
+     - Gray code driven from a register, one bit changing per step, at most one step in 8 ns as seen at the pins
+   * - ``core_rst_n``, ``link_rst_n``, ``mac_rst_n``
+     - free of glitches; assertion and release need no timing to any clock
+   * - ``test_mode``
+     - static, as under "Test mode and scan enable"
+
+``reg_rdata`` is loaded one core cycle before ``reg_ack`` rises, so it has
+settled at the pins by the time ``reg_ack`` starts to rise.
+
+Physical data
+-------------
+
+The macro is a rectangle with its origin at the lower left corner. Its size
+is given below, from the final DEF.
+
+.. include:: pin_order.rst
+   :start-after: .. outline start
+   :end-before: .. outline end
+
+Layers and blockages
+~~~~~~~~~~~~~~~~~~~~
+
+The block routes its signals on M2 to M7 and has only its supply straps on
+M8. The abstract LEF blocks the layers as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - In the abstract
+     - Free for the top level
+   * - M1 to M6
+     - obstructed wherever the block has metal, with the shapes merged
+     - none planned
+   * - M7
+     - obstructed by the exact shapes of the block's own M7 metal
+     - every reserved track, over the full height of the block
+   * - M8
+     - the supply pin straps, each VDD and VSS pair merged into one obstruction
+     - the space between the strap pairs
+   * - M9 and above
+     - nothing
+     - everything, and your M9 supply straps must land on the M8 straps
+
+M7 is vertical. One M7 track in three across the whole block is kept free
+of the block's metal, signal and supply alike, for your clock spine and for
+the 100GbE bus of a neighbouring block. The flow keeps its router off these
+tracks with obstructions that are not written to the abstract, and the
+block's M6 to M8 supply vias land only on the other tracks. The tracks are:
+
+.. include:: pin_order.rst
+   :start-after: .. m7 start
+   :end-before: .. m7 end
+
+The positions are from the block's origin, unmirrored. Place each copy so
+that these tracks fall on your own M7 tracks, or the reserved tracks cannot
+be used at the top. A mirrored copy has its tracks at the block's width less
+these positions.
+
+Supplies
+~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on M8, one strap of each net over every second
+M6 strap of that net, across the full width of the block. Connect your supply
+on these straps only. The M1, M2 and M6 pin shapes at the west and east
+edges are the ends of the block's own rails and straps, and the drop
+analysis below did not feed them.
+
+.. include:: pin_order.rst
+   :start-after: .. supply start
+   :end-before: .. supply end
+
+The static drop comes from the sign-off of run 15 (run record "First
+sign-off of the routed layout"). At the slow corner
+(0.63 V) the block drew 156.3 mW, of which 137.0 mW is in the macros (their
+Liberty power plus the 3.0 mW stated for each SRAM and 0.8 mW for each
+register file). Each net was fed over its M8 pin straps, with every strap
+held at the supply along its whole length. The drop came to 2.23% (14.0 mV),
+against a limit of 3%.
+
+That figure holds only for a landing along the whole length of every M8
+strap. Your M9 grid must therefore cross the block with straps of both nets
+that land on every M8 pin strap of their own net, with V8 vias at each
+crossing and at a pitch that keeps the drop along the M8 between two
+landings small. That drop, and the drop in your own grid, are not in the
+figure, so your analysis of the chip must include them. If the block's 3%
+limit is to hold with them included, they have 0.77% (about 4.9 mV) left.
+
+Estimates and what was not run
+------------------------------
+
+- The SRAM and register file macros have typical timing views only. Their
+  timing carries a 10% derate at every corner, and every figure that rests
+  on them (paths to and from the macros, and power) is an estimate.
+- The power of the macros is their typical Liberty power plus a stated
+  figure per instance, not a measurement.
+- The drop analysis feeds each M8 strap along its whole length, and
+  current density is not judged. The chip's M9 landing points are not
+  modelled.
+- The drc check samples 128 of the die's 638 windows on each run. The
+  macros have no layout, so drc and lvs treat them as black boxes.
+- One set of extraction rules serves every corner, so the parasitics of the
+  fast and typical corners are those of the slow corner.
+- The insertion delays are nominal, with no derates.
+- Not simulated: a power-up release of the resets in any order but all
+  together, a core reset in R2, and a capture cycle of the routed netlist.
+  The rate switch test runs on the RTL.
+- The clock mux interlock and the reset gating of ``m_axis_tvalid`` and
+  ``reg_ack`` are accepted by sign-off on their written reason, and are
+  covered by the clocking unit test and the switch test.
