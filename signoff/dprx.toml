@@ -158,3 +158,16 @@ build = "python3 tests/faults/edit_def.py wire_on_m8 build/dprx/6_final.def"
 command = "make -o build/dprx/6_final.def check-floorplan CHECK_DEF=build/dprx/6_final.def THREADS=1"
 says = "FAIL routing_layers"
 needs = ["build/dprx/6_final.def"]
+
+[[fault]]
+name = "view_arc_dropped"
+build = "python3 tests/faults/drop_view_arc.py build/dprx/views/dprx_r1_SS.lib 'phy_data[0]' lclk_lc"
+command = "make check-views VIEW_MODES=r1 VIEW_TIMING=r1:SS VIEW_FILES='dprx.lef dprx_r1.sdc dprx_r1_SS.lib dprx.v' THREADS=1"
+says = "FAIL path_lclk_lc_phy_data[0]_max"
+needs = ["build/dprx/views/dprx.lef", "build/dprx/views/dprx_r1.sdc", "build/dprx/views/dprx_r1_SS.lib", "build/dprx/views/dprx.v"]
+
+[[fault]]
+name = "switch_mux_overlap"
+patch = "tests/faults/switch_no_interlock.patch"
+command = "make switch-test SIM_THREADS=1"
+says = "under the bound of 0.444 ns"
