@@ -31,8 +31,8 @@ proc hook_repair_hold {margin} {
 }
 
 # Repair timing on routed wires, routing and extracting each round anew
-proc hook_routed_repair {} {
-    repair_routed_timing -rounds 2 -hold_margin 2 \
+proc hook_routed_repair {{hold_margin 2}} {
+    repair_routed_timing -rounds 2 -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $::extraction_rules] \
         -route_args [list -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer]
 }
