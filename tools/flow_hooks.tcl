@@ -31,8 +31,12 @@ proc hook_repair_hold {margin} {
 }
 
 # Repair timing on routed wires, routing and extracting each round anew
-proc hook_routed_repair {{hold_margin 2}} {
-    repair_routed_timing -rounds 2 -hold_margin $hold_margin \
+# With missed_only, hold buffers go only to the ends under the margin. The
+# ECO needs that: at its 10 ps margin the plain repair put 2,659 buffers on
+# run 19, where 6 at the ends under the margin served.
+proc hook_routed_repair {{hold_margin 2} {missed_only 0}} {
+    set hold_args [expr {$missed_only ? [list -hold_missed_only] : {}}]
+    repair_routed_timing -rounds 2 -hold_margin $hold_margin -hold_args $hold_args \
         -extract_args [list -ext_model_file $::extraction_rules] \
         -route_args [list -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer]
 }
