@@ -207,20 +207,26 @@ units: $(BUILD)/1_synth.v
 		for (i = 1; i <= n; i++) {u = order[i]; printf "%-18s %8d %10.1f %8d\n", u, cells[u], area[u], flops[u]}}' \
 		$(BUILD)/units/reports/units.rpt | tee $(BUILD)/reports/units.txt
 
+# Layout pictures: cells coloured by unit, macros and pins, without wiring
 PICTURE_DEF ?= $(BUILD)/3_4_detail_place.def
+PICTURE_OPTIONS = -rd platform_dir=$(PLATFORM_DIR) -rd vt_flavours="$(VT_FLAVOURS)"
 picture: $(BUILD)/layout.png
-$(BUILD)/layout.png: $(PICTURE_DEF) scripts/layout_picture.tcl
+$(BUILD)/layout.png: $(PICTURE_DEF) scripts/layout_picture.py
+	@mkdir -p $(LOGS)
 	@echo "picture: $(PICTURE_DEF)"
-	@PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=800 \
-		$(VIEWER_GUI) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
+	@$(STREAM_RUN) scripts/layout_picture.py -rd def_file=$(abspath $(PICTURE_DEF)) -rd png_file=$(abspath $@) -rd width=800 \
+		$(PICTURE_OPTIONS) > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
 	@test -s $@ && echo "picture: wrote $@"
 
-# The README's picture: the final layout, small, with two signal layers
-doc-picture: $(BUILD)/6_final.def scripts/layout_picture.tcl
+# The README's picture, from the final layout as it stands
+.PHONY: doc-picture
+doc-picture:
+	@test -s $(BUILD)/6_final.def || { echo "doc-picture: cannot run without $(BUILD)/6_final.def"; exit 1; }
+	@mkdir -p $(LOGS)
 	@echo "picture: $(BUILD)/6_final.def"
-	@PICTURE_DEF=$(abspath $(BUILD))/6_final.def PICTURE_FILE=$(abspath doc/layout.png) PICTURE_WIDTH=420 PICTURE_LAYERS="M3 M4" \
-		$(VIEWER_GUI) scripts/layout_picture.tcl > $(LOGS)/doc_picture.log 2>&1; test -s doc/layout.png
-	@echo "picture: wrote doc/layout.png"
+	@$(STREAM_RUN) scripts/layout_picture.py -rd def_file=$(abspath $(BUILD))/6_final.def -rd png_file=$(abspath doc/layout.png) -rd width=720 \
+		$(PICTURE_OPTIONS) > $(LOGS)/doc_picture.log 2>&1 || { tail -n 20 $(LOGS)/doc_picture.log; exit 1; }
+	@test -s doc/layout.png && echo "picture: wrote doc/layout.png"
 
 # Pin order, supply pins, M7 reservation and scan chains of the final layout,
 # for the integration notes. LAYOUT_RUN names the run in the generated files.
@@ -316,7 +322,7 @@ unit:
 	$(call sim_total,unit)
 
 # Top-level testbench, one run for each test
-BENCH_TESTS := workload r2 stall reset_link reset_core reset_mac ecc skew_ok skew_bad lock_loss regs
+BENCH_TESTS := workload r2 stall reset_link reset_core reset_mac ecc skew_ok skew_bad lock_loss regs stream
 BENCH_SOURCES := tb/dprx_tb_harness.sv
 bench:
 	@mkdir -p $(SIM_LOGS)
@@ -326,11 +332,47 @@ bench:
 	done; \
 	$(call sim_total,bench)
 
+# Rate switch test, showing the pulse widths of both mux outputs and the first errors
+SWITCH_SUMMARY = grep -E '(core|link)_clk: |netlist .* released|ERROR' $(SIM_LOGS)/$(1).log | head -n 6 | sed 's/^/    /'
 switch-test:
 	@mkdir -p $(SIM_LOGS)
 	@start=$$(date +%s); passed=0; failed=0; \
 	$(call run_sim,switch,dprx_switch_tb,tb/dprx_switch_tb.sv $(BENCH_SOURCES),$(SIM_MODELS),,^BENCH PASS$$); \
+	$(call SWITCH_SUMMARY,switch); \
 	$(call sim_total,switch-test)
+
+# The same test on the final netlist, with delays from the final layout.
+# Every flop starts unknown, and the testbench resets the netlist in the
+# power-up sequence of the integration notes: a reset in test mode, then the
+# core and link resets, then the MAC reset. SWITCH_SEED starts every flop at
+# a random value instead, and SWITCH_PLUSARGS changes the sequence
+# (+no_test_reset leaves out the test mode reset, +mac_lag=N sets the MAC
+# reset's lag in sys_hi cycles).
+SWITCH_NETLIST ?= $(BUILD)/6_final.v
+SWITCH_CORNER ?= SS
+SWITCH_SEED ?=
+SWITCH_PLUSARGS ?=
+SWITCH_DIR := $(BUILD)/switch
+SWITCH_SDF := $(SWITCH_DIR)/6_final_$(SWITCH_CORNER).sdf
+SWITCH_MODELS := $(SWITCH_DIR)/models/asap7sc7p5t_primitives.v \
+	$(foreach vt,$(VT_FLAVOURS),$(foreach family,AO INVBUF OA SEQ SIMPLE,$(SWITCH_DIR)/models/asap7sc7p5t_$(family)_$(vt).v))
+SWITCH_OPTIONS = $(call SIM_SDF,dprx_switch_tb.dut,$(SWITCH_SDF),$(basename $(notdir $(MACRO_MODELS)))) \
+	$(call SIM_TIMING_CHECKS,$(SWITCH_DIR)/timing_checks.txt) $(if $(SWITCH_SEED),$(call SIM_RANDOM_START,$(SWITCH_SEED))) \
+	$(SWITCH_PLUSARGS)
+switch-test-netlist:
+	@mkdir -p $(SIM_LOGS) $(SWITCH_DIR)
+	@for file in $(SWITCH_NETLIST) $(BUILD)/6_final.odb $(BUILD)/6_final.spef; do \
+		test -s $$file || { echo "switch-test-netlist: cannot run without $$file"; exit 1; }; \
+	done
+	@echo "switch-test-netlist: writing $(SWITCH_SDF), log in $(LOGS)/write_sdf.log"
+	@rm -f $(SWITCH_SDF)
+	@SDF_FILE=$(abspath $(SWITCH_SDF)) SDF_CORNER=$(SWITCH_CORNER) $(PNR_RUN) scripts/write_sdf.tcl > $(LOGS)/write_sdf.log 2>&1 \
+		&& test -s $(SWITCH_SDF) || { tail -n 20 $(LOGS)/write_sdf.log; echo "switch-test-netlist: FAILED to write the SDF"; exit 1; }
+	@python3 scripts/timed_cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(SWITCH_DIR)/models $(VT_FLAVOURS)
+	@start=$$(date +%s); passed=0; failed=0; \
+	$(call run_sim,switch_netlist,dprx_switch_tb,$(call SIM_DEFINE,SWITCH_NETLIST) tb/dprx_switch_tb.sv $(BENCH_SOURCES) $(SWITCH_NETLIST),$(call SIM_LIBRARY,$(SWITCH_MODELS) $(MACRO_MODELS)),$(SWITCH_OPTIONS),^BENCH PASS$$); \
+	$(call SWITCH_SUMMARY,switch_netlist); \
+	$(call sim_total,switch-test-netlist)
 
 # Test vectors from the reference model
 cases:
@@ -357,7 +399,7 @@ test-model:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-.PHONY: equiv unit bench switch-test cases test-model
+.PHONY: equiv unit bench switch-test switch-test-netlist cases test-model
 
 # Continuous integration: every check that needs no routed layout
 SIGNOFF ?= signoff
@@ -535,10 +577,13 @@ check-layout: abstract
 # checks, with a summary. Every step runs even when one before it fails, but
 # none runs on a layout that the flow could not finish, since the build
 # folder may hold an older one. The views come before the sign-off run,
-# whose faults damage copies of them. SIGNOFF_FLAGS adds options to the run
-# (--record to renew runs/signoff.csv).
-SIGNOFF_OWN_STEPS := scan-shift check-layout reset-check switch-test
+# whose faults damage copies of them. A release run compares its figures
+# with runs/signoff.csv, which only a run without the release bars can
+# write: RECORD=1 makes that run. SIGNOFF_FLAGS adds options to the run.
+SIGNOFF_OWN_STEPS := scan-shift check-layout reset-check switch-test switch-test-netlist
 SIGNOFF_FLAGS ?=
+RECORD ?=
+SIGNOFF_BARS = $(if $(RECORD),--record,--release)
 signoff:
 	@mkdir -p $(LOGS)
 	@rows=(); passed=0; failed=0; \
@@ -552,7 +597,7 @@ signoff:
 	run_step gds $(MAKE) --no-print-directory gds; \
 	if [ $$failed -eq 0 ]; then \
 		run_step views $(MAKE) --no-print-directory views; \
-		run_step signoff-run $(SIGNOFF) run signoff/dprx.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+		run_step signoff-run $(SIGNOFF) run signoff/dprx.toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 		for step in $(SIGNOFF_OWN_STEPS); do \
 			run_step $$step $(MAKE) --no-print-directory $$step; \
 		done; \

@@ -11,17 +11,17 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
 read_spef $spef
 read_mode_constraints
-set failures [timing_failures $report_dir/6_1_fill_timing.txt]
+set failures [timing_failures $report_dir/6_1_fill_timing.txt $eco_hold_margin]
 puts "Before the ECO: [format_failures $failures]"
 
-# Repair only what fails
+# Repair only what fails, and hold ends under the margin
 # The fill comes out for the repair and goes back after it, and each round
 # routes its changes and extracts them again.
 if {[tcl::mathop::+ {*}[dict values $failures]] == 0} {
-    puts "ECO: nothing fails in the [llength [timing_scenes]] scenes, the layout is unchanged"
+    puts "ECO: nothing fails in the [llength [timing_scenes]] scenes and no hold end is under $eco_hold_margin ps, the layout is unchanged"
 } else {
     remove_fillers
-    if {![run_hook routed_repair]} {
+    if {![run_hook routed_repair $eco_hold_margin 1]} {
         error "the ECO needs the routed repair hook"
     }
     filler_placement $fill_cells

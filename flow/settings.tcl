@@ -206,6 +206,11 @@ set layer_adjustments {
 }
 set congestion_iterations 100
 
+# Routed ECO
+# Hold ends under 10 ps of slack are repaired on the routed layout. Sign-off
+# read hold up to 2.3 ps lower than the router's timer on the same layout.
+set eco_hold_margin 10
+
 # Detailed routing and fill
 set route_bottom_layer M2
 set route_top_layer M7
@@ -734,8 +739,9 @@ proc report_scenes {file} {
 
 # Count the violations in a router report
 # Count what fails over every scene: failing setup and hold ends from the
-# scene table, and slew, capacitance and fanout limits in each mode
-proc timing_failures {file} {
+# scene table, and slew, capacitance and fanout limits in each mode. With a
+# hold margin, a hold end counts below that slack instead of below zero.
+proc timing_failures {file {hold_margin 0}} {
     global timing_modes
     report_scenes $file
     set failures [dict create setup 0 hold 0 slew 0 capacitance 0 fanout 0]
@@ -753,6 +759,14 @@ proc timing_failures {file} {
     close $stream
     if {$rows != [llength [timing_scenes]]} {
         error "$file has $rows scenes, [llength [timing_scenes]] expected"
+    }
+    if {$hold_margin > 0} {
+        dict set failures hold 0
+        foreach scene [timing_scenes] {
+            tee -variable text -quiet [list report_checks -scenes $scene -path_delay min -format end \
+                -group_path_count 1000000 -slack_max $hold_margin]
+            dict incr failures hold [regexp -all -line {\((MET|VIOLATED)\)\s*$} $text]
+        }
     }
     foreach mode $timing_modes {
         set_mode $mode
