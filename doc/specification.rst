@@ -378,7 +378,10 @@ Floorplan
 
 The outline is a rectangle 1.3 times as tall as it is wide, sized for 53%
 starting utilization (synthesized standard cells plus macros, over the
-core). The floorplan follows the data flow from west to east.
+core). The frozen netlist has 8,266 um2 of cells and 24,344 um2 of macros,
+which asks for about 61,500 um2 at 53%. Snapped to the site width and to
+pairs of rows, the die is fixed at 217.512 x 282.420 um (61,430 um2, 53.1%),
+and the flow no longer sizes it from the netlist. The floorplan follows the data flow from west to east.
 
 .. list-table::
    :header-rows: 1

@@ -192,6 +192,46 @@ area including the macros, in um2.
      - 0
      - 35,400
      - First sign-off of the routed layout
+   * - 17, south pins by group
+     - clock trees
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not measured
+     - Fixed outline, pin order and clock cells
+   * - 18, clock cells at the tree centres
+     - GDS
+     - +64.8
+     - 0
+     - +64.8
+     - +5.4
+     - not kept
+     - 0
+     - 36,027
+     - Fixed outline, pin order and clock cells
+   * - 19, scan clock buffered at each tree
+     - GDS
+     - +100.4
+     - 0
+     - +100.4
+     - +5.3
+     - 1 edge
+     - 0
+     - 35,479
+     - Fixed outline, pin order and clock cells
+   * - 20, hold margin in the routed ECO, ``build/dprx``
+     - GDS
+     - +100.4
+     - 0
+     - +100.4
+     - +10.1
+     - 1 edge
+     - 0
+     - 35,479
+     - Fixed outline, pin order and clock cells
 
 From run 6 on, timing is taken with the clock trees propagated, over the
 modes ``r1``, ``r2`` and ``shift`` at the slow and the fast corner. WNS and
@@ -211,3 +251,10 @@ gated branches of their trees, which run 15 corrects ("Final layout"). In runs 2
 constraint question and not a long path. The RTL changed between runs 2 to 4 and run 5, so their figures differ by a few
 hundred cells. The grid is described in "Power grid through the M7
 reservation".
+
+Runs 17 to 20 start from the netlist of the frozen RTL on the fixed
+outline, with the south pins placed by group ("Fixed outline, pin order and
+clock cells"). Run 17 stopped at the clock trees, where the link tree was
+judged. Run 18 was routed with the clock cells at the centres of their
+trees; its first routing left 158 violations on south pins placed off the
+M5 tracks, and it was routed again with the pins on track.
