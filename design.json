@@ -113,7 +113,8 @@
       "+test=skew_ok",
       "+test=skew_bad",
       "+test=lock_loss",
-      "+test=regs"
+      "+test=regs",
+      "+test=stream"
     ]
   },
   "spec": "doc/specification.rst",

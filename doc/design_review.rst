@@ -100,3 +100,193 @@ it. A second reading of the plan added the cases R-1 to R-5.
      - medium
      - The new line is dropped whole and counted in ``LINES_DROPPED``. Unsent words are never overwritten.
      - line buffer unit test, bench run ``stall``
+
+Mutants that no test catches
+----------------------------
+
+The sign-off mutants check plants one change at a time in the RTL and runs
+the testbench against it. Ten changes from the default draw and from seeds 2
+and 3 survive the testbench, and each was read against the RTL. Five change
+nothing at the ports in any sequence that the interface document allows, two
+change only the time at which a packet leaves, two need a backed-up
+link-to-core FIFO that no run reaches, and one needs over a million events.
+Survivors are named by their draw and number in the check's list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 38 20
+
+   * - ID
+     - Survivor
+     - Change
+     - Effect at the ports
+   * - MU-1
+     - default 2
+     - ``fault_pulse`` of lane 0 is computed on during reset instead of cleared
+     - none
+   * - MU-2
+     - default 107
+     - the packetizer's idle flag ignores issued packets
+     - none
+   * - MU-3
+     - seed 2, 16
+     - bit 0 of the pacer's ``hold_count`` is cleared when a line is aborted
+     - none
+   * - MU-4
+     - seed 3, 6
+     - bit 5 of the stored ``HWIDTH`` high byte reads 0 in the width check
+     - none for 20-byte records
+   * - MU-5
+     - seed 3, 96
+     - a second line drop in the same cycle is never counted
+     - none
+   * - MU-6
+     - default 18, seed 3, 99
+     - a read waits while writes continue, or at every segment load that meets a write
+     - packets leave later
+   * - MU-7
+     - seed 2, 29 and 90
+     - link overflows are never counted, or a block set's last slot is taken from the next block set
+     - none unless the link-to-core FIFO backs up
+   * - MU-8
+     - seed 3, 12
+     - ``ECC_CORRECTED`` saturates at 2^20 - 1
+     - none below 1,048,575 corrected errors
+
+MU-1, lane fault pulse in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In functional mode the lane sees no clock edge while ``link_rst_n`` is low,
+because the pin also resets both sides of the link mux, which then gates
+``link_clk`` off. When the pin rises the clock restarts, and the link
+domain's synchronizer keeps the reset asserted for exactly two ``link_clk``
+edges. The first edge clears ``phy_lock_q``, ``phy_lock_prev`` and
+``block_lock``, while the mutant loads ``fault_pulse`` from the state before
+the reset. At the second edge these inputs are all 0, so ``fault_pulse``
+becomes 0, as in the design. The value held between the two edges reaches
+only the deskew unit, which is itself in reset at the second edge. Every
+deskew register that depends on it has the reset as its first condition, the
+lane FIFO entries are written only under ``block_valid``, which the first
+edge cleared, and the link-to-core FIFO takes no entry while its reset
+handshake holds ``link_request`` high. From the third edge on, every
+register holds the same value with or without the mutant.
+
+In test mode the synchronizer is bypassed and the clock runs on, so a pin
+pulse that spans a single ``scan_clk`` edge lets the held value reach the
+deskew unit once. It flushes lane FIFOs that the reset has just emptied and
+raises one abort marker. The link-to-core FIFO drops that marker while its
+reset handshake holds. A marker that does get through reaches the core
+beside the one that the link reset already owes it, and before any new line,
+because the lanes must lock and align again first, so the line in progress
+is still aborted and counted once. No port changes in either mode.
+
+MU-2, packetizer idle flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flag feeds only the egress write side, which leaves its drain state
+once the pacer, the packetizer and the read pipeline are all idle
+(``drained``). The mutant drops the packetizer's issued entries from that
+condition, which changes nothing if every cycle with an issued entry also has
+``seg_valid``, ``read_busy`` or the packetizer's ``write_valid`` high:
+
+- A packet is issued in the cycle in which its segment enters the read
+  unit's request register, so ``read_busy`` is high from the next cycle, the
+  first in which the entry is valid. It stays high while the request waits,
+  while the engine reads and until the last word leaves the decoder.
+- The header is captured at issue and is ready three cycles later, and it
+  stays ready until it is written. The first payload word reaches the
+  packetizer at least eight cycles after issue.
+- In the cycle after the last word, ``write_valid`` is high for its beat.
+  If the header has not yet been written, ``write_valid`` stays high in every
+  later cycle until the header is written, which publishes the packet and
+  clears the entry.
+
+So ``drained`` is the same with or without the mutant, and so is every
+register.
+
+MU-3, pacer hold count on an abort
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed value is the next ``hold_count`` in the branch that moves the
+pacer from ``LINE_ACTIVE`` to ``LINE_FINISH`` on an abort. Nothing reads
+``hold_count`` in ``LINE_FINISH``, since a commit needs ``LINE_ACTIVE`` and
+a line load needs ``LINE_WAIT``. The state is left only through the branch
+that sets ``hold_count`` to 3, which overrides the countdown. The changed
+value is therefore never read.
+
+MU-4, width check fallback
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hwidth_ok`` is loaded from every record chunk that starts at record slot 0
+to 3, and it checks the chunk slot that holds record slot 3 (bytes 12 to 15).
+Where that chunk slot is missing or its bytes are past ``COUNT``, the check
+falls back on the stored bytes 14 and 15, and the mutant changes that
+fallback only. The chunks of a record arrive in order within one MTP, so the
+last chunk that loads ``hwidth_ok`` is the one that holds record slot 3. For
+a 20-byte record, bytes 14 and 15 are valid in that chunk, and the value
+that stands never comes from the fallback. No line can start between two
+chunks of one record, because a line start needs an MTP of its own. The
+mutant could only matter for a record cut short by ``COUNT`` or by a stream
+of fewer than five slots, which the interface does not allow.
+
+MU-5, second drop in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``LINES_DROPPED`` counts a line that finds no free slot, signalled when its
+first word reaches the line buffer, and a line under an invalid ``HWIDTH``,
+signalled at its start. ``drop_owed`` carries the second of the two when
+both come in one cycle. A line is dropped in one way only, so the two
+signals come from different lines. The bytes of a line within an MTP are
+always the first valid bytes of that MTP, so a line's first word is
+complete within the first four stream slots of some MTP, and any other line
+starts at the first stream slot of a different MTP. The two events are
+therefore at least three block sets apart (about 22 core cycles in R1, more
+in R2), while their paths to the count differ by a cycle or two, and
+``drop_owed`` is never set.
+
+MU-6, read waits
+~~~~~~~~~~~~~~~~
+
+The interface document gives the outcome of a line buffer write and read of
+one bank in one cycle: the write goes first and the read waits one cycle.
+Both mutants make the read wait longer, one by keeping it waiting while
+writes continue in consecutive cycles, the other by a cycle at each segment
+load that meets any write. Neither changes data, order or counts, and a
+packet leaves a little later. The interface bounds no delay from
+``phy_data`` to ``m_axis_tdata``, so this cannot be checked at the ports
+from the interface alone. In the testbench, packets left up to 12.4 ns later
+in the ``workload`` run and up to 15.5 ns later in the ``r2`` run (default
+18, measured against the design in a copy of the RTL).
+
+Default 18 also misses a true conflict when the engine waits at bank 15 and
+the next write goes to bank 15, which would return a wrong word. That takes
+16 writes in consecutive cycles while the read waits. The unpacker writes at
+most one block set's bytes and the few bytes left in its ring in one burst,
+so a burst of 16 words needs block sets waiting in the link-to-core FIFO
+(MU-7). The longest burst in any run was 5 words.
+
+MU-7, link-to-core FIFO backlog
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both mutants act only when a second block set waits in the link-to-core
+FIFO while the unpacker holds one. Seed 2, 29 loses the count of a set that
+finds the FIFO full. Seed 2, 90 reloads the last slot of a block set's final
+group from the head of the FIFO in every cycle. With the FIFO empty the
+head reads position 0, which can only widen that group past the stream's
+last slot, into bytes beyond ``COUNT``, so only a waiting block set can
+narrow it and lose bytes.
+
+Block sets leave the deskew unit once per lane block, every 4.125 link
+cycles on average and never closer than 4 (6.4 ns in R1, 12.8 ns in R2).
+The unpacker takes a set in one cycle per group of four slots, at most four,
+with a cycle more at a line start and while its ring is full. In no run did
+the FIFO present a second block set while the unpacker held one. The rates
+leave little margin in R1 when a line start meets a full ring, so the two
+mutants are listed as not reached rather than as equivalent.
+
+MU-8, long count
+~~~~~~~~~~~~~~~~
+
+The mutant makes the top part of ``ECC_CORRECTED`` read as full, so the count
+saturates when its low 20 bits are all ones. A run would need 1,048,575
+corrected errors to see it, one injection per line.

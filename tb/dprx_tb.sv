@@ -99,6 +99,7 @@ module dprx_tb;
     localparam logic [15:0] SEG_CFG           = 16'h0010;
     localparam logic [15:0] ECC_INJECT        = 16'h0014;
     localparam logic [15:0] LINK_STATUS       = 16'h0080;
+    localparam logic [15:0] ATTR_MVID         = 16'h0088;
     localparam logic [15:0] LINES_RECEIVED    = 16'h00A0;
     localparam logic [15:0] LINES_DROPPED     = 16'h00A4;
     localparam logic [15:0] LINES_ABORTED     = 16'h00A8;
@@ -139,6 +140,7 @@ module dprx_tb;
             "skew_bad":   run_skew_bad();
             "lock_loss":  run_lock_loss();
             "regs":       run_regs();
+            "stream":     run_stream();
             default:      h.fail($sformatf("unknown test %s", test));
         endcase
         h.summary();
@@ -326,6 +328,19 @@ module dprx_tb;
         h.expect_count(LINES_ABORTED, 1, 1, "LINES_ABORTED");
         h.expect_count(LINK_OVERFLOWS, 0, 0, "LINK_OVERFLOWS");
         h.expect_link_up();
+
+        // In test mode the link domain follows its pin on scan_clk. It stays
+        // in reset while the pin is low, whatever phy_lock does, and its
+        // lanes lock once the pin rises.
+        h.enter_test_mode();
+        h.core_reset_release();
+        h.mac_rst_n = 1'b1;
+        h.phy_start(2);
+        h.link_cycles(50);
+        h.reg_expect(LINK_STATUS, 32'h0, "LINK_STATUS in test mode with link_rst_n low");
+        h.link_rst_n = 1'b1;
+        h.note("link_rst_n released in test mode");
+        h.wait_link_status(9'h0FF, 12000, "test mode, lanes on scan_clk");
     endtask
 
     task automatic run_reset_core();
@@ -374,7 +389,13 @@ module dprx_tb;
         h.bring_up("short", 0);
         h.wait_packets(2, 20000);
         h.wait_mid_packet(2, 20000);
-        h.note("MAC reset in mid-packet");
+
+        // Hold the beat until the PHY has sent the next line, so that the
+        // egress FIFO fills and complete segments wait in the line buffer
+        h.stall_left = 100000;
+        h.wait_phy_block(h.line_end_block[h.valid_line(1)], 20000);
+        h.stall_left = 0;
+        h.note($sformatf("MAC reset in mid-packet, after the beat was held for %0d cycles", h.held_cycles));
         h.mac_reset_pulse(8);
         release_time = $realtime;
         if (h.partial_packets != 1) begin
@@ -537,17 +558,37 @@ module dprx_tb;
         int whole;
         int part;
         int absent;
+        logic [31:0] aborted;
+        realtime loss_time;
         realtime resume_time;
         h.watchdog_ns = 80000.0;
         h.set_keyed(1'b0);
-        h.bring_up("short", 0);
+
+        // Skew the lanes by five blocks, so that the deskew FIFOs hold blocks
+        // when lock is lost
+        h.load_case("short");
+        h.set_skew(660);
+        h.reset_all();
+        h.apply_regs(1'b1);
+        h.phy_start(0);
         line = h.valid_line(1);
         h.wait_phy_block(h.line_middle(line), 20000);
         h.note($sformatf("phy_lock[2] dropped in line %0d", h.line_number[line]));
         h.phy_lock_value = 4'b1011;
+        loss_time = $realtime;
         h.link_cycles(30);
         h.phy_stop();
         h.link_cycles(30);
+
+        // The loss itself aborts the line, long before the next line start
+        do begin
+            h.reg_read(LINES_ABORTED, aborted);
+        end while (aborted == 0 && $realtime - loss_time < 500.0);
+        if (aborted != 1) begin
+            h.fail($sformatf("LINES_ABORTED %0d 500 ns after the loss of lock, expected 1", aborted));
+        end else begin
+            h.note($sformatf("line aborted and counted %0.1f ns after the loss of lock", $realtime - loss_time));
+        end
         resume_time = $realtime;
         h.phy_resume(0, 1'b0);
         h.wait_phy_done(40000);
@@ -567,7 +608,81 @@ module dprx_tb;
         end
         h.expect_count(LINES_ABORTED, 1, 1, "LINES_ABORTED");
         h.expect_count(LINES_RECEIVED, whole + 1, whole + 1, "LINES_RECEIVED");
+        h.expect_count(DESKEW_ERRORS, 0, 0, "DESKEW_ERRORS");
         h.expect_link_up();
+    endtask
+
+    // Built MTPs ahead of the short case: a record in a narrow slot range,
+    // lines under no record or an invalid HWIDTH, and lost alignments. The
+    // time count steps once a microsecond, so that most lines see it still
+    // and their time stamps are checked to within two counts.
+    task automatic run_stream();
+        logic [15:0] widths [0:3];
+        logic [7:0]  narrow [0:19];
+        logic [31:0] slot_cfg;
+        logic [31:0] data;
+        int          gap;
+        realtime     start;
+        h.watchdog_ns = 60000.0;
+        h.time_step_ns = 1000.0;
+        h.load_case("short");
+        h.reset_all();
+        h.apply_regs(1'b1);
+        slot_cfg = h.file_reg(SLOT_CFG, 32'h3F01);
+
+        // A line under no record, then a record, in slots 13 to 17, which
+        // lie in one group of each block set
+        h.build_reset();
+        h.built_slot_cfg = 32'h110D;
+        h.build_line(900, 2);
+        h.build_record(16'd640);
+        narrow = h.record_sent;
+        gap = h.n_built;
+        h.build_idle(96);
+        h.built_slot_cfg = slot_cfg;
+
+        // Lines under HWIDTH 0, 7684, 30 and 25
+        widths = '{16'd0, 16'd7684, 16'd30, 16'd25};
+        for (int i = 0; i < 4; i++) begin
+            h.build_record(widths[i]);
+            h.build_line(901 + i, 2);
+        end
+
+        // Alignment lost 260 times, by an ALIGN on lanes 0 to 2 alone
+        for (int i = 0; i < 260; i++) begin
+            h.build_block(4'b1111);
+            h.build_idle(1);
+            h.build_block(4'b0111);
+            h.build_idle(2);
+        end
+
+        // Check the narrow record in the idle gap, then restore the slots
+        h.reg_write(SLOT_CFG, 32'h110D);
+        h.note($sformatf("%0d blocks built, record in slots 13 to 17 first", h.n_built));
+        h.phy_resume(0, 1'b1, 1'b1);
+        h.wait_built_block(gap + 8, 20000);
+        start = $realtime;
+        do begin
+            h.reg_read(ATTR_MVID, data);
+        end while (data[23:0] != {narrow[0], narrow[1], narrow[2]} && $realtime - start < 300.0);
+        h.expect_record(narrow, "record in slots 13 to 17:");
+        h.reg_write(SLOT_CFG, slot_cfg);
+        if (h.built_block >= gap + 96) begin
+            h.fail("SLOT_CFG restored after the idle gap had passed");
+        end else begin
+            h.note($sformatf("record in slots 13 to 17 checked, SLOT_CFG restored %0d blocks into the gap",
+                             h.built_block - gap));
+        end
+
+        finish_ordered_pass(40000);
+        h.expect_count(LINES_DROPPED, 5, 5, "LINES_DROPPED");
+        h.expect_count(DESKEW_ERRORS, 260, 260, "DESKEW_ERRORS");
+        h.expect_count(LINES_RECEIVED, h.valid_lines, h.valid_lines, "LINES_RECEIVED");
+        h.expect_count(LINES_ABORTED, 0, 0, "LINES_ABORTED");
+        h.expect_count(PACKETS_SENT, h.n_exp, h.n_exp, "PACKETS_SENT");
+        h.expect_count(LINK_OVERFLOWS, 0, 0, "LINK_OVERFLOWS");
+        h.expect_link_up();
+        h.expect_attributes();
     endtask
 
     task automatic run_regs();

@@ -248,13 +248,15 @@ module dprx_tb_harness (
         scan_in = 16'h0000;
     end
 
-    // Gray time count
+    // Gray time count, one step every time_step_ns
     logic [31:0] time_bin;
+    real         time_step_ns;
 
     initial begin
         time_bin = TIME_BASE;
+        time_step_ns = 8.0;
         forever begin
-            #8.0;
+            #(time_step_ns);
             time_bin = time_bin + 32'd1;
         end
     end
@@ -1131,6 +1133,7 @@ module dprx_tb_harness (
     localparam int SEG_IDLE  = 0;
     localparam int SEG_ALIGN = 1;
     localparam int SEG_VEC   = 2;
+    localparam int SEG_BUILT = 3;
 
     // The lanes.hex lead-in is played as it stands. After a retrain the lanes
     // are re-encoded from the decoded blocks, behind a lead-in long enough for
@@ -1265,6 +1268,20 @@ module dprx_tb_harness (
             if (lane == 0) begin
                 aligns_sent++;
             end
+        end else if (prog_kind[lane_seg[lane]] == SEG_BUILT) begin
+            int index;
+            index = prog_first[lane_seg[lane]] + lane_offset[lane];
+            if (built_align[lane][index]) begin
+                kind = KIND_ALIGN;
+                payload = {120'h0, 8'hE1};
+            end else begin
+                kind = KIND_DATA;
+                payload = built_payload[lane][index];
+            end
+            if (lane == 0) begin
+                built_block = index;
+                aligns_sent += int'(built_align[0][index]);
+            end
         end else begin
             int index;
             index = prog_first[lane_seg[lane]] + lane_offset[lane];
@@ -1319,14 +1336,27 @@ module dprx_tb_harness (
         return value;
     endfunction
 
+    // Wait for the word clock of the PHY: lclk_lc, lclk_ro, or scan_clk in test mode
+    task automatic word_clock_edge();
+        case (phy_rate)
+            0:       @(posedge lclk_lc);
+            1:       @(posedge lclk_ro);
+            default: @(posedge scan_clk);
+        endcase
+    endtask
+
+    function automatic string word_clock_name(input int rate);
+        case (rate)
+            0:       return "lclk_lc";
+            1:       return "lclk_ro";
+            default: return "scan_clk";
+        endcase
+    endfunction
+
     // Drive the lanes on the selected word clock
     initial begin
         forever begin
-            if (phy_rate == 0) begin
-                @(posedge lclk_lc);
-            end else begin
-                @(posedge lclk_ro);
-            end
+            word_clock_edge();
             #(PHY_DELAY);
             if (phy_running) begin
                 logic [127:0] data;
@@ -1359,11 +1389,7 @@ module dprx_tb_harness (
 
     task automatic link_cycles(input int count);
         repeat (count) begin
-            if (phy_rate == 0) begin
-                @(posedge lclk_lc);
-            end else begin
-                @(posedge lclk_ro);
-            end
+            word_clock_edge();
         end
         #(PHY_DELAY + 0.05);
     endtask
@@ -1401,8 +1427,7 @@ module dprx_tb_harness (
         phy_running = 1'b1;
         phy_lock_value = 4'hF;
         note($sformatf("PHY: pass %0d of lanes.hex starts on %s, lane delays %0d %0d %0d %0d bits", phy_pass,
-                       rate == 0 ? "lclk_lc" : "lclk_ro", lane_delay[0], lane_delay[1], lane_delay[2],
-                       lane_delay[3]));
+                       word_clock_name(rate), lane_delay[0], lane_delay[1], lane_delay[2], lane_delay[3]));
     endtask
 
     // Drop lock on every lane and send noise until the retrain ends
@@ -1415,8 +1440,9 @@ module dprx_tb_harness (
 
     // Retrain with an idle lead-in, an ALIGN and the vectors from a block on.
     // A new pass restarts at block 0, any other retrain at the next MTP that
-    // starts a line or carries a record.
-    task automatic phy_resume(input int rate, input logic new_pass);
+    // starts a line or carries a record. The MTPs that a test has built go
+    // between the ALIGN and the vectors when asked for.
+    task automatic phy_resume(input int rate, input logic new_pass, input logic with_built = 1'b0);
         int resume;
         resume = -1;
         if (new_pass) begin
@@ -1445,16 +1471,149 @@ module dprx_tb_harness (
             prog_count[0] = RETRAIN_BLOCKS;
             prog_kind[1] = SEG_ALIGN;
             prog_first[1] = 0;
-            prog_count[1] = tl_kind[resume] == 2'(KIND_ALIGN) ? 0 : 1;
-            prog_kind[2] = SEG_VEC;
-            prog_first[2] = resume;
-            prog_count[2] = n_blocks - resume;
-            prog_length = 3;
+            prog_count[1] = tl_kind[resume] == 2'(KIND_ALIGN) && !with_built ? 0 : 1;
+            prog_kind[2] = SEG_BUILT;
+            prog_first[2] = 0;
+            prog_count[2] = with_built ? n_built : 0;
+            prog_kind[3] = SEG_VEC;
+            prog_first[3] = resume;
+            prog_count[3] = n_blocks - resume;
+            prog_length = 4;
         end
         phy_running = 1'b1;
         phy_lock_value = 4'hF;
-        note($sformatf("PHY: retrained on %s, pass %0d resumes at block %0d", rate == 0 ? "lclk_lc" : "lclk_ro",
-                       phy_pass, resume));
+        note($sformatf("PHY: retrained on %s, pass %0d resumes at block %0d%s", word_clock_name(rate), phy_pass,
+                       resume, with_built ? $sformatf(" after %0d built blocks", n_built) : ""));
+    endtask
+
+    // ------------------------------------------------------------------
+    // MTPs built by a test
+
+    localparam int MAX_BUILT = 2048;
+
+    logic [127:0] built_payload [0:3][0:MAX_BUILT-1];
+    logic         built_align [0:3][0:MAX_BUILT-1];
+    logic [7:0]   built_stream [0:255];
+    logic [31:0]  built_slot_cfg;
+    int           n_built;
+    int           built_block;
+
+    initial begin
+        n_built = 0;
+        built_block = -1;
+        built_slot_cfg = 32'h3F01;
+    end
+
+    // Clear the built blocks and take the slots of the vectors
+    function automatic void build_reset();
+        n_built = 0;
+        built_block = -1;
+        built_slot_cfg = file_reg(SLOT_CFG, 32'h3F01);
+    endfunction
+
+    // Stream bytes of one MTP under built_slot_cfg
+    function automatic int stream_capacity();
+        if (built_slot_cfg[5:0] == 6'd0 || built_slot_cfg[5:0] > built_slot_cfg[13:8]) begin
+            return 0;
+        end
+        return 4 * (int'(built_slot_cfg[13:8]) - int'(built_slot_cfg[5:0]) + 1);
+    endfunction
+
+    // Append one block on every lane: data with byte 0 clear, or ALIGN on the
+    // lanes whose bit is set in align_lanes
+    task automatic build_block(input logic [3:0] align_lanes);
+        if (n_built >= MAX_BUILT) begin
+            fail("built blocks do not fit");
+            return;
+        end
+        for (int lane = 0; lane < lane_count_total; lane++) begin
+            built_payload[lane][n_built] = {random32(), random32(), random32(), random32()};
+            built_payload[lane][n_built][7:0] = 8'h00;
+            built_align[lane][n_built] = align_lanes[lane];
+        end
+        n_built++;
+    endtask
+
+    // Append one MTP of four data block sets: the header in slot 0, the bytes
+    // of built_stream in the stream's slots, and filler everywhere else
+    task automatic build_mtp(input logic [7:0] flags, input int count, input int line);
+        int index;
+        if (n_built + 4 > MAX_BUILT || count > stream_capacity()) begin
+            fail("built MTPs do not fit");
+            return;
+        end
+        for (int set = 0; set < 4; set++) begin
+            for (int lane = 0; lane < lane_count_total; lane++) begin
+                built_payload[lane][n_built + set] = {random32(), random32(), random32(), random32()};
+                built_align[lane][n_built + set] = 1'b0;
+            end
+        end
+        built_payload[0][n_built][7:0] = flags;
+        built_payload[1][n_built][7:0] = 8'(count);
+        built_payload[2][n_built][7:0] = 8'(line >> 8);
+        built_payload[3][n_built][7:0] = 8'(line);
+        index = 0;
+        for (int t = int'(built_slot_cfg[5:0]); t <= int'(built_slot_cfg[13:8]); t++) begin
+            for (int lane = 0; lane < lane_count_total; lane++) begin
+                built_payload[lane][n_built + t / 16][8 * (t % 16) +: 8] = built_stream[index];
+                index++;
+            end
+        end
+        n_built += 4;
+    endtask
+
+    // An attribute record with random fields and a given HWIDTH
+    logic [7:0] record_sent [0:19];
+
+    task automatic build_record(input logic [15:0] hwidth);
+        for (int i = 0; i < 20; i++) begin
+            record_sent[i] = 8'(random32());
+        end
+        record_sent[14] = hwidth[15:8];
+        record_sent[15] = hwidth[7:0];
+        for (int i = 0; i < 256; i++) begin
+            built_stream[i] = i < 20 ? record_sent[i] : 8'(random32());
+        end
+        build_mtp(8'h02, 20, 0);
+    endtask
+
+    // Idle data blocks, whose MTPs are empty under any slot range
+    task automatic build_idle(input int blocks);
+        for (int i = 0; i < blocks; i++) begin
+            build_block(4'b0000);
+        end
+    endtask
+
+    // Wait until the PHY has reached a built block
+    task automatic wait_built_block(input int block, input int timeout_ns);
+        realtime start;
+        start = $realtime;
+        while (built_block < block && $realtime - start < timeout_ns) begin
+            link_cycles(1);
+        end
+        if (built_block < block) begin
+            fail($sformatf("PHY did not reach built block %0d within %0d ns", block, timeout_ns));
+        end
+    endtask
+
+    // Record registers against a built record
+    task automatic expect_record(input logic [7:0] record [0:19], input string what);
+        reg_expect(ATTR_MVID, {8'h0, record[0], record[1], record[2]}, {what, " ATTR_MVID"});
+        reg_expect(ATTR_NVID, {8'h0, record[3], record[4], record[5]}, {what, " ATTR_NVID"});
+        reg_expect(ATTR_TOTAL, {record[8], record[9], record[6], record[7]}, {what, " ATTR_TOTAL"});
+        reg_expect(ATTR_START, {record[12], record[13], record[10], record[11]}, {what, " ATTR_START"});
+        reg_expect(ATTR_SIZE, {record[16], record[17], record[14], record[15]}, {what, " ATTR_SIZE"});
+        reg_expect(ATTR_MISC, {16'h0, record[18], record[19]}, {what, " ATTR_MISC"});
+    endtask
+
+    // A line start and full MTPs of random pixel bytes after it
+    task automatic build_line(input int line, input int mtps);
+        for (int m = 0; m < mtps; m++) begin
+            for (int i = 0; i < 256; i++) begin
+                built_stream[i] = 8'(random32());
+            end
+            build_mtp(m == 0 ? 8'h01 : 8'h00, stream_capacity(), line);
+        end
     endtask
 
     task automatic wait_phy_done(input int timeout_ns);
@@ -2320,11 +2479,7 @@ module dprx_tb_harness (
         link_rst_n = 1'b0;
         note("link_rst_n asserted, lanes keep running");
         #(length_ns);
-        if (phy_rate == 0) begin
-            @(posedge lclk_lc);
-        end else begin
-            @(posedge lclk_ro);
-        end
+        word_clock_edge();
         #0.05;
         link_rst_n = 1'b1;
         note("link_rst_n released");
@@ -2390,6 +2545,18 @@ module dprx_tb_harness (
         end
         reg_req = 1'b0;
         #20.0;
+    endtask
+
+    // Assert every reset and enter test mode, where every clock is scan_clk
+    // and each domain follows its reset pin
+    task automatic enter_test_mode();
+        core_reset_assert();
+        link_rst_n = 1'b0;
+        mac_rst_n = 1'b0;
+        #1.0;
+        test_mode = 1'b1;
+        repeat (4) @(posedge scan_clk);
+        note("test mode entered with every reset asserted");
     endtask
 
     function automatic void set_keyed(input logic allow_loss);
