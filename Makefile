@@ -332,7 +332,8 @@ bench:
 	done; \
 	$(call sim_total,bench)
 
-# Rate switch test, showing the pulse widths of both mux outputs and the first errors
+# Rate switch test, showing the netlist's reset releases, the pulse widths of
+# both mux outputs and the first errors
 SWITCH_SUMMARY = grep -E '(core|link)_clk: |netlist .* released|ERROR' $(SIM_LOGS)/$(1).log | head -n 6 | sed 's/^/    /'
 switch-test:
 	@mkdir -p $(SIM_LOGS)

@@ -263,13 +263,69 @@ gives the full effect of each reset under "Resets".
      - ``m_axis_tvalid`` is low and the packets in the egress FIFO are discarded
      - ``mac_clk``
 
-At power-up, with ``test_mode`` at 0, hold all three resets low until
-``sys_hi``, ``lclk_lc`` and ``mac_clk`` run, and release them together. This
-is the only power-up sequence that has been simulated. After that you may
-pulse any one reset alone, in any order, because each crossing FIFO is reset
-from either side and waits for the other side's pointer to read zero. The
-testbench runs ``reset_link``, ``reset_core`` and ``reset_mac`` pulse each
-reset alone, in R1.
+Power-up sequence
+~~~~~~~~~~~~~~~~~
+
+The core and link flip-flops have synchronous resets, and the rate muxes
+stop the core and link clocks while those resets are low. These two domains
+are therefore reset only on their first clock edges after the release, and
+until then they hold the values that they powered up with, which the other
+domains sample across the crossings. To start the block from its reset
+state, you must power it up in this order:
+
+1. Hold ``core_rst_n``, ``link_rst_n`` and ``mac_rst_n`` low, with
+   ``scan_en`` at 0.
+2. Raise ``test_mode`` while ``scan_clk`` is low, give at least four rising
+   ``scan_clk`` edges, and lower ``test_mode`` while ``scan_clk`` is low
+   again.
+3. With ``sys_hi``, ``lclk_lc`` and ``mac_clk`` running, release
+   ``core_rst_n`` and ``link_rst_n`` together.
+4. Release ``mac_rst_n`` at least 8 ``sys_hi`` cycles (7.1 ns) after
+   ``core_rst_n``.
+
+In test mode every tree runs on ``scan_clk`` and each domain takes its
+reset pin directly, so the first edge of step 2 resets every domain. The
+other three carry the reset values through the synchronizers to the other
+side. The deepest crossing is the link FIFO pointer, with two synchronizer
+stages and a register.
+
+Step 4 keeps the MAC side from taking the core side's egress request before
+the core has cleared it. After the release the core's first clock edge is
+the fifth rising ``sys_hi`` edge, because the mux first passes two edges
+through its reset synchronizer and two through its enable synchronizer. The
+MAC side samples the request on its first ``mac_clk`` edge after its own
+release. The eight cycles also cover one more edge when the release meets
+the synchronizer's first edge, and the delays from the pins to the
+flip-flops. Step 2 already clears the request, but step 4 still matters
+when you reset the core and the MAC together without test mode, as in a
+chip-level reset, since the core then keeps the request that it held when
+its clock stopped.
+
+No order of the three releases can replace step 2. Each side of the link
+FIFO is reset on its own first clock edges and samples the other side's
+handshake flags on those same edges, so whichever side starts first takes
+the other side's values from before its reset. On silicon these values are
+arbitrary rather than unknown, and the handshake holds both sides while any
+of its four flags is up. Runs from random starting values without step 2
+pass, but they try only three starting states.
+
+The rate switch test on the final netlist of run 19 starts every
+flip-flop unknown and uses this sequence. It passes at the slow and the
+fast corner, with every functional output known once the resets are
+released. Without steps 2 and 4 it fails with ``m_axis_tvalid`` unknown
+24.5 ns after the release, and with step 4 alone it fails 189 ns after the
+release, once the stream is enabled. The run record "Rate switch test on
+the final netlist" gives these runs and the runs from random values.
+
+Resets after power-up
+~~~~~~~~~~~~~~~~~~~~~
+
+After the power-up sequence you may pulse any one reset alone, in any
+order, because each crossing FIFO is reset from either side and waits for
+the other side's pointer to read zero. The testbench runs ``reset_link``,
+``reset_core`` and ``reset_mac`` pulse each reset alone, in R1, and the
+switch test on the final netlist pulses the MAC, link and core resets in
+turn.
 
 Note that a core reset selects R1 on the link mux too. If you reset the core
 in R2, both link clocks must run until the link mux has moved to
@@ -287,7 +343,9 @@ resets are low. The test muxes are plain gates and can pass a short pulse
 to every tree while ``test_mode`` changes, which is harmless only while the
 domains are in reset. A shift leaves scan data in every register, the mux
 control flip-flops included, so assert all three resets again before you
-return to functional mode.
+return to functional mode. Outside test mode each ``scan_out`` bit follows
+the last flip-flop of its chain, a data register without reset, so a
+four-state simulation of the chip can show it unknown.
 
 ``scan_en`` at 1 shifts the chains and at 0 captures. It also drives the
 test enable of every clock gate. The shift constraints hold it at 1, so it

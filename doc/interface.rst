@@ -707,7 +707,7 @@ core cycles each way.
 Resets
 ------
 
-Each domain has its own reset. Asserting one resets that domain at once,
+Each domain has its own reset. Asserting one stops that domain at once,
 whatever its clock is doing, and the domain leaves reset a few of its own
 clock cycles after the pin rises. The block never accepts a transfer on a
 port whose logic is in reset.
@@ -727,6 +727,14 @@ port whose logic is in reset.
    * - ``mac_rst_n``
      - MAC side of the egress FIFO and the output stage; ``m_axis_tvalid`` falls at once
      - every packet in the egress FIFO, and every packet issued before the core side has drained, is discarded whole; the next segments of the lines in the buffer are sent once the reset ends; credits return to 64
+
+The MAC domain is reset while ``mac_rst_n`` is low, because ``mac_clk``
+keeps running. The core and link muxes stop their clocks while their resets
+are low, so those two domains are reset on their first clock edges after
+the release, and until then they hold the values that they had when their
+clock stopped. At power-up these values are arbitrary, and the other
+domains sample them across the crossings. The integration notes give the
+power-up sequence that avoids this, under "Resets and test".
 
 ``reg_ack`` is low while the core is in reset, and no request is served
 then. A request that the port had already sampled when ``core_rst_n`` fell

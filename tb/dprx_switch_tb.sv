@@ -31,6 +31,16 @@ module dprx_switch_tb;
     wire         reg_ack;
     wire [31:0]  reg_rdata;
     wire [31:0]  time_gray;
+    wire         dut_core_rst_n;
+    wire         dut_link_rst_n;
+    wire         dut_mac_rst_n;
+    wire         dut_sys_hi;
+    wire         dut_sys_lo;
+    wire         dut_lclk_lc;
+    wire         dut_lclk_ro;
+    wire         dut_mac_clk;
+    wire         dut_scan_clk;
+    wire         dut_test_mode;
 
     dprx dut (
         .phy_data      (phy_data),
@@ -40,16 +50,16 @@ module dprx_switch_tb;
         .m_axis_tlast  (m_axis_tlast),
         .m_axis_tvalid (m_axis_tvalid),
         .m_axis_tready (m_axis_tready),
-        .sys_hi        (sys_hi),
-        .sys_lo        (sys_lo),
-        .lclk_lc       (lclk_lc),
-        .lclk_ro       (lclk_ro),
-        .mac_clk       (mac_clk),
-        .scan_clk      (scan_clk),
-        .core_rst_n    (core_rst_n),
-        .link_rst_n    (link_rst_n),
-        .mac_rst_n     (mac_rst_n),
-        .test_mode     (test_mode),
+        .sys_hi        (dut_sys_hi),
+        .sys_lo        (dut_sys_lo),
+        .lclk_lc       (dut_lclk_lc),
+        .lclk_ro       (dut_lclk_ro),
+        .mac_clk       (dut_mac_clk),
+        .scan_clk      (dut_scan_clk),
+        .core_rst_n    (dut_core_rst_n),
+        .link_rst_n    (dut_link_rst_n),
+        .mac_rst_n     (dut_mac_rst_n),
+        .test_mode     (dut_test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in),
         .scan_out      (scan_out),
@@ -61,6 +71,94 @@ module dprx_switch_tb;
         .reg_rdata     (reg_rdata),
         .time_gray     (time_gray)
     );
+
+`ifdef SWITCH_NETLIST
+    // Start the netlist from a settled state. Its resets are asserted from
+    // time 0, and each clock starts on a falling edge after the harness has
+    // asserted the resets, so that no clock edge meets an unknown clock enable.
+    logic       powered;
+    logic [4:0] clock_on;
+    wire  [4:0] clock_in = {mac_clk, lclk_ro, lclk_lc, sys_lo, sys_hi};
+
+    initial begin
+        powered = 1'b0;
+        clock_on = '0;
+        wait (core_rst_n === 1'b0 && link_rst_n === 1'b0 && mac_rst_n === 1'b0);
+        powered = 1'b1;
+    end
+
+    for (genvar i = 0; i < 5; i++) begin : g_clock_start
+        always @(negedge clock_in[i]) begin
+            clock_on[i] <= powered;
+        end
+    end
+
+    // Power-up sequence of the integration notes. The rate muxes stop the
+    // core and link clocks while their resets are low, so a reset in test
+    // mode, where every tree runs on scan_clk, puts those domains in their
+    // reset state first. Four edges also fill the link FIFO pointer crossing
+    // (two synchronizer stages and a register) with reset values. The MAC
+    // reset follows MAC_LAG sys_hi cycles after the core and link resets,
+    // once the core's first edge has cleared its egress request.
+    // +no_test_reset and +mac_lag=N change the sequence.
+    localparam int TEST_RESET_EDGES = 4;
+    localparam int MAC_LAG = 8;
+
+    logic test_reset;
+    logic scan_on;
+    logic core_go;
+    logic mac_go;
+    logic mac_early;
+    int   mac_lag;
+
+    initial begin
+        test_reset = 1'b0;
+        scan_on = 1'b0;
+        core_go = 1'b0;
+        mac_go = 1'b0;
+        mac_early = 1'b0;
+        mac_lag = MAC_LAG;
+        void'($value$plusargs("mac_lag=%d", mac_lag));
+        wait (powered === 1'b1);
+
+        // Reset in test mode, changing test_mode and the scan_clk gate while scan_clk is low
+        if (!$test$plusargs("no_test_reset")) begin
+            @(negedge scan_clk);
+            test_reset = 1'b1;
+            scan_on = 1'b1;
+            repeat (TEST_RESET_EDGES) @(negedge scan_clk);
+            scan_on = 1'b0;
+            test_reset = 1'b0;
+            @(negedge scan_clk);
+            h.note($sformatf("reset in test mode with %0d scan_clk edges", TEST_RESET_EDGES));
+        end
+
+        // Release the core and link resets, then the MAC reset
+        wait (core_rst_n === 1'b1 && link_rst_n === 1'b1 && mac_rst_n === 1'b1);
+        core_go = 1'b1;
+        h.note("netlist core and link resets released");
+        repeat (mac_lag) @(posedge sys_hi);
+        mac_go = 1'b1;
+        h.note($sformatf("netlist MAC reset released %0d sys_hi cycles later", mac_lag));
+    end
+
+    // Park scan_clk low outside the test mode reset, as the tester does. A
+    // running scan_clk moves the delay of each test mux, and so the pulse
+    // widths behind it.
+    assign {dut_mac_clk, dut_lclk_ro, dut_lclk_lc, dut_sys_lo, dut_sys_hi} = clock_in & clock_on;
+    assign dut_scan_clk = scan_clk & scan_on;
+    assign dut_test_mode = test_mode | test_reset;
+    assign dut_core_rst_n = core_rst_n & powered & core_go;
+    assign dut_link_rst_n = link_rst_n & powered & core_go;
+    assign dut_mac_rst_n = mac_rst_n & powered & mac_go & ~mac_early;
+`else
+    assign {dut_scan_clk, dut_mac_clk, dut_lclk_ro, dut_lclk_lc, dut_sys_lo, dut_sys_hi} =
+        {scan_clk, mac_clk, lclk_ro, lclk_lc, sys_lo, sys_hi};
+    assign dut_test_mode = test_mode;
+    assign dut_core_rst_n = core_rst_n;
+    assign dut_link_rst_n = link_rst_n;
+    assign dut_mac_rst_n = mac_rst_n;
+`endif
 
     dprx_tb_harness h (
         .phy_data      (phy_data),
@@ -92,18 +190,33 @@ module dprx_switch_tb;
         .time_gray     (time_gray)
     );
 
+    localparam logic [15:0] ID             = 16'h0000;
     localparam logic [15:0] CLK_CTRL       = 16'h0008;
     localparam logic [15:0] LINES_RECEIVED = 16'h00A0;
     localparam logic [15:0] LINES_DROPPED  = 16'h00A4;
     localparam logic [15:0] LINES_ABORTED  = 16'h00A8;
     localparam logic [15:0] LINK_OVERFLOWS = 16'h00BC;
 
-    // Half the faster source's period on each mux
-    localparam real CORE_MIN_NS = 0.444;
-    localparam real LINK_MIN_NS = 0.800;
+    // Half the faster source's period on each mux. On the netlist a pulse
+    // also loses the difference between the rise and fall delays of its
+    // clock path, so the bound there is 20 ps lower.
+`ifdef SWITCH_NETLIST
+    localparam real DISTORTION_NS = 0.020;
+`else
+    localparam real DISTORTION_NS = 0.0;
+`endif
+    localparam real CORE_MIN_NS = 0.444 - DISTORTION_NS;
+    localparam real LINK_MIN_NS = 0.800 - DISTORTION_NS;
 
+    // Watch the rate mux outputs. The routed netlist is flat, with the RTL
+    // instance path as one escaped name for each output gate.
+`ifdef SWITCH_NETLIST
+    wire core_clk = dut.\u_clocking.u_core_mux.u_or .Y;
+    wire link_clk = dut.\u_clocking.u_link_mux.u_or .Y;
+`else
     wire core_clk = dut.u_clocking.core_clk;
     wire link_clk = dut.u_clocking.link_clk;
+`endif
 
     // ------------------------------------------------------------------
     // Pulse widths of the mux outputs
@@ -116,9 +229,14 @@ module dprx_switch_tb;
     real     link_min_low;
     real     core_max_high;
     real     link_max_high;
+    real     core_steady_high;
+    real     core_steady_low;
+    real     link_steady_high;
+    real     link_steady_low;
     int      core_edges;
     int      link_edges;
     logic    watching;
+    logic    steady;
 
     initial begin
         core_edge = 0.0;
@@ -129,9 +247,14 @@ module dprx_switch_tb;
         link_min_low = 1.0e9;
         core_max_high = 0.0;
         link_max_high = 0.0;
+        core_steady_high = 1.0e9;
+        core_steady_low = 1.0e9;
+        link_steady_high = 1.0e9;
+        link_steady_low = 1.0e9;
         core_edges = 0;
         link_edges = 0;
         watching = 1'b0;
+        steady = 1'b0;
     end
 
     // Widths are compared at 1 ps resolution, the precision of the clocks
@@ -145,11 +268,14 @@ module dprx_switch_tb;
                 if (core_clk == 1'b0) begin
                     core_min_high = width < core_min_high ? width : core_min_high;
                     core_max_high = width > core_max_high ? width : core_max_high;
+                    core_steady_high = steady && width < core_steady_high ? width : core_steady_high;
                 end else begin
                     core_min_low = width < core_min_low ? width : core_min_low;
+                    core_steady_low = steady && width < core_steady_low ? width : core_steady_low;
                 end
                 if (width < CORE_MIN_NS - 0.0005) begin
-                    h.fail($sformatf("core_clk pulse of %0.3f ns ending at level %0d", width, core_clk));
+                    h.fail($sformatf("core_clk pulse of %0.3f ns ending at level %0d, under the bound of %0.3f ns",
+                                     width, core_clk, CORE_MIN_NS));
                 end
             end
             core_edges++;
@@ -167,11 +293,14 @@ module dprx_switch_tb;
                 if (link_clk == 1'b0) begin
                     link_min_high = width < link_min_high ? width : link_min_high;
                     link_max_high = width > link_max_high ? width : link_max_high;
+                    link_steady_high = steady && width < link_steady_high ? width : link_steady_high;
                 end else begin
                     link_min_low = width < link_min_low ? width : link_min_low;
+                    link_steady_low = steady && width < link_steady_low ? width : link_steady_low;
                 end
                 if (width < LINK_MIN_NS - 0.0005) begin
-                    h.fail($sformatf("link_clk pulse of %0.3f ns ending at level %0d", width, link_clk));
+                    h.fail($sformatf("link_clk pulse of %0.3f ns ending at level %0d, under the bound of %0.3f ns",
+                                     width, link_clk, LINK_MIN_NS));
                 end
             end
             link_edges++;
@@ -217,6 +346,98 @@ module dprx_switch_tb;
         h.phy_resume(rate, 1'b0);
     endtask
 
+    // One reset at a time in a pass of its own, while the other domains run.
+    // The core reset comes last and ends the pass, because the core then
+    // waits for the next attribute record, which the vectors carry only at
+    // their start. The MAC reset discards the packets in the egress FIFO, so
+    // that pass allows lost packets. A clean pass follows.
+    task automatic reset_each();
+        h.set_keyed(1'b1);
+        h.phy_stop();
+        h.link_cycles(40);
+        h.phy_resume(0, 1'b1);
+
+        // MAC reset in mid-packet
+        h.wait_packets(h.packets_seen + 2, 20000);
+        h.wait_mid_packet(2, 20000);
+        mac_reset();
+
+        // Link reset
+        h.wait_packets(h.packets_seen + 2, 20000);
+        h.link_reset_pulse(30.0);
+
+        // Core reset in mid-packet, after which the registers are written again
+        h.wait_packets(h.packets_seen + 2, 20000);
+        h.wait_mid_packet(2, 20000);
+        h.core_reset_assert();
+        #30.0;
+        h.core_reset_release();
+        h.reg_expect(ID, 32'h44505258, "ID after the core reset");
+        h.apply_regs(1'b1);
+        h.wait_egress_idle(500, 20000);
+        expect_outputs_known("after the single resets", 1'b1);
+
+        // Clean pass
+        h.set_keyed(1'b0);
+        h.phy_stop();
+        h.link_cycles(40);
+        h.phy_resume(0, 1'b1);
+        h.wait_phy_done(40000);
+        h.wait_egress_idle(500, 20000);
+        h.expect_lines_whole(h.phy_pass, 0.0, -1, "pass after the single resets");
+        h.expect_link_up();
+    endtask
+
+    // Every functional output known. The data bus has no reset, so it is
+    // checked only once beats have passed. scan_out is left out, because on
+    // the netlist each bit follows the last flop of its chain, a data
+    // register without reset (a deskew or link FIFO entry, for example) that
+    // the vectors need never write.
+    task automatic expect_outputs_known(input string what, input logic with_data);
+        string unknown;
+        unknown = "";
+        if (with_data && (^m_axis_tdata) === 1'bx) unknown = {unknown, " m_axis_tdata"};
+        if ((^m_axis_tkeep) === 1'bx) unknown = {unknown, " m_axis_tkeep"};
+        if ((^m_axis_tlast) === 1'bx) unknown = {unknown, " m_axis_tlast"};
+        if ((^m_axis_tvalid) === 1'bx) unknown = {unknown, " m_axis_tvalid"};
+        if ((^reg_ack) === 1'bx) unknown = {unknown, " reg_ack"};
+        if ((^reg_rdata) === 1'bx) unknown = {unknown, " reg_rdata"};
+        if (unknown != "") begin
+            h.fail($sformatf("%s: unknown%s", what, unknown));
+        end else begin
+            h.note($sformatf("%s: every functional output known%s", what, with_data ? "" : " but m_axis_tdata"));
+        end
+    endtask
+
+    // Pulse the MAC reset for eight mac_clk cycles. On the netlist
+    // m_axis_tvalid falls some hundred picoseconds after the pin, through the
+    // reset synchronizer and the output gate, so the netlist's pin falls
+    // first, just after a mac_clk edge, and the harness asserts its own reset
+    // once valid has fallen, or 2.9 ns later, before the next edge. The
+    // harness then checks that valid is low, which keeps the bound of one
+    // mac_clk period.
+    task automatic mac_reset();
+`ifdef SWITCH_NETLIST
+        realtime start;
+        @(posedge mac_clk);
+        #0.1;
+        mac_early = 1'b1;
+        start = $realtime;
+        fork
+            begin
+                wait (m_axis_tvalid === 1'b0);
+                h.note($sformatf("m_axis_tvalid fell %0.3f ns after the netlist's mac_rst_n", $realtime - start));
+            end
+            #2.9;
+        join_any
+        disable fork;
+        h.mac_reset_pulse(8);
+        mac_early = 1'b0;
+`else
+        h.mac_reset_pulse(8);
+`endif
+    endtask
+
     // First line whose start the PHY has not sent yet
     function automatic int next_line_after(input int block);
         for (int l = 0; l < h.n_lines; l++) begin
@@ -238,9 +459,12 @@ module dprx_switch_tb;
         h.set_keyed(1'b0);
         h.load_case("long");
         h.reset_all();
+        expect_outputs_known("after the resets", 1'b0);
         h.apply_regs(1'b1);
         watching = 1'b1;
+        steady = 1'b1;
         measure_periods("R1", 0.8889, 1.6);
+        steady = 1'b0;
         h.phy_start(0);
 
         // R1 to R2 in the middle of the third line
@@ -284,14 +508,20 @@ module dprx_switch_tb;
         h.expect_link_up();
 
         // Summary
-        h.note($sformatf("core_clk: %0d edges, shortest high %0.3f ns, shortest low %0.3f ns, longest high %0.3f ns",
-                         core_edges, core_min_high, core_min_low, core_max_high));
-        h.note($sformatf("link_clk: %0d edges, shortest high %0.3f ns, shortest low %0.3f ns, longest high %0.3f ns",
-                         link_edges, link_min_high, link_min_low, link_max_high));
+        h.note($sformatf("core_clk: %0d edges, shortest high %0.3f ns, shortest low %0.3f ns, longest high %0.3f ns, bound %0.3f ns",
+                         core_edges, core_min_high, core_min_low, core_max_high, CORE_MIN_NS));
+        h.note($sformatf("link_clk: %0d edges, shortest high %0.3f ns, shortest low %0.3f ns, longest high %0.3f ns, bound %0.3f ns",
+                         link_edges, link_min_high, link_min_low, link_max_high, LINK_MIN_NS));
+        h.note($sformatf("steady R1 before the first switch: core_clk high %0.3f ns, low %0.3f ns, link_clk high %0.3f ns, low %0.3f ns",
+                         core_steady_high, core_steady_low, link_steady_high, link_steady_low));
         for (int i = 0; i < 2; i++) begin
             h.note($sformatf("switch %0d: lanes down for %0.1f ns", i + 1, resume_time[i] - stop_time[i]));
         end
         h.note($sformatf("switches: 2, lines whole %0d, cut %0d, absent %0d", whole, part, absent));
+
+        // Each reset alone, later
+        reset_each();
+        expect_outputs_known("at the end", 1'b1);
         h.summary();
         h.finish();
     end
