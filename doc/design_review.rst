@@ -101,6 +101,58 @@ it. A second reading of the plan added the cases R-1 to R-5.
      - The new line is dropped whole and counted in ``LINES_DROPPED``. Unsent words are never overwritten.
      - line buffer unit test, bench run ``stall``
 
+Closure review
+--------------
+
+The routed block was then reviewed as a production block is judged for
+release. Each finding names the run or test that settles it. C-9 came from
+the switch test on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - ID
+     - Finding
+     - Fix
+     - Covered by
+   * - C-1
+     - The floorplan sized the core from the synthesized area on every run, so a netlist change moved the die, the macros and the M7 track phase.
+     - The die is fixed at 217.512 x 282.420 um. The floorplan prints the starting utilization against 53%.
+     - floorplan check items ``outline`` and ``start_utilization``; run record "Fixed outline, pin order and clock cells"
+   * - C-2
+     - The south pins were placed anywhere on the edge, and the link tree reached 345 ps against 350 ps.
+     - South pins placed by group from the data flow, buses in bit order, clock cells at the centre of their trees, ``scan_clk`` buffered at each tree. Link insertion 335 ps, core 305 ps, MAC 185 ps.
+     - floorplan check item ``south_order``; ``make check-layout`` at SS and FF; ``make pin-table``; runs 17 to 20
+   * - C-3
+     - Four mutants survived, and a second draw fell under the bar.
+     - A twelfth bench run and stronger checks in four runs. The rest are argued below (MU-1 to MU-8).
+     - run record "Testbench against the sign-off mutants"; three draws at 28 of 30
+   * - C-4
+     - The own checks were not shown to fail inside sign-off.
+     - A ``[[fault]]`` for each own check, the view check and the switch test.
+     - sign-off ``faults``
+   * - C-5
+     - The drc check draws a sample of the die's windows.
+     - Further seeds on the final layout, with the windows that they covered together.
+     - run record "DRC window coverage"
+   * - C-6
+     - The sign-off document said that the floorplan check cannot run on a routed DEF, and the specification gave a power and feed that no run measured.
+     - Both texts now state what was run.
+     - fault ``routing_layer_m8``; specification, "Power grid"
+   * - C-7
+     - The README picture showed routing, not the floorplan.
+     - The picture shows the die, the macros, the cells by unit and the pins.
+     - ``make doc-picture``
+   * - C-8
+     - 4,858 hold buffers, most on scan paths, with no breakdown.
+     - Left as they are for this release. ``make hold-census`` counts them by class, mode and stage.
+     - run record "Hold buffers of the final layout"
+   * - C-9
+     - From unknown flip-flops the netlist does not leave reset cleanly when the three resets are released together: the core and link domains are reset only on their first clock edges after the release, and the crossings sample each other's flags before then.
+     - No change to the frozen RTL. The integration notes require a test-mode reset of four ``scan_clk`` edges at power-up and ``mac_rst_n`` released 8 ``sys_hi`` cycles after ``core_rst_n``. Open for the next RTL revision.
+     - switch test on the final netlist from unknown flip-flops; run record "Rate switch test on the final netlist"
+
 Mutants that no test catches
 ----------------------------
 
