@@ -11,9 +11,11 @@ are written from the same layout. The tools behind each target are listed in
 Running sign-off
 ----------------
 
-Run ``make signoff`` from a clean checkout. It builds the layout with
-``make gds``, runs the whole sign-off into ``build/signoff/dprx``, and then
-runs the own checks and writes the views:
+Run ``make signoff`` from a clean checkout placed beside the project's
+checkout, where the sign-off command finds the locked limits. It builds the
+layout with ``make gds``, writes and reads back the views, runs the whole
+sign-off at the release bars into ``build/signoff/dprx``, and then runs the
+own checks:
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +26,12 @@ runs the own checks and writes the views:
    * - layout
      - ``gds``
      - the flow reaches ``6_final.gds``
+   * - views
+     - ``views``
+     - every view below is written and reads back (``check-views``)
    * - sign-off
-     - (``signoff run``)
-     - the command exits with 0, so its verdict is PASS, OPEN or PARTIAL
+     - (``signoff run --release``)
+     - the command exits with 0 and its verdict is SIGNOFF PASS
    * - scan shift
      - ``scan-shift``
      - every chain of ``6_final.v`` shifts both patterns through unchanged
@@ -39,10 +44,18 @@ runs the own checks and writes the views:
      - ``tb/dprx_reset_tb.sv`` sees no unknown control output after reset
    * - rate switch
      - ``switch-test``
-     - the rate switch test of ``tb/``
-   * - views
-     - ``views``
-     - every view below is written
+     - the rate switch test on the RTL
+   * - rate switch, final netlist
+     - ``switch-test-netlist``
+     - the same test on ``6_final.v`` with the delays of the final layout,
+       from unknown flip-flops with the power-up sequence
+
+The views come before the sign-off run, because its faults damage copies
+of them. A release run compares its figures with ``runs/signoff.csv``, and
+only a run without the release bars can write that file: ``make signoff
+RECORD=1`` runs the sign-off with ``--record`` instead of ``--release``.
+After a change that moves the figures, make that run first and commit the
+file.
 
 Every step runs even when an earlier one fails, and the target ends with a
 table of the steps, their results and times, and exits with 1 if any step
@@ -100,6 +113,16 @@ rather than by name, so the faults also hold for a rebuilt layout.
      - the same wire is moved to M8
      - ``check-floorplan`` on ``6_final.def``
      - ``routing_layers``
+   * - ``view_arc_dropped``
+     - the arcs of ``phy_data[0]`` from ``lclk_lc`` are taken out of
+       ``dprx_r1_SS.lib`` (``tests/faults/drop_view_arc.py``)
+     - ``check-views``
+     - both ``lclk_lc`` paths through ``phy_data[0]``
+   * - ``switch_mux_overlap``
+     - side a of each rate mux no longer waits for side b to stop
+       (``tests/faults/switch_no_interlock.patch``)
+     - ``switch-test``
+     - a 46 ps pulse on the core clock, under the bound of 444 ps
 
 The layout faults call make with ``-o`` on the checked DEF, or on
 ``abstract`` for ``check-layout``, so that make takes the built files of
@@ -337,7 +360,7 @@ Known limits
 ``scripts/check_floorplan.tcl`` reads the shapes of routed wires through
 ``odb::dbWireShapeItr``, which the router has and the installed OpenROAD
 does not. Run it through ``make check-floorplan`` or ``make check-layout``,
-which start it in the router. On the final DEF of run 16 every item passes,
+which start it in the router. On the final DEF of run 20 every item passes,
 and on a copy of that DEF with one M7 signal wire moved to M8,
 ``routing_layers`` fails and names the net (fault ``routing_layer_m8``).
 
