@@ -309,7 +309,8 @@ arbitrary rather than unknown, and the handshake holds both sides while any
 of its four flags is up. Runs from random starting values without step 2
 pass, but they try only three starting states.
 
-The rate switch test on the final netlist of run 19 starts every
+The rate switch test on the final netlist of run 19 (and of run 20 in the
+release run) starts every
 flip-flop unknown and uses this sequence. It passes at the slow and the
 fast corner, with every functional output known once the resets are
 released. Without steps 2 and 4 it fails with ``m_axis_tvalid`` unknown
@@ -548,13 +549,12 @@ analysis below did not feed them.
    :start-after: .. supply start
    :end-before: .. supply end
 
-The static drop comes from the sign-off of run 15 (run record "First
-sign-off of the routed layout"). At the slow corner
-(0.63 V) the block drew 156.3 mW, of which 137.0 mW is in the macros (their
-Liberty power plus the 3.0 mW stated for each SRAM and 0.8 mW for each
-register file). Each net was fed over its M8 pin straps, with every strap
-held at the supply along its whole length. The drop came to 2.23% (14.0 mV),
-against a limit of 3%.
+The static drop comes from the sign-off of run 20 (run record "Release
+1.0 sign-off"). At the slow corner (0.63 V) the block drew 156.7 mW, of
+which 137.1 mW is in the macros (their Liberty power plus the 3.0 mW stated
+for each SRAM and 0.8 mW for each register file). Each net was fed over its
+M8 pin straps, with every strap held at the supply along its whole length.
+The drop came to 2.21% (13.9 mV), against a limit of 3%.
 
 That figure holds only for a landing along the whole length of every M8
 strap. Your M9 grid must therefore cross the block with straps of both nets
@@ -562,7 +562,7 @@ that land on every M8 pin strap of their own net, with V8 vias at each
 crossing and at a pitch that keeps the drop along the M8 between two
 landings small. That drop, and the drop in your own grid, are not in the
 figure, so your analysis of the chip must include them. If the block's 3%
-limit is to hold with them included, they have 0.77% (about 4.9 mV) left.
+limit is to hold with them included, they have 0.79% (about 5.0 mV) left.
 
 Estimates and what was not run
 ------------------------------

@@ -424,14 +424,14 @@ Power grid
 Followpin rails run on M1 and M2, and a mesh of M5 and M6 straps covers the
 core and the macros, whose power pins are M4 stripes. M7 carries only the
 vias between M6 and M8, on unreserved tracks. M8 straps are the block's
-power pins. The first sign-off of the routed layout (run 15) measured 156.3
-mW at the slow corner, of which 137.0 mW is in the macros, counting their
+power pins. The sign-off of the released layout (run 20) measured 156.7
+mW at the slow corner, of which 137.1 mW is in the macros, counting their
 Liberty power and the power stated for them (3.0 mW for each of the 16 SRAMs
 and 0.8 mW for each of the 8 register files). That is about 250 mA on each
 rail at 0.63 V, so a drop of 3% (19 mV) needs an effective grid resistance
 below 0.076 ohm. The static drop was analysed with each net fed over its M8
 pin straps, every strap held at the supply along its whole length, and came
-to 2.23% (14.0 mV). The chip's M9 grid is not part of that analysis. For the
+to 2.21% (13.9 mV). The chip's M9 grid is not part of that analysis. For the
 figure to hold, the chip must land M9 straps of each net on every M8 pin
 strap of that net, with vias at each crossing, at a pitch that keeps the
 drop along the M8 between landings small. The integration notes give the
