@@ -575,14 +575,18 @@ Estimates and what was not run
 - The drop analysis feeds each M8 strap along its whole length, and
   current density is not judged. The chip's M9 landing points are not
   modelled.
-- The drc check samples 128 of the die's 638 windows on each run. The
-  macros have no layout, so drc and lvs treat them as black boxes.
+- The drc check samples 128 of the die's 638 windows on each run. Six
+  draws on the final layout covered 303 windows together with no judged
+  marker (run record "DRC windows of the final layout"); 157 windows over
+  cells were never drawn. The macros have no layout, so drc and lvs treat
+  them as black boxes.
 - One set of extraction rules serves every corner, so the parasitics of the
   fast and typical corners are those of the slow corner.
 - The insertion delays are nominal, with no derates.
-- Not simulated: a power-up release of the resets in any order but all
-  together, a core reset in R2, and a capture cycle of the routed netlist.
-  The rate switch test runs on the RTL.
+- Not simulated: a core reset in R2, and a capture cycle of the routed
+  netlist. The power-up sequence was simulated on the final netlist from
+  unknown flip-flops at SS and FF, and without its test-mode reset only
+  from three random starting states.
 - The clock mux interlock and the reset gating of ``m_axis_tvalid`` and
   ``reg_ack`` are accepted by sign-off on their written reason, and are
   covered by the clocking unit test and the switch test.

@@ -232,6 +232,26 @@ area including the macros, in um2.
      - 0
      - 35,479
      - Fixed outline, pin order and clock cells
+   * - 20, ``make signoff RECORD=1`` on a clean clone
+     - SIGNOFF FAIL (faults, 7 of 8)
+     - +110.8
+     - 0
+     - +110.8
+     - +8.6
+     - 1 edge
+     - 0
+     - 35,479
+     - Release 1.0 sign-off
+   * - 20, ``make signoff`` at the release bars, release 1.0
+     - SIGNOFF PASS
+     - +110.8
+     - 0
+     - +110.8
+     - +8.6
+     - 1 edge
+     - 0
+     - 35,479
+     - Release 1.0 sign-off
 
 From run 6 on, timing is taken with the clock trees propagated, over the
 modes ``r1``, ``r2`` and ``shift`` at the slow and the fast corner. WNS and
