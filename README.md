@@ -69,7 +69,7 @@ those views are typical only (10% derate at every corner).
 | DRC, LVS, routing | no violation | 0 router violations; drc and lvs pass (macros as black boxes) |
 | coverage (lines, branches) | at least 90% | 99.2%, 98.7% |
 | mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (seed 2: 28, 19; seed 3: 28, 18) |
-| static 2.21% (13.9 mV) at 156.7 mW, fed over the 27 M8 pin straps; an estimate, since the macros' power comes from their Liberty and `power.macro_mw` drop | under 3% per rail | 2.21% (13.9 mV) at 156.7 mW, fed over the 27 M8 pin straps; an estimate, since the macros' power comes from their Liberty and `power.macro_mw` |
+| static IR drop | under 3% per rail | 2.21% (13.9 mV) at 156.7 mW, fed over the 27 M8 pin straps; an estimate, since the macros' power comes from their Liberty and `power.macro_mw` |
 
 ## Status
 
@@ -107,8 +107,11 @@ Open:
   (335.0 ps in `r2` at SS); every other skew and insertion figure keeps
   45 ps or more. The run record "Fixed outline, pin order and clock cells"
   says where the link tree's delay goes.
-- The drc check samples 128 of the die's 638 windows a run. Five further seeds on the final layout covered 303 of the 638 windows together, with no judged marker ("DRC windows of the final layout"); the other 335 windows, 157 of them over cells, were not checked by the deck.
-- The 2.21% (13.9 mV) at 156.7 mW, fed over the 27 M8 pin straps; an estimate, since the macros' power comes from their Liberty and `power.macro_mw` drop is fed over the block's M8 pin straps; the chip's M9 landing
+- The drc check samples 128 of the die's 638 windows a run. With five
+  further seeds on the final layout, six draws covered 303 windows
+  together, with no judged marker ("DRC windows of the final layout"). The
+  other 335 windows, 157 of them over cells, were not checked by the deck.
+- The IR drop is fed over the block's M8 pin straps; the chip's M9 landing
   pattern that the figure assumes is given in the integration notes and is
   not modelled here.
 - Mutants that survive are argued in the design review (MU-1 to MU-8): five
