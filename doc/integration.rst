@@ -575,9 +575,9 @@ Estimates and what was not run
 - The drop analysis feeds each M8 strap along its whole length, and
   current density is not judged. The chip's M9 landing points are not
   modelled.
-- The drc check samples 128 of the die's 638 windows on each run. Six
-  draws on the final layout covered 303 windows together with no judged
-  marker (run record "DRC windows of the final layout"); 157 windows over
+- The drc check samples 128 of the die's 638 windows on each run. Nine
+  draws on the final layout covered 327 windows together with no judged
+  marker (run record "DRC windows of the final layout"); 138 windows over
   cells were never drawn. The macros have no layout, so drc and lvs treat
   them as black boxes.
 - One set of extraction rules serves every corner, so the parasitics of the

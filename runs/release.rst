@@ -112,7 +112,7 @@ Figures
      - 28 of 30, 19 of 20
    * - drc, judged markers
      - 0 in 128 windows
-     - 0 in 128 windows (0 in 303 with five further seeds)
+     - 0 in 128 windows (0 in 327 with eight further seeds)
 
 The worst path in ``r2`` is now the crossing from the core mux's ``sys_lo``
 side into its ``sys_hi`` side (``u_rst_b.u_stage2`` to ``a_sync``), which a

@@ -48,11 +48,13 @@ def layout_digest(run):
     return digest.hexdigest()
 
 
-# Find the macros of the layout, from its DEF and the platform's LEF files
-def read_macros(run, platform_dir):
+# Find the macros of the layout, from its DEF and the platform's LEF files,
+# and the origins of its logic cells
+def read_placement(run, platform_dir):
     path = os.path.join(run, "layout", "final.def")
     sizes = {}
     macros = []
+    cells = []
     with open(path) as stream:
         in_components = False
         for line in stream:
@@ -62,6 +64,10 @@ def read_macros(run, platform_dir):
                 in_components = True
             elif line.startswith("END COMPONENTS"):
                 break
+            elif in_components and "PLACED" in line and not re.search(r"\s(FILLER|TAPCELL)\w*\s", line):
+                match = re.search(r"\+ PLACED \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    cells.append((int(match.group(1)) / units, int(match.group(2)) / units))
             elif in_components and "FIXED" in line:
                 match = re.match(r"\s*-\s+\S+\s+(\S+)\s.*\+ FIXED \( (-?\d+) (-?\d+) \) (\w+)", line)
                 if not match:
@@ -84,7 +90,7 @@ def read_macros(run, platform_dir):
                 macros.append(db.DBox(x, y, x + width, y + height))
     if not macros:
         fail(f"found no macro of the platform in {path}")
-    return macros
+    return macros, cells
 
 
 def read_check(run):
@@ -243,18 +249,17 @@ def main():
         stock = 0
         in_margins = 0
         for rule, *box in markers:
-            entry = rules.setdefault(rule, {"judged": set(), "markers": set(), "windows": set(), "runs": set()})
+            entry = rules.setdefault(rule, {"judged": set(), "markers": {}, "runs": set()})
             if rule in judged_rules:
                 entry["judged"].add(run)
                 judged += 1
             else:
                 stock += 1
-            entry["markers"].add(tuple(box))
             entry["runs"].add(run)
             window, margin = marker_window(box, windows, die, grid)
             if window is None:
                 fail(f"{run}: the {rule} marker at {box} lies in no window that the run drew")
-            entry["windows"].add(window)
+            entry["markers"].setdefault(tuple(box), window)
             in_margins += margin
         if "drc_violations" in figures and figures["drc_violations"] != judged:
             fail(f"{run}: {judged} markers in failed rules, but the check counts {figures['drc_violations']}")
@@ -277,14 +282,16 @@ def main():
     for rule in sorted(rules, key=lambda name: (not rules[name]["judged"], name)):
         entry = rules[rule]
         kind = "judged" if entry["judged"] else "stock"
-        print(f"{rule:<20} {kind:<7} {len(entry['markers']):>8} {len(entry['windows']):>8} {len(entry['runs']):>5}")
+        windows = len(set(entry["markers"].values()))
+        print(f"{rule:<20} {kind:<7} {len(entry['markers']):>8} {windows:>8} {len(entry['runs']):>5}")
     judged_total = sum(len(entry["markers"]) for entry in rules.values() if entry["judged"])
     stock_total = sum(len(entry["markers"]) for entry in rules.values() if not entry["judged"])
     print(f"Distinct markers: {judged_total} judged, {stock_total} stock, in {len(rules)} rules")
 
     # Tell the windows left out over the cells from those over the macros
+    macros, cells = read_placement(options.runs[0], options.platform_dir)
     macro_region = db.Region()
-    for box in read_macros(options.runs[0], options.platform_dir):
+    for box in macros:
         macro_region.insert(box.to_itype(0.001))
     macro_region.merge()
     width = (die[2] - die[0]) / grid[0]
@@ -300,6 +307,14 @@ def main():
     left_over_macros = sum(1 for window in left_out if window in over_macros)
     print(f"Windows left out: {len(left_out)}, {len(left_out) - left_over_macros} over cells and "
           f"{left_over_macros} mostly over macros (of {len(over_macros)} such windows)")
+    cell_count = {}
+    for x, y in cells:
+        window = (min(int((x - die[0]) // width), grid[0] - 1), min(int((y - die[1]) // height), grid[1] - 1))
+        cell_count[window] = cell_count.get(window, 0) + 1
+    for label, group in (("covered", list(covered)), ("left out", left_out)):
+        counts = sorted(cell_count.get(window, 0) for window in group)
+        print(f"Logic cells in a window {label}: median {counts[len(counts) // 2]}, "
+              f"{sum(counts):,} of {len(cells):,} cells")
 
     if options.map:
         print()

@@ -107,10 +107,10 @@ Open:
   (335.0 ps in `r2` at SS); every other skew and insertion figure keeps
   45 ps or more. The run record "Fixed outline, pin order and clock cells"
   says where the link tree's delay goes.
-- The drc check samples 128 of the die's 638 windows a run. With five
-  further seeds on the final layout, six draws covered 303 windows
+- The drc check samples 128 of the die's 638 windows a run. With eight
+  further seeds on the final layout, nine draws covered 327 windows
   together, with no judged marker ("DRC windows of the final layout"). The
-  other 335 windows, 157 of them over cells, were not checked by the deck.
+  other 311 windows, 138 of them over cells, were not checked by the deck.
 - The IR drop is fed over the block's M8 pin straps; the chip's M9 landing
   pattern that the figure assumes is given in the integration notes and is
   not modelled here.
