@@ -39,7 +39,7 @@ export SDC_FILE := $(abspath $(SDC_FILE))
 
 SETTINGS := flow/settings.tcl tools/tools.mk tools/flow_hooks.tcl
 
-.PHONY: all synth floorplan power scan place stitch repair detail cts global-route route fill eco final gds
+.PHONY: all synth floorplan power scan place stitch repair detail cts global-route route fill functional-eco eco final gds
 .PHONY: ci-flow check-floorplan check-scan reports units picture clean FORCE
 all: gds reports picture
 
@@ -55,6 +55,7 @@ cts: $(BUILD)/4_1_cts.odb
 global-route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_2_detail_route.odb
 fill: $(BUILD)/6_1_fill.odb
+functional-eco: $(BUILD)/6_3_functional_eco.odb
 eco final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -135,11 +136,72 @@ $(BUILD)/6_1_fill.stamp: $(BUILD)/5_2_detail_route.odb FORCE
 $(BUILD)/6_1_fill.odb: $(BUILD)/6_1_fill.stamp
 	$(call run_stage,$(PNR_RUN) flow/fill.tcl)
 
-# Repair what still fails on the routed layout, or pass it on unchanged
-$(BUILD)/6_final.stamp: $(BUILD)/6_1_fill.odb FORCE
-	$(call stamp,$(BUILD)/6_1_fill.def flow/eco.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+# Release 1.0, rebuilt from its own commit in a folder of its own, is the
+# start of the functional ECO. Its flow runs at 8 threads, at which it
+# repeats exactly, in a clean environment, so that nothing of this
+# checkout's settings reaches it, and its final DEF must equal the one that
+# its sign-off recorded.
+RELEASE_BASE_COMMIT := 5fd489b5b40a886c51807285076fe8428805b1dc
+RELEASE_BASE_DEF_SHA256 := 9bb7a6b0ae67eb3173e2bca98b0034c8341dd0fe960e476050a5f51e98c383bc
+RELEASE_BASE_SOURCE := $(dir $(BUILD))release-1.0
+RELEASE_BASE := $(RELEASE_BASE_SOURCE)/build/dprx
+RELEASE_BASE_ENV := env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$(PDK_ROOT)"
+.PHONY: release-1.0
+release-1.0:
+	@mkdir -p $(RELEASE_BASE_SOURCE)
+	@if [ "$$(cat $(RELEASE_BASE_SOURCE)/.commit 2>/dev/null)" != "$(RELEASE_BASE_COMMIT)" ]; then \
+		echo "release-1.0: writing the files of commit $(RELEASE_BASE_COMMIT) to $(RELEASE_BASE_SOURCE)"; \
+		find $(RELEASE_BASE_SOURCE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +; \
+		git archive $(RELEASE_BASE_COMMIT) | tar -x -C $(RELEASE_BASE_SOURCE) \
+			&& echo $(RELEASE_BASE_COMMIT) > $(RELEASE_BASE_SOURCE)/.commit \
+			|| { echo "release-1.0: cannot read commit $(RELEASE_BASE_COMMIT)"; exit 1; }; \
+	fi
+	@echo "release-1.0: building the layout of commit $(RELEASE_BASE_COMMIT) at 8 threads"
+	@$(RELEASE_BASE_ENV) make -C $(RELEASE_BASE_SOURCE) --no-print-directory gds THREADS=8 | sed 's/^/release-1.0: /'
+	@sha=$$(sha256sum < $(RELEASE_BASE)/6_final.def | cut -c 1-64); \
+	if [ "$$sha" != "$(RELEASE_BASE_DEF_SHA256)" ]; then \
+		echo "release-1.0: FAIL the final DEF has SHA-256 $$sha, the release recorded $(RELEASE_BASE_DEF_SHA256)"; exit 1; \
+	fi; \
+	echo "release-1.0: PASS the final DEF equals the recorded one, SHA-256 $$sha"
+
+# Functional ECO of the release 1.0 layout to the present RTL
+# The start is a copy of the release's final layout. scripts/eco_cones.py
+# patches the release's netlist where the resynthesized RTL changed the cone
+# of a register, clock gate, macro input or port, and the router places and
+# routes the patch with every other cell locked.
+ECO_CONES = python3 scripts/eco_cones.py --liberty $(ECO_LIBERTY) --macros fakeram_256x128 fakeregfile_64x64 \
+	--keep TAPCELL FILLER DECAP TIEHI TIELO
+ECO_LIBERTY = $(foreach vt,$(VT_FLAVOURS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+$(BUILD)/6_2_eco_start.stamp: FORCE
+	@$(MAKE) --no-print-directory release-1.0
+	$(call stamp,$(RELEASE_BASE)/6_final.def $(RELEASE_BASE)/6_final.odb $(RELEASE_BASE)/6_final.v $(RELEASE_BASE)/1_synth.v,$(RELEASE_BASE_COMMIT))
+$(BUILD)/6_2_eco_start.odb: $(BUILD)/6_2_eco_start.stamp
+	@for suffix in odb def v spef; do cp $(RELEASE_BASE)/6_final.$$suffix $(BUILD)/6_2_eco_start.$$suffix; done
+	@cp $(RELEASE_BASE)/1_synth.v $(BUILD)/6_2_eco_start_synth.v
+	@echo "6_2_eco_start: copied the final layout of release 1.0"
+
+$(BUILD)/6_3_functional_eco.stamp: $(BUILD)/6_2_eco_start.odb $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(BUILD)/6_2_eco_start.def $(BUILD)/6_2_eco_start.v $(BUILD)/6_2_eco_start_synth.v $(BUILD)/1_synth.v \
+		scripts/eco_cones.py flow/functional_eco.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/6_3_functional_eco.odb: $(BUILD)/6_3_functional_eco.stamp
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	@echo "6_3_functional_eco: patching the netlist, log in $(LOGS)/6_3_eco_cones.log"
+	@$(ECO_CONES) --old-synth $(BUILD)/6_2_eco_start_synth.v --new-synth $(BUILD)/1_synth.v \
+		--layout $(BUILD)/6_2_eco_start.v --out $(BUILD)/6_3_functional_eco_patch.v \
+		--report $(BUILD)/reports/6_3_eco_cones.txt > $(LOGS)/6_3_eco_cones.log 2>&1 \
+		|| { tail -n 20 $(LOGS)/6_3_eco_cones.log; echo "6_3_functional_eco: FAILED to patch the netlist"; exit 1; }
+	@grep -E '^(ends|cells|nets)' $(LOGS)/6_3_eco_cones.log | cut -c 1-120 | sed 's/^/6_3_functional_eco: /'
+	$(call run_stage,ECO_NETLIST=$(abspath $(BUILD))/6_3_functional_eco_patch.v $(PNR_RUN) flow/functional_eco.tcl)
+
+# Repair what still fails on the routed layout, or pass it on unchanged. The
+# routed layout comes from the functional ECO of release 1.0, or with
+# FINAL_FROM=6_1_fill from the whole flow.
+FINAL_FROM ?= 6_3_functional_eco
+$(BUILD)/6_final.stamp: $(BUILD)/$(FINAL_FROM).odb FORCE
+	$(call stamp,$(BUILD)/$(FINAL_FROM).def flow/eco.tcl $(SETTINGS) $(SDC_INPUTS),$(FINAL_FROM) $(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
-	$(call run_stage,$(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,ECO_FROM=$(FINAL_FROM) ECO_LOCK_CELLS=$(if $(filter 6_1_fill,$(FINAL_FROM)),0,1) $(PNR_RUN) flow/eco.tcl)
 
 # Stream the layout with the cells' own layouts, from the final DEF
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/stream_gds.py

@@ -1,17 +1,20 @@
 # Routed ECO
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 6_1_fill $timing_corners
+# The routed layout comes from the fill stage of the flow, or from the
+# functional ECO of a released layout (ECO_FROM).
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_1_fill"}]
+load_stage $from $timing_corners
 
 # Time every mode on extracted wires
 define_modes
 set_layer_parasitics
-set spef $build_dir/6_1_fill.spef
+set spef $build_dir/$from.spef
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
 read_spef $spef
 read_mode_constraints
-set failures [timing_failures $report_dir/6_1_fill_timing.txt $eco_hold_margin]
+set failures [timing_failures $report_dir/${from}_timing.txt $eco_hold_margin]
 puts "Before the ECO: [format_failures $failures]"
 
 # Repair only what fails, and hold ends under the margin
@@ -21,8 +24,23 @@ if {[tcl::mathop::+ {*}[dict values $failures]] == 0} {
     puts "ECO: nothing fails in the [llength [timing_scenes]] scenes and no hold end is under $eco_hold_margin ps, the layout is unchanged"
 } else {
     remove_fillers
+    # After a functional ECO every cell of the released layout stays where
+    # it is (ECO_LOCK_CELLS), so that the repair only adds and places buffers.
+    set locked {}
+    if {[info exists ::env(ECO_LOCK_CELLS)] && $::env(ECO_LOCK_CELLS)} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![$inst isFixed]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        puts "ECO: [llength $locked] cells locked"
+    }
     if {![run_hook routed_repair $eco_hold_margin 1]} {
         error "the ECO needs the routed repair hook"
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
     filler_placement $fill_cells
     check_placement -verbose
