@@ -43,6 +43,9 @@ SIM_DEFINE = $(addprefix -D,$(1))
 SIM_SDF = -sdf typ:$(1)=$(2) -sdf_port_wires -sdf_macro $(subst $(sim_space),$(sim_comma),$(strip $(3)))
 SIM_TIMING_CHECKS = +no_notifier -tchk_report $(1)
 SIM_RANDOM_START = -initreg random:$(1)
+# $(call SIM_TWO_STATE_START,seed,module) runs the instances of an RTL module
+# in two states, every register from a random value.
+SIM_TWO_STATE_START = --two-state=random:$(1) --two-state-module $(2)
 
 # Equivalence
 EQUIV := eqcheck
