@@ -422,20 +422,102 @@ SWITCH_MODELS := $(SWITCH_DIR)/models/asap7sc7p5t_primitives.v \
 SWITCH_OPTIONS = $(call SIM_SDF,dprx_switch_tb.dut,$(SWITCH_SDF),$(basename $(notdir $(MACRO_MODELS)))) \
 	$(call SIM_TIMING_CHECKS,$(SWITCH_DIR)/timing_checks.txt) $(if $(SWITCH_SEED),$(call SIM_RANDOM_START,$(SWITCH_SEED))) \
 	$(SWITCH_PLUSARGS)
-switch-test-netlist:
-	@mkdir -p $(SIM_LOGS) $(SWITCH_DIR)
-	@for file in $(SWITCH_NETLIST) $(BUILD)/6_final.odb $(BUILD)/6_final.spef; do \
-		test -s $$file || { echo "switch-test-netlist: cannot run without $$file"; exit 1; }; \
+# Write the SDF of the final layout at a corner and copy the cell models
+# with their timing into a folder. Give a recipe
+# $(call netlist_delays,TARGET,NETLIST,FOLDER,SDF,CORNER).
+define netlist_delays
+	@mkdir -p $(SIM_LOGS) $(3)
+	@for file in $(2) $(BUILD)/6_final.odb $(BUILD)/6_final.spef; do \
+		test -s $$file || { echo "$(1): cannot run without $$file"; exit 1; }; \
 	done
-	@echo "switch-test-netlist: writing $(SWITCH_SDF), log in $(LOGS)/write_sdf.log"
-	@rm -f $(SWITCH_SDF)
-	@SDF_FILE=$(abspath $(SWITCH_SDF)) SDF_CORNER=$(SWITCH_CORNER) $(PNR_RUN) scripts/write_sdf.tcl > $(LOGS)/write_sdf.log 2>&1 \
-		&& test -s $(SWITCH_SDF) || { tail -n 20 $(LOGS)/write_sdf.log; echo "switch-test-netlist: FAILED to write the SDF"; exit 1; }
-	@python3 scripts/timed_cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(SWITCH_DIR)/models $(VT_FLAVOURS)
+	@echo "$(1): writing $(4), log in $(LOGS)/write_sdf.log"
+	@rm -f $(4)
+	@SDF_FILE=$(abspath $(4)) SDF_CORNER=$(5) $(PNR_RUN) scripts/write_sdf.tcl > $(LOGS)/write_sdf.log 2>&1 \
+		&& test -s $(4) || { tail -n 20 $(LOGS)/write_sdf.log; echo "$(1): FAILED to write the SDF"; exit 1; }
+	@python3 scripts/timed_cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(3)/models $(VT_FLAVOURS)
+endef
+
+switch-test-netlist:
+	$(call netlist_delays,switch-test-netlist,$(SWITCH_NETLIST),$(SWITCH_DIR),$(SWITCH_SDF),$(SWITCH_CORNER))
 	@start=$$(date +%s); passed=0; failed=0; \
 	$(call run_sim,switch_netlist,dprx_switch_tb,$(call SIM_DEFINE,SWITCH_NETLIST) tb/dprx_switch_tb.sv $(BENCH_SOURCES) $(SWITCH_NETLIST),$(call SIM_LIBRARY,$(SWITCH_MODELS) $(MACRO_MODELS)),$(SWITCH_OPTIONS),^BENCH PASS$$); \
 	$(call SWITCH_SUMMARY,switch_netlist); \
 	$(call sim_total,switch-test-netlist)
+
+# Power-up test, resets released in each order, on the RTL and on the final
+# netlist. Runs go POWERUP_JOBS at a time on one thread each, and each run's
+# lines are printed as it ends. A run without its PASS line counts as failed.
+POWERUP_JOBS ?= 4
+POWERUP_ORDERS := 0 1 2 3 4 5 6
+POWERUP_SEEDS ?= $(shell seq 1 20)
+POWERUP_SOURCES := tb/dprx_powerup_tb.sv $(BENCH_SOURCES)
+POWERUP_SUMMARY = grep -E '(core|link)_clk: |power-up:|released|ERROR' $(SIM_LOGS)/$(1).log | head -n 12 | sed 's/^/    /'
+
+# Give a recipe powerup_job NAME SOURCES LIBRARY OPTIONS, then powerup_total
+define powerup_runner
+start=$$(date +%s); runs=(); \
+powerup_job() { \
+	local name=$$1 sources=$$2 library=$$3 options=$$4; \
+	while [ $$(jobs -rp | wc -l) -ge $(POWERUP_JOBS) ]; do wait -n; done; \
+	runs+=($$name); rm -f $(SIM_LOGS)/$$name.result; \
+	( passed=0; failed=0; \
+	  { $(call run_sim,$$name,dprx_powerup_tb,$$sources,$$library,$$options,^BENCH PASS$$); \
+	    $(call POWERUP_SUMMARY,$$name); } > $(SIM_LOGS)/$$name.result 2>&1; \
+	  cat $(SIM_LOGS)/$$name.result ) & \
+}
+endef
+
+define powerup_total
+wait; passed=0; \
+for name in "$${runs[@]}"; do \
+	if grep -q "^$$name: PASS in " $(SIM_LOGS)/$$name.result 2>/dev/null; then passed=$$((passed + 1)); fi; \
+done; \
+failed=$$(( $${#runs[@]} - passed )); \
+$(call sim_total,$(1))
+endef
+
+# On the RTL, orders 0 to 6 in four states, then each seed in two states
+# from random values with order seed mod 7
+powerup-test: SIM_THREADS = 1
+powerup-test:
+	@mkdir -p $(SIM_LOGS)
+	@$(powerup_runner); \
+	for order in $(POWERUP_ORDERS); do \
+		powerup_job powerup_order$$order "$(POWERUP_SOURCES)" "$(SIM_MODELS)" "+order=$$order"; \
+	done; \
+	for seed in $(POWERUP_SEEDS); do \
+		powerup_job powerup_seed$$seed "$(POWERUP_SOURCES)" "$(SIM_MODELS)" \
+			"+order=$$((seed % 7)) $(call SIM_TWO_STATE_START,$$seed,$(DESIGN))"; \
+	done; \
+	$(call powerup_total,powerup-test)
+
+# On the final netlist with delays from the layout, as the netlist switch
+# test runs it: orders 0 to 6 from unknown flops, then each seed from random
+# flops with order seed mod 7
+POWERUP_NETLIST ?= $(BUILD)/6_final.v
+POWERUP_CORNER ?= SS
+POWERUP_NETLIST_SEEDS ?= 1 2 3
+POWERUP_DIR ?= $(BUILD)/powerup
+POWERUP_SDF = $(POWERUP_DIR)/6_final_$(POWERUP_CORNER).sdf
+POWERUP_MODELS = $(patsubst $(SWITCH_DIR)/%,$(POWERUP_DIR)/%,$(SWITCH_MODELS))
+POWERUP_NETLIST_SOURCES = $(call SIM_DEFINE,POWERUP_NETLIST) $(POWERUP_SOURCES) $(POWERUP_NETLIST)
+POWERUP_OPTIONS = $(call SIM_SDF,dprx_powerup_tb.dut,$(POWERUP_SDF),$(basename $(notdir $(MACRO_MODELS))))
+powerup-test-netlist: SIM_THREADS = 1
+powerup-test-netlist:
+	$(call netlist_delays,powerup-test-netlist,$(POWERUP_NETLIST),$(POWERUP_DIR),$(POWERUP_SDF),$(POWERUP_CORNER))
+	@$(powerup_runner); \
+	library="$(call SIM_LIBRARY,$(POWERUP_MODELS) $(MACRO_MODELS))"; \
+	for order in $(POWERUP_ORDERS); do \
+		powerup_job powerup_netlist_order$$order "$(POWERUP_NETLIST_SOURCES)" "$$library" \
+			"+order=$$order $(POWERUP_OPTIONS) $(call SIM_TIMING_CHECKS,$(POWERUP_DIR)/timing_checks_order$$order.txt)"; \
+	done; \
+	for seed in $(POWERUP_NETLIST_SEEDS); do \
+		powerup_job powerup_netlist_seed$$seed "$(POWERUP_NETLIST_SOURCES)" "$$library" \
+			"+order=$$((seed % 7)) $(POWERUP_OPTIONS) $(call SIM_TIMING_CHECKS,$(POWERUP_DIR)/timing_checks_seed$$seed.txt) $(call SIM_RANDOM_START,$$seed)"; \
+	done; \
+	$(call powerup_total,powerup-test-netlist)
+
+.PHONY: powerup-test powerup-test-netlist
 
 # Test vectors from the reference model
 cases:
@@ -508,6 +590,54 @@ reset-check:
 	@start=$$(date +%s); passed=0; failed=0; \
 	$(call run_sim,reset_check,dprx_reset_tb,tb/dprx_reset_tb.sv,$(SIM_MODELS),,^1 passed); \
 	$(call sim_total,reset-check)
+
+# The same check on the final netlist with delays from the layout. Every flop
+# starts unknown, each functional clock starts on its first falling edge,
+# scan_clk stays low, and the three resets are released together.
+RESET_NETLIST ?= $(BUILD)/6_final.v
+RESET_CORNER ?= SS
+RESET_DIR := $(BUILD)/reset_netlist
+RESET_SDF = $(RESET_DIR)/6_final_$(RESET_CORNER).sdf
+RESET_MODELS = $(patsubst $(SWITCH_DIR)/%,$(RESET_DIR)/%,$(SWITCH_MODELS))
+RESET_OPTIONS = $(call SIM_SDF,dprx_reset_tb.dut,$(RESET_SDF),$(basename $(notdir $(MACRO_MODELS)))) \
+	$(call SIM_TIMING_CHECKS,$(RESET_DIR)/timing_checks.txt)
+reset-check-netlist:
+	$(call netlist_delays,reset-check-netlist,$(RESET_NETLIST),$(RESET_DIR),$(RESET_SDF),$(RESET_CORNER))
+	@start=$$(date +%s); passed=0; failed=0; \
+	$(call run_sim,reset_check_netlist,dprx_reset_tb,$(call SIM_DEFINE,RESET_NETLIST) tb/dprx_reset_tb.sv $(RESET_NETLIST),$(call SIM_LIBRARY,$(RESET_MODELS) $(MACRO_MODELS)),$(RESET_OPTIONS),^1 passed); \
+	$(call sim_total,reset-check-netlist)
+
+# Scan shift of the final netlist with delays from the layout, at the slow
+# corner for setup and at the fast corner for hold. A run with a timing check
+# violation fails too, and a missing violation list counts as one.
+SCAN_TIMED_DIR := $(BUILD)/scan_netlist
+SCAN_TIMED_MODELS = $(patsubst $(SWITCH_DIR)/%,$(SCAN_TIMED_DIR)/%,$(SWITCH_MODELS))
+SCAN_TIMED_OPTIONS = +chains=$(SCAN_TIMED_DIR)/chains.txt \
+	$(call SIM_SDF,dprx_scan_tb.dut,$(SCAN_TIMED_DIR)/6_final_$$corner.sdf,$(basename $(notdir $(MACRO_MODELS)))) \
+	$(call SIM_TIMING_CHECKS,$(SCAN_TIMED_DIR)/timing_checks_$$corner.txt)
+scan-shift-netlist:
+	$(call netlist_delays,scan-shift-netlist,$(SCAN_NETLIST),$(SCAN_TIMED_DIR),$(SCAN_TIMED_DIR)/6_final_SS.sdf,SS)
+	$(call netlist_delays,scan-shift-netlist,$(SCAN_NETLIST),$(SCAN_TIMED_DIR),$(SCAN_TIMED_DIR)/6_final_FF.sdf,FF)
+	@python3 scripts/scan_chains.py $(SCAN_REPORT) $(SCAN_TIMED_DIR)/chains.txt
+	@start=$$(date +%s); passed=0; failed=0; \
+	for corner in SS FF; do \
+		checks=$(SCAN_TIMED_DIR)/timing_checks_$$corner.txt; \
+		rm -f $$checks; \
+		$(call run_sim,scan_shift_netlist_$$corner,dprx_scan_tb,tests/scan/dprx_scan_tb.sv $(SCAN_NETLIST),$(call SIM_LIBRARY,$(SCAN_TIMED_MODELS) $(MACRO_MODELS)),$(SCAN_TIMED_OPTIONS),^SCAN PASS$$); \
+		if [ ! -f $$checks ]; then \
+			echo "scan_shift_netlist_$$corner: FAIL, the simulator wrote no $$checks"; \
+		elif [ $$(wc -l < $$checks) -gt 1 ]; then \
+			echo "scan_shift_netlist_$$corner: FAIL with $$(( $$(wc -l < $$checks) - 1 )) timing check violations, list in $$checks"; \
+			head -n 4 $$checks | sed 's/^/    /'; \
+		else \
+			echo "scan_shift_netlist_$$corner: no timing check violation"; \
+			continue; \
+		fi; \
+		if [ $$result = PASS ]; then passed=$$((passed - 1)); failed=$$((failed + 1)); fi; \
+	done; \
+	$(call sim_total,scan-shift-netlist)
+
+.PHONY: reset-check-netlist scan-shift-netlist
 
 # Hand-off views of the final layout
 VIEW_DIR := $(BUILD)/views

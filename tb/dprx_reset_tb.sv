@@ -35,9 +35,50 @@ module dprx_reset_tb;
     always #1.55152 mac_clk = ~mac_clk;
     always #5.0 scan_clk = ~scan_clk;
 
+    wire dut_sys_hi;
+    wire dut_sys_lo;
+    wire dut_lclk_lc;
+    wire dut_lclk_ro;
+    wire dut_mac_clk;
+    wire dut_scan_clk;
+
+`ifdef RESET_NETLIST
+    // Start each functional clock on its first falling edge. At time 0 every
+    // net of the netlist is unknown until its driver has switched, and a
+    // first rising edge there would meet unknown clock gate enables and leave
+    // the flops behind them unknown. scan_clk stays parked low.
+    logic [4:0] clock_on = '0;
+    wire [4:0] clock_in = {mac_clk, lclk_ro, lclk_lc, sys_lo, sys_hi};
+
+    for (genvar i = 0; i < 5; i++) begin : g_clock_start
+        always @(negedge clock_in[i]) begin
+            clock_on[i] <= 1'b1;
+        end
+    end
+
+    assign {dut_mac_clk, dut_lclk_ro, dut_lclk_lc, dut_sys_lo, dut_sys_hi} = clock_in & clock_on;
+    assign dut_scan_clk = 1'b0;
+
+    // Hold the resets for 110 ns. The late start costs the first mac_clk
+    // cycle, and 100 ns would then hold them for 31 of the 32 cycles
+    // (99.3 ns) that a reset needs. Sample from the release on.
+    localparam real RESET_NS = 110.0;
+    localparam real SETTLE_NS = 0.0;
+    localparam int SAMPLES = 645;
+    localparam string RUNNING = "every functional clock";
+`else
+    localparam real RESET_NS = 100.0;
+    localparam real SETTLE_NS = 100.0;
+    localparam int SAMPLES = 600;
+    localparam string RUNNING = "every clock";
+
+    assign {dut_mac_clk, dut_lclk_ro, dut_lclk_lc, dut_sys_lo, dut_sys_hi} = {mac_clk, lclk_ro, lclk_lc, sys_lo, sys_hi};
+    assign dut_scan_clk = scan_clk;
+`endif
+
     dprx dut (
-        .sys_hi (sys_hi), .sys_lo (sys_lo), .lclk_lc (lclk_lc), .lclk_ro (lclk_ro),
-        .mac_clk (mac_clk), .scan_clk (scan_clk),
+        .sys_hi (dut_sys_hi), .sys_lo (dut_sys_lo), .lclk_lc (dut_lclk_lc), .lclk_ro (dut_lclk_ro),
+        .mac_clk (dut_mac_clk), .scan_clk (dut_scan_clk),
         .core_rst_n (core_rst_n), .link_rst_n (link_rst_n), .mac_rst_n (mac_rst_n),
         .test_mode (1'b0), .scan_en (1'b0), .scan_in (16'h0), .scan_out (scan_out),
         .phy_data (phy_data), .phy_lock (phy_lock),
@@ -67,8 +108,8 @@ module dprx_reset_tb;
     endtask
 
     initial begin
-        $display("reset_check: resets low for 100 ns with every clock running");
-        #100;
+        $display("reset_check: resets low for %0.0f ns with %s running", RESET_NS, RUNNING);
+        #(RESET_NS);
         check_known("during reset");
         core_rst_n = 1'b1;
         link_rst_n = 1'b1;
@@ -76,8 +117,8 @@ module dprx_reset_tb;
         $display("reset_check: resets released");
 
         // Sample every mac_clk and core cycle for 2 us after the release
-        #100;
-        repeat (600) begin
+        #(SETTLE_NS);
+        repeat (SAMPLES) begin
             @(posedge mac_clk);
             check_known($sformatf("at %0.3f ns", $realtime));
         end

@@ -31,6 +31,9 @@ module dprx_tb;
     wire         reg_ack;
     wire [31:0]  reg_rdata;
     wire [31:0]  time_gray;
+    wire         dut_core_rst_n;
+    wire         dut_link_rst_n;
+    wire         dut_mac_rst_n;
 
     dprx dut (
         .phy_data      (phy_data),
@@ -46,9 +49,9 @@ module dprx_tb;
         .lclk_ro       (lclk_ro),
         .mac_clk       (mac_clk),
         .scan_clk      (scan_clk),
-        .core_rst_n    (core_rst_n),
-        .link_rst_n    (link_rst_n),
-        .mac_rst_n     (mac_rst_n),
+        .core_rst_n    (dut_core_rst_n),
+        .link_rst_n    (dut_link_rst_n),
+        .mac_rst_n     (dut_mac_rst_n),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
         .scan_in       (scan_in),
@@ -92,6 +95,19 @@ module dprx_tb;
         .time_gray     (time_gray)
     );
 
+    // Hold the resets low from time 0, until the harness has taken them over
+    logic powered;
+
+    initial begin
+        powered = 1'b0;
+        wait (core_rst_n === 1'b0 && link_rst_n === 1'b0 && mac_rst_n === 1'b0);
+        powered = 1'b1;
+    end
+
+    assign dut_core_rst_n = core_rst_n & powered;
+    assign dut_link_rst_n = link_rst_n & powered;
+    assign dut_mac_rst_n = mac_rst_n & powered;
+
     localparam logic [15:0] ID                = 16'h0000;
     localparam logic [15:0] CTRL              = 16'h0004;
     localparam logic [15:0] CLK_CTRL          = 16'h0008;
@@ -111,6 +127,7 @@ module dprx_tb;
     localparam logic [15:0] COUNT_CLEAR       = 16'h00C0;
 
     string test;
+    int    order;
     int    rw_count;
     int    ro_count;
     int    unmapped_count;
@@ -121,13 +138,29 @@ module dprx_tb;
         unmapped_count = 9;
     end
 
+    // Release order of the power-up that starts each run
+    function automatic int start_order(input string name);
+        case (name)
+            "workload", "skew_ok":   return 0;
+            "r2", "skew_bad":        return 1;
+            "stall", "lock_loss":    return 2;
+            "reset_link", "regs":    return 3;
+            "reset_core", "stream":  return 4;
+            "reset_mac":             return 5;
+            "ecc":                   return 6;
+            default:                 return 0;
+        endcase
+    endfunction
+
     // Tests start once the harness has set its initial values
     initial begin
         #0.01;
         test = "workload";
         void'($value$plusargs("test=%s", test));
+        order = start_order(test);
+        void'($value$plusargs("order=%d", order));
         h.test_name = test;
-        $display("dprx_tb: test %s", test);
+        $display("dprx_tb: test %s, power-up release order %0d", test, order);
         case (test)
             "workload":   run_workload();
             "r2":         run_r2();
@@ -182,13 +215,14 @@ module dprx_tb;
     endtask
 
     // Around an event in pass 0, at most a few lines are cut, and only lines
-    // that started before it
+    // that started before it. Lines that may run under an earlier record
+    // after a link reset are counted apart.
     task automatic check_event_pass(input realtime event_time, input int max_part, input string what);
         int parts;
         parts = 0;
         h.report_lines(0);
         for (int l = 0; l < h.n_lines; l++) begin
-            if (h.line_ok[l] && h.line_whole[l] && h.line_outcome(0, l) == 1) begin
+            if (h.line_ok[l] && h.line_whole[l] && h.line_outcome(0, l) == 1 && !h.line_exempt(0, l)) begin
                 parts++;
                 if (h.emit_time[0][l] > event_time) begin
                     h.fail($sformatf("%s: line %0d, sent after the event, was cut", what, h.line_number[l]));
@@ -198,6 +232,7 @@ module dprx_tb;
         if (parts > max_part) begin
             h.fail($sformatf("%s: %0d lines cut, at most %0d allowed", what, parts, max_part));
         end
+        h.report_open_lines(what);
     endtask
 
     // ------------------------------------------------------------------
@@ -207,7 +242,7 @@ module dprx_tb;
         real delivered;
         real gbps;
         h.watchdog_ns = 60000.0;
-        h.bring_up("workload", 0);
+        h.bring_up("workload", 0, order);
         finish_ordered_pass(40000);
         expect_clean_counts(h.valid_lines, h.n_exp);
         h.expect_link_up();
@@ -227,7 +262,7 @@ module dprx_tb;
         realtime start;
         h.watchdog_ns = 80000.0;
         h.load_case("workload");
-        h.reset_all();
+        h.power_up(order);
         h.apply_regs(1'b1);
 
         // Lock the lanes in R1, then switch the LC PLL off
@@ -269,7 +304,7 @@ module dprx_tb;
         h.watchdog_ns = 80000.0;
         h.set_keyed(1'b0);
         h.load_case("short");
-        h.reset_all();
+        h.power_up(order);
         h.apply_regs(1'b1);
 
         // Hold the MAC off over the first lines, so that the buffer fills
@@ -308,24 +343,36 @@ module dprx_tb;
 
     task automatic run_reset_link();
         int line;
+        int aligned_block;
+        real pulse_ns;
         realtime event_time;
         h.watchdog_ns = 80000.0;
         h.set_keyed(1'b0);
-        h.bring_up("short", 0);
+        pulse_ns = 30.0;
+        void'($value$plusargs("link_reset_ns=%f", pulse_ns));
+        h.bring_up("short", 0, order);
         line = h.valid_line(1);
         h.wait_phy_block(h.line_middle(line), 20000);
-        h.note($sformatf("link reset in line %0d", h.line_number[line]));
+        h.note($sformatf("link reset of %0.1f ns in line %0d", pulse_ns, h.line_number[line]));
         event_time = $realtime;
-        h.link_reset_pulse(30.0);
+        h.open_records(h.phy_block);
+        h.link_reset_pulse(pulse_ns);
+
+        // Find the records that the link can have missed. The link aligned
+        // at some point between the last two reads, so a record sent within
+        // that polling interval is taken as possibly missed.
+        h.wait_realigned(10.0, 12000, aligned_block);
+        h.settle_records(aligned_block);
+
         h.wait_phy_done(40000);
         h.wait_egress_idle(500, 20000);
         if (h.line_outcome(0, line) == 2) begin
             h.fail($sformatf("line %0d was delivered whole across the link reset", h.line_number[line]));
         end
         check_event_pass(event_time, 1, "link reset");
-        h.expect_count(LINES_ABORTED, 1, 1, "LINES_ABORTED");
+        h.expect_count(LINES_ABORTED, 1, 1 + h.open_loose_lines, "LINES_ABORTED");
         final_pass(40000);
-        h.expect_count(LINES_ABORTED, 1, 1, "LINES_ABORTED");
+        h.expect_count(LINES_ABORTED, 1, 1 + h.open_loose_lines, "LINES_ABORTED");
         h.expect_count(LINK_OVERFLOWS, 0, 0, "LINK_OVERFLOWS");
         h.expect_link_up();
 
@@ -349,7 +396,7 @@ module dprx_tb;
         realtime event_time;
         h.watchdog_ns = 80000.0;
         h.set_keyed(1'b0);
-        h.bring_up("short", 0);
+        h.bring_up("short", 0, order);
         h.wait_packets(2, 20000);
         h.wait_mid_packet(2, 20000);
         h.note("core reset in mid-packet");
@@ -386,7 +433,7 @@ module dprx_tb;
         realtime release_time;
         h.watchdog_ns = 80000.0;
         h.set_keyed(1'b1);
-        h.bring_up("short", 0);
+        h.bring_up("short", 0, order);
         h.wait_packets(2, 20000);
         h.wait_mid_packet(2, 20000);
 
@@ -454,7 +501,7 @@ module dprx_tb;
         realtime start;
         h.watchdog_ns = 60000.0;
         h.load_case("short");
-        h.reset_all();
+        h.power_up(order);
         h.apply_regs(1'b1);
         for (int l = 0; l < h.n_lines; l++) begin
             if (h.line_ok[l] && h.line_whole[l]) begin
@@ -517,7 +564,7 @@ module dprx_tb;
         h.watchdog_ns = 60000.0;
         h.load_case("short");
         h.set_skew(1320);
-        h.reset_all();
+        h.power_up(order);
         h.apply_regs(1'b1);
         h.phy_start(0);
         finish_ordered_pass(40000);
@@ -531,7 +578,7 @@ module dprx_tb;
         h.watchdog_ns = 60000.0;
         h.load_case("short");
         h.set_skew(1584);
-        h.reset_all();
+        h.power_up(order);
         h.apply_regs(1'b1);
         h.phy_start(0);
         h.wait_phy_block(h.line_middle(h.valid_line(2)), 20000);
@@ -568,7 +615,7 @@ module dprx_tb;
         // when lock is lost
         h.load_case("short");
         h.set_skew(660);
-        h.reset_all();
+        h.power_up(order);
         h.apply_regs(1'b1);
         h.phy_start(0);
         line = h.valid_line(1);
@@ -626,7 +673,7 @@ module dprx_tb;
         h.watchdog_ns = 60000.0;
         h.time_step_ns = 1000.0;
         h.load_case("short");
-        h.reset_all();
+        h.power_up(order);
         h.apply_regs(1'b1);
         slot_cfg = h.file_reg(SLOT_CFG, 32'h3F01);
 
@@ -691,7 +738,7 @@ module dprx_tb;
         logic [15:0] unmapped [0:8];
         h.watchdog_ns = 60000.0;
         h.load_case("short");
-        h.reset_all();
+        h.power_up(order);
         rw = '{16'h0004, 16'h0008, 16'h000C, 16'h0010, 16'h0014, 16'h0020, 16'h0024, 16'h0028, 16'h002C,
                16'h0030, 16'h0034, 16'h0038, 16'h003C, 16'h0040, 16'h0044};
         ro = '{16'h0000, 16'h0080, 16'h0084, 16'h0088, 16'h008C, 16'h0090, 16'h0094, 16'h0098, 16'h00A0,

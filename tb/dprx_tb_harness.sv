@@ -230,10 +230,15 @@ module dprx_tb_harness (
         end
     end
 
+    // scan_clk can be parked low, as the tester leaves it in functional mode
+    logic scan_clk_on;
+
     initial begin
         scan_clk = 1'b0;
+        scan_clk_on = 1'b1;
         #1.1;
         forever begin
+            wait (scan_clk_on);
             scan_clk = 1'b1;
             #5.0;
             scan_clk = 1'b0;
@@ -1996,6 +2001,13 @@ module dprx_tb_harness (
         end
         words = (pkt_length - 2) * 4 + keep_bytes(pkt_keep[pkt_length - 1]) / 16;
 
+        // Lines that a link reset can leave under an earlier record
+        line = find_line(number);
+        if (line >= 0 && line_exempt(line_pass[line], line)) begin
+            check_open_packet(line, offset, words, name);
+            return;
+        end
+
         // Match an expected packet
         p = -1;
         if (check_mode == MODE_ORDERED) begin
@@ -2354,9 +2366,9 @@ module dprx_tb_harness (
     endtask
 
     // Reset, write the registers and start the stream
-    task automatic bring_up(input string name, input int rate);
+    task automatic bring_up(input string name, input int rate, input int order);
         load_case(name);
-        reset_all();
+        power_up(order);
         apply_regs(1'b1);
         phy_start(rate);
     endtask
@@ -2433,6 +2445,385 @@ module dprx_tb_harness (
     task automatic summary();
         note($sformatf("%0d packets, %0d beats, %0d lines delivered, %0d packets cut by a reset", packets_seen,
                        beats_seen, n_inst, partial_packets));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Records that a link reset can lose
+
+    localparam int MAX_RECORDS = 256;
+    localparam int MAX_CHOICES = 32;
+
+    // A record whose MTP started this many blocks before a link reset can
+    // still be in the gearbox, the deskew FIFO (12 blocks) or the link side
+    // of the link-to-core FIFO, which the reset flushes
+    localparam int FLIGHT_BLOCKS = 24;
+
+    int          n_records;
+    int          record_block [0:MAX_RECORDS-1];
+    logic [15:0] record_hwidth [0:MAX_RECORDS-1];
+    logic [23:0] record_mvid [0:MAX_RECORDS-1];
+    logic [23:0] record_nvid [0:MAX_RECORDS-1];
+    int          line_record [0:MAX_LINES-1];
+
+    // An open line can run under its own record or an earlier one, from
+    // open_low up. Bit c of open_fit is set while every packet of the line
+    // fits record line_record - c.
+    int          open_pass;
+    logic        line_open [0:MAX_LINES-1];
+    logic        open_loose [0:MAX_LINES-1];
+    int          open_low [0:MAX_LINES-1];
+    logic [31:0] open_fit [0:MAX_LINES-1];
+    int          open_packets;
+    int          open_misfits;
+    int          open_loose_lines;
+
+    initial begin
+        n_records = 0;
+        open_pass = -1;
+        open_packets = 0;
+        open_misfits = 0;
+        open_loose_lines = 0;
+        for (int l = 0; l < MAX_LINES; l++) begin
+            line_record[l] = -1;
+            line_open[l] = 1'b0;
+            open_loose[l] = 1'b0;
+            open_low[l] = 0;
+            open_fit[l] = 32'h0;
+        end
+    end
+
+    // Stream byte k of the MTP whose first block set starts at a block
+    function automatic logic [7:0] mtp_stream_byte(input int block, input int k);
+        int slot;
+        int index;
+        slot = int'(file_reg(SLOT_CFG, 32'h3F01) & 32'h3F) + k / 4;
+        index = block;
+        for (int set = 0; set < slot / 16; set++) begin
+            index++;
+            while (index < n_blocks - 1 && tl_kind[index] != 2'(KIND_DATA)) begin
+                index++;
+            end
+        end
+        return tl_payload[k % 4][index][8 * (slot % 16) +: 8];
+    endfunction
+
+    // List the records of the vectors and the record in force at each line start
+    task automatic index_records();
+        n_records = 0;
+        for (int m = 0; m < n_mtps; m++) begin
+            if (mtp_flags[m][1] && n_records < MAX_RECORDS) begin
+                record_block[n_records] = mtp_block[m];
+                record_mvid[n_records] = {mtp_stream_byte(mtp_block[m], 0), mtp_stream_byte(mtp_block[m], 1),
+                                          mtp_stream_byte(mtp_block[m], 2)};
+                record_nvid[n_records] = {mtp_stream_byte(mtp_block[m], 3), mtp_stream_byte(mtp_block[m], 4),
+                                          mtp_stream_byte(mtp_block[m], 5)};
+                record_hwidth[n_records] = {mtp_stream_byte(mtp_block[m], 14), mtp_stream_byte(mtp_block[m], 15)};
+                n_records++;
+            end
+        end
+        for (int l = 0; l < n_lines; l++) begin
+            line_record[l] = -1;
+            for (int r = 0; r < n_records; r++) begin
+                if (record_block[r] < line_ls_block[l]) begin
+                    line_record[l] = r;
+                end
+            end
+            if (line_record[l] >= 0 && (int'(record_hwidth[line_record[l]]) != line_width[l] ||
+                                        record_mvid[line_record[l]] != line_mvid[l] ||
+                                        record_nvid[line_record[l]] != line_nvid[l])) begin
+                fail($sformatf("line %0d: record at block %0d differs from the decoded line", line_number[l],
+                               record_block[line_record[l]]));
+            end
+        end
+    endtask
+
+    // Open every line of the pass that starts after the event under a record
+    // that the event can have lost. Call at the event.
+    task automatic open_records(input int event_block);
+        int surely;
+        index_records();
+        open_pass = phy_pass;
+        open_packets = 0;
+        open_misfits = 0;
+        surely = -1;
+        for (int r = 0; r < n_records; r++) begin
+            if (record_block[r] <= event_block - FLIGHT_BLOCKS) begin
+                surely = r;
+            end
+        end
+        for (int l = 0; l < n_lines; l++) begin
+            int own;
+            own = line_record[l];
+            line_open[l] = 1'b0;
+            open_loose[l] = 1'b0;
+            if (line_ok[l] && line_whole[l] && line_ls_block[l] > event_block && own > surely) begin
+                line_open[l] = 1'b1;
+                open_low[l] = surely < 0 ? 0 : surely;
+                open_fit[l] = 32'hFFFF_FFFF;
+                if (own - open_low[l] >= MAX_CHOICES) begin
+                    fail($sformatf("line %0d: %0d records since the last one surely received", line_number[l],
+                                   own - open_low[l]));
+                end
+
+                // A wider earlier record makes the line run into the next
+                // line start, whose pixels the vectors do not hold
+                for (int r = open_low[l]; r < own; r++) begin
+                    if (int'(record_hwidth[r]) > line_width[l]) begin
+                        open_loose[l] = 1'b1;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // Close the open lines whose record was sent after the block at which
+    // the link was seen aligned again. Those records were received.
+    task automatic settle_records(input int aligned_block);
+        open_loose_lines = 0;
+        for (int l = 0; l < n_lines; l++) begin
+            if (line_open[l] && record_block[line_record[l]] > aligned_block) begin
+                if (!open_fit[l][0]) begin
+                    fail($sformatf("line %0d: packets fit an earlier record, though its own record at block %0d came after the link was aligned again",
+                                   line_number[l], record_block[line_record[l]]));
+                end
+                line_open[l] = 1'b0;
+            end else if (line_open[l]) begin
+                string earlier;
+                earlier = "";
+                for (int r = open_low[l]; r < line_record[l]; r++) begin
+                    earlier = {earlier, $sformatf(" %0d (block %0d)", record_hwidth[r], record_block[r])};
+                end
+                open_loose_lines += int'(open_loose[l]);
+                note($sformatf("line %0d: its record at block %0d may be lost, HWIDTH %0d or earlier%s allowed",
+                               line_number[l], record_block[line_record[l]], line_width[l], earlier));
+            end
+        end
+    endtask
+
+    function automatic logic line_exempt(input int pass, input int line);
+        return open_pass >= 0 && pass == open_pass && line_open[line];
+    endfunction
+
+    // Header of a packet of a line under a record, against the registers
+    function automatic logic header_fits(input int line, input int offset, input int words, input logic marker,
+                                         input int record);
+        logic [7:0] expected [0:63];
+        logic [31:0] stamp;
+        stamp = {hbyte(46), hbyte(47), hbyte(48), hbyte(49)};
+        expected[0] = cfg(DST_MAC_HI)[15:8];
+        expected[1] = cfg(DST_MAC_HI)[7:0];
+        for (int i = 0; i < 4; i++) begin
+            expected[2 + i] = cfg(DST_MAC_LO)[31 - 8 * i -: 8];
+            expected[8 + i] = cfg(SRC_MAC_LO)[31 - 8 * i -: 8];
+            expected[26 + i] = cfg(SRC_IP)[31 - 8 * i -: 8];
+            expected[30 + i] = cfg(DST_IP)[31 - 8 * i -: 8];
+            expected[34 + i] = cfg(UDP_PORTS)[31 - 8 * i -: 8];
+            expected[46 + i] = stamp[31 - 8 * i -: 8];
+            expected[50 + i] = cfg(RTP_SSRC)[31 - 8 * i -: 8];
+        end
+        expected[6] = cfg(SRC_MAC_HI)[15:8];
+        expected[7] = cfg(SRC_MAC_HI)[7:0];
+        expected[12] = 8'h08;
+        expected[13] = 8'h00;
+        expected[14] = 8'h45;
+        expected[15] = cfg(IP_CFG)[15:8];
+        {expected[16], expected[17]} = 16'(50 + 16 * words);
+        {expected[18], expected[19]} = {hbyte(18), hbyte(19)};
+        expected[20] = 8'h40;
+        expected[21] = 8'h00;
+        expected[22] = cfg(IP_CFG)[7:0];
+        expected[23] = 8'd17;
+        {expected[24], expected[25]} = ip_checksum();
+        {expected[38], expected[39]} = 16'(30 + 16 * words);
+        expected[40] = 8'h00;
+        expected[41] = 8'h00;
+        expected[42] = 8'h80;
+        expected[43] = {marker, cfg(RTP_CFG)[6:0]};
+        {expected[44], expected[45]} = {hbyte(18), hbyte(19)};
+        {expected[54], expected[55]} = 16'(line_number[line]);
+        {expected[56], expected[57]} = 16'(offset);
+        {expected[58], expected[59], expected[60]} = record_mvid[record];
+        {expected[61], expected[62], expected[63]} = record_nvid[record];
+        for (int k = 0; k < beat_bytes; k++) begin
+            if (hbyte(k) !== expected[k]) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // The packet as a line under a record would give it, with the record's
+    // HWIDTH, MVID and NVID and the line's pixels from the vectors
+    function automatic logic packet_fits(input int line, input int offset, input int words, input int record);
+        int width;
+        int segment;
+        int expected_words;
+        int last_bytes;
+        width = int'(record_hwidth[record]);
+        if (width == 0 || width > 7680 || width % 4 != 0 || width > line_width[line]) begin
+            return 1'b0;
+        end
+        segment = 4 * int'(cfg(SEG_CFG));
+        expected_words = width / 4 - offset / 4;
+        if (expected_words > segment) begin
+            expected_words = segment;
+        end
+        if (offset % (4 * segment) != 0 || words != expected_words || pkt_length != 1 + (words + 3) / 4) begin
+            return 1'b0;
+        end
+        for (int b = 0; b < pkt_length; b++) begin
+            last_bytes = b < pkt_length - 1 ? 64 : 16 * (words - 4 * (b - 1));
+            if (pkt_keep[b] !== (last_bytes == 64 ? {64{1'b1}} : (64'd1 << last_bytes) - 64'd1)) begin
+                return 1'b0;
+            end
+        end
+        for (int w = 0; w < words; w++) begin
+            logic [119:0] word;
+            logic [127:0] slice;
+            word = line_words[line_word_base[line] + offset / 4 + w];
+            for (int k = 0; k < 15; k++) begin
+                slice[8 * k +: 8] = word[8 * (14 - k) +: 8];
+            end
+            slice[127:120] = 8'h0;
+            if (pkt_data[1 + w / 4][128 * (w % 4) +: 128] !== slice) begin
+                return 1'b0;
+            end
+        end
+        return header_fits(line, offset, words, offset / 4 + words == width / 4, record);
+    endfunction
+
+    // Check a packet of an open line against each record that the line can
+    // run under, in place of the expected packets
+    task automatic check_open_packet(input int line, input int offset, input int words, input string name);
+        int          own;
+        int          id;
+        logic [31:0] fits;
+        logic [31:0] stamp;
+        logic [7:0]  rtp;
+        own = line_record[line];
+        fits = 32'h0;
+        for (int c = 0; c <= own - open_low[line] && c < MAX_CHOICES; c++) begin
+            fits[c] = packet_fits(line, offset, words, own - c);
+        end
+        if (fits == 32'h0) begin
+            if (open_loose[line]) begin
+                open_misfits++;
+                note($sformatf("NOTE %s fits no record that the line can run under, and is not checked", name));
+            end else begin
+                fail($sformatf("%s: fits neither HWIDTH %0d of its record nor an earlier record's", name,
+                               line_width[line]));
+            end
+            open_fit[line] = 32'h0;
+        end else begin
+            if (!fits[0]) begin
+                open_packets++;
+            end
+            if (open_fit[line] != 32'h0 && (open_fit[line] & fits) == 32'h0) begin
+                fail($sformatf("%s: fits another record than the earlier packets of the line", name));
+            end
+            open_fit[line] &= fits;
+        end
+        pixels_out += 4 * words;
+
+        // Packet number
+        id = int'({hbyte(18), hbyte(19)});
+        if (id_restart && pkt_first_time > core_reset_time) begin
+            if (id != 0) begin
+                fail($sformatf("%s: packet number %0d, expected 0 after reset", name, id));
+            end
+            id_restart = 1'b0;
+        end else if (last_id >= 0) begin
+            int step;
+            step = (id - last_id + 65536) % 65536;
+            if (step != 1 && !(loss_allowed && step > 0 && step < 32768)) begin
+                fail($sformatf("%s: packet number %0d follows %0d", name, id, last_id));
+            end
+        end
+        last_id = id;
+
+        stamp = {hbyte(46), hbyte(47), hbyte(48), hbyte(49)};
+        rtp = hbyte(43);
+        track_line(line, offset, words, rtp[7], stamp, name);
+    endtask
+
+    // Outcome of each open line. A line under a lost record runs under the
+    // last record received, so it is whole at its own HWIDTH or at an
+    // earlier one, or absent. It can be cut only when an earlier HWIDTH is
+    // wider than its own.
+    task automatic report_open_lines(input string what);
+        int exempt;
+        if (open_pass < 0) begin
+            return;
+        end
+        exempt = 0;
+        for (int l = 0; l < n_lines; l++) begin
+            if (line_exempt(open_pass, l)) begin
+                int    outcome;
+                string widths;
+                exempt++;
+                outcome = line_outcome(open_pass, l);
+                widths = "";
+                for (int c = 0; c <= line_record[l] - open_low[l] && c < MAX_CHOICES; c++) begin
+                    if (outcome != 0 && open_fit[l][c]) begin
+                        if (widths == "") begin
+                            widths = " at HWIDTH";
+                        end else begin
+                            widths = {widths, " or"};
+                        end
+                        widths = {widths, $sformatf(" %0d", record_hwidth[line_record[l] - c])};
+                    end
+                end
+                note($sformatf("%s: line %0d exempt, %s%s", what, line_number[l], outcome_name(outcome), widths));
+                if (outcome == 1 && !open_loose[l]) begin
+                    fail($sformatf("%s: line %0d, whose record may be lost, was cut", what, line_number[l]));
+                end
+            end
+        end
+        note($sformatf("NOTE %s: %0d lines exempt, %0d of their packets fit an earlier record and not the vectors, %0d fit no record",
+                       what, exempt, open_packets, open_misfits));
+    endtask
+
+    // Poll LINK_STATUS after a link reset until every lane is locked and the
+    // link aligned, and return the PHY block of the first read that showed it
+    // aligned again. The link
+    // domain is reset on its first clock edges after the release, so the
+    // status keeps its old value for a few cycles and the polling first
+    // waits for a read that shows the link not aligned.
+    task automatic wait_realigned(input real interval_ns, input int timeout_ns, output int aligned_block);
+        logic [31:0] data;
+        logic        down;
+        realtime     start;
+        realtime     before_time;
+        int          before_block;
+        start = $realtime;
+        before_time = start;
+        before_block = -1;
+        aligned_block = -1;
+        down = 1'b0;
+        forever begin
+            reg_read(LINK_STATUS, data);
+            if (data[8:0] == 9'h1FF && down) begin
+                aligned_block = phy_block;
+                note($sformatf("link aligned again %0.1f ns after the release, seen between PHY blocks %0d and %0d (reads %0.1f ns apart)",
+                               $realtime - start, before_block, aligned_block, $realtime - before_time));
+                return;
+            end
+            if ($realtime - start > timeout_ns) begin
+                fail($sformatf("LINK_STATUS 0x%03h, link %s within %0d ns of the link reset", data[8:0],
+                               down ? "not aligned again" : "never shown down", timeout_ns));
+                aligned_block = phy_block;
+                return;
+            end
+            if (data[8] == 1'b0) begin
+                if (!down) begin
+                    note($sformatf("LINK_STATUS 0x%03h %0.1f ns after the release", data[8:0], $realtime - start));
+                end
+                down = 1'b1;
+                before_time = $realtime;
+                before_block = phy_block;
+            end
+            #(interval_ns);
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -2555,6 +2946,11 @@ module dprx_tb_harness (
         mac_rst_n = 1'b0;
         #1.0;
         test_mode = 1'b1;
+
+        // Start scan_clk only once the test muxes have switched, because the
+        // power-up leaves it parked low
+        #1.0;
+        scan_clk_on = 1'b1;
         repeat (4) @(posedge scan_clk);
         note("test mode entered with every reset asserted");
     endtask
@@ -2563,5 +2959,219 @@ module dprx_tb_harness (
         check_mode = MODE_KEYED;
         loss_allowed = allow_loss;
     endfunction
+
+    // ------------------------------------------------------------------
+    // Power-up and resets released in an order
+
+    // Every reset is held for 32 mac_clk cycles, which also covers 32 cycles
+    // of lclk_lc and sys_hi. Order 0 releases the three together, and orders
+    // 1 to 6 release them one at a time in each permutation.
+    localparam int  RESET_HOLD_CYCLES = 32;
+    localparam real RELEASE_GAP_NS = 20.0;
+    localparam int  RELEASE_ORDERS [0:6][0:2] = '{'{0, 1, 2}, '{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0},
+                                                   '{2, 0, 1}, '{2, 1, 0}};
+
+    logic    outputs_watched;
+    string   outputs_unknown;
+    string   stream_unknown;
+    int      unknown_edges;
+    realtime released_time;
+
+    initial begin
+        outputs_watched = 1'b0;
+        outputs_unknown = "";
+        stream_unknown = "";
+        unknown_edges = 0;
+        released_time = 0.0;
+    end
+
+    function automatic string reset_pin(input int domain);
+        case (domain)
+            0:       return "core_rst_n";
+            1:       return "link_rst_n";
+            default: return "mac_rst_n";
+        endcase
+    endfunction
+
+    function automatic string release_order_name(input int order);
+        if (order == 0) begin
+            return "all three together";
+        end
+        return $sformatf("%s, %s, %s, %0.1f ns apart", reset_pin(RELEASE_ORDERS[order][0]),
+                         reset_pin(RELEASE_ORDERS[order][1]), reset_pin(RELEASE_ORDERS[order][2]), RELEASE_GAP_NS);
+    endfunction
+
+    task automatic assert_resets();
+        core_reset_assert();
+        link_rst_n = 1'b0;
+        mac_rst_n = 1'b0;
+        note("link_rst_n and mac_rst_n asserted");
+    endtask
+
+    // Release 0.3 ns after a mac_clk edge once the hold has passed, and
+    // watch the outputs from the last release on
+    task automatic release_resets(input int order);
+        repeat (RESET_HOLD_CYCLES + 1) @(posedge mac_clk);
+        #0.3;
+        for (int position = 0; position < 3; position++) begin
+            if (position > 0 && order != 0) begin
+                #(RELEASE_GAP_NS);
+            end
+            case (RELEASE_ORDERS[order][position])
+                0: begin
+                    core_rst_n = 1'b1;
+                    core_release_time = $realtime;
+                end
+                1:       link_rst_n = 1'b1;
+                default: mac_rst_n = 1'b1;
+            endcase
+            if (order != 0) begin
+                note($sformatf("%s released", reset_pin(RELEASE_ORDERS[order][position])));
+            end
+        end
+        if (order == 0) begin
+            note("core_rst_n, link_rst_n and mac_rst_n released together");
+        end
+        released_time = $realtime;
+        resets_done = 1'b1;
+        shadow_reset();
+        outputs_watched = 1'b1;
+        check_outputs_known(1'b1);
+
+        // Leave 20 mac_clk cycles before the first access, as reset_all does
+        repeat (20) @(posedge mac_clk);
+    endtask
+
+    // Start with every reset low and scan_clk parked, before the first clock edge
+    task automatic power_up(input int order);
+        if (order < 0 || order > 6) begin
+            fail($sformatf("release order %0d, expected 0 to 6", order));
+            finish();
+            return;
+        end
+        if ($realtime >= 0.1) begin
+            fail($sformatf("power-up started at %0.3f ns, after the first clock edge at 0.100 ns", $realtime));
+        end
+        scan_clk_on = 1'b0;
+        assert_resets();
+        note($sformatf("power-up: scan_clk parked low, resets held for %0d mac_clk cycles, then released %s",
+                       RESET_HOLD_CYCLES, release_order_name(order)));
+        release_resets(order);
+    endtask
+
+    // Functional outputs known from the power-up release on, and
+    // m_axis_tdata whenever valid is high. The stream is sampled at mac_clk
+    // edges only, because on the netlist a sys_hi edge can fall while the
+    // read mux settles over unwritten FIFO entries. A change in the set of
+    // unknown outputs is reported once.
+    task automatic check_outputs_known(input logic stream_edge);
+        string names;
+        if (stream_edge) begin
+            stream_unknown = "";
+            if ($isunknown(m_axis_tvalid)) stream_unknown = {stream_unknown, " m_axis_tvalid"};
+            if ($isunknown(m_axis_tlast)) stream_unknown = {stream_unknown, " m_axis_tlast"};
+            if ($isunknown(m_axis_tkeep)) stream_unknown = {stream_unknown, " m_axis_tkeep"};
+            if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) stream_unknown = {stream_unknown, " m_axis_tdata"};
+        end
+        names = stream_unknown;
+        if ($isunknown(reg_ack)) names = {names, " reg_ack"};
+        if ($isunknown(reg_rdata)) names = {names, " reg_rdata"};
+        if (names != "") begin
+            unknown_edges++;
+        end
+        if (names != outputs_unknown) begin
+            if (names != "") begin
+                fail($sformatf("unknown%s, %0.3f ns after the power-up release", names, $realtime - released_time));
+            end else begin
+                note("every functional output known again");
+            end
+            outputs_unknown = names;
+        end
+    endtask
+
+    always @(posedge mac_clk) begin
+        if (outputs_watched) begin
+            check_outputs_known(1'b1);
+        end
+    end
+
+    always @(posedge sys_hi) begin
+        if (outputs_watched) begin
+            check_outputs_known(1'b0);
+        end
+    end
+
+    // Switch both muxes under a retrain, as software does
+    task automatic retrain_at_rate(input int rate);
+        phy_stop();
+        reg_write(CLK_CTRL, rate == 1 ? 32'h3 : 32'h0);
+        wait_clock_select(rate == 1 ? 2'b11 : 2'b00, 2000);
+        link_cycles(20);
+        phy_resume(rate, 1'b0);
+        wait_link_status(9'h1FF, 12000, $sformatf("link retrained in R%0d", rate + 1));
+    endtask
+
+    // Send a pass of the case and take every packet in order
+    task automatic ordered_pass(input int rate, input string what);
+        int base;
+        base = packets_seen;
+        next_exp = 0;
+        if (phy_pass < 0) begin
+            phy_start(rate);
+        end else begin
+            phy_stop();
+            link_cycles(40);
+            phy_resume(rate, 1'b1);
+        end
+        wait_phy_done(40000);
+        wait_packets(base + n_exp, 40000);
+        wait_egress_idle(300, 40000);
+        expect_all_packets(what);
+        expect_lines_whole(phy_pass, 0.0, -1, what);
+        expect_link_up();
+    endtask
+
+    // A read of ID raised 0.2 ns after core_rst_n rises at the power-up
+    // release, in the first core cycle, must be served once the core has
+    // left reset
+    task automatic request_at_release();
+        int      errors;
+        realtime rise;
+        wait (core_rst_n === 1'b0);
+        wait (core_rst_n === 1'b1);
+        rise = $realtime;
+        errors = error_count;
+        reg_expect(ID, ID_VALUE, "read of ID raised at the power-up release");
+        if (error_count == errors) begin
+            note($sformatf("read of ID raised at the power-up release returned the ID, handshake over %0.3f ns after core_rst_n rose",
+                           $realtime - rise));
+        end
+    endtask
+
+    // Power-up, the case in R1, a switch to R2 and back, then a reset of
+    // every domain in R2, released in the same order, and the case again.
+    // The core reset selects R1 and clears the registers, which are written
+    // again.
+    task automatic power_up_run(input string name, input int order);
+        load_case(name);
+        fork
+            power_up(order);
+            request_at_release();
+        join
+        apply_regs(1'b1);
+        ordered_pass(0, "pass in R1 after power-up");
+
+        // Switch to R2 and back
+        retrain_at_rate(1);
+        retrain_at_rate(0);
+
+        // Reset every domain in R2 with all five sources running
+        retrain_at_rate(1);
+        assert_resets();
+        release_resets(order);
+        apply_regs(1'b1);
+        wait_clock_select(2'b00, 2000);
+        ordered_pass(0, "pass in R1 after the reset in R2");
+    endtask
 
 endmodule
