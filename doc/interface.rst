@@ -708,9 +708,12 @@ Resets
 ------
 
 Each domain has its own reset. Asserting one stops that domain at once,
-whatever its clock is doing, and the domain leaves reset a few of its own
+whatever its clock is doing, and the domain leaves reset two of its own
 clock cycles after the pin rises. The block never accepts a transfer on a
-port whose logic is in reset.
+port whose logic is in reset. The clock of each domain keeps running while
+its reset is low: the rate muxes keep the selected source on their output
+(R1 while ``core_rst_n`` is low), so every domain is reset on its own clock
+edges before the reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -719,30 +722,50 @@ port whose logic is in reset.
      - Domain
      - Other domains see
    * - ``link_rst_n``
-     - lane alignment, deskew, link side of the link-to-core FIFO; the link mux stops its output while the reset is low
+     - lane alignment, deskew, link side of the link-to-core FIFO; the link mux keeps the selected link clock running
      - the line being received is aborted and counted; complete lines and issued packets are still sent
    * - ``core_rst_n``
-     - registers (all to their reset values, so R1 is selected), unpacker, line buffer, pacer, packetizer, core sides of both crossing FIFOs; the core mux stops its output while the reset is low
+     - registers (all to their reset values, so R1 is selected on both muxes), unpacker, line buffer, pacer, packetizer, core sides of both crossing FIFOs; the core mux runs ``sys_hi``
      - the link keeps alignment and its data is discarded until the next LS; the MAC side finishes, through ``tlast``, each packet that it had started before the reset reached it (at most two) and discards every other packet in the egress FIFO
    * - ``mac_rst_n``
      - MAC side of the egress FIFO and the output stage; ``m_axis_tvalid`` falls at once
      - every packet in the egress FIFO, and every packet issued before the core side has drained, is discarded whole; the next segments of the lines in the buffer are sent once the reset ends; credits return to 64
 
-The MAC domain is reset while ``mac_rst_n`` is low, because ``mac_clk``
-keeps running. The core and link muxes stop their clocks while their resets
-are low, so those two domains are reset on their first clock edges after
-the release, and until then they hold the values that they had when their
-clock stopped. At power-up these values are arbitrary, and the other
-domains sample them across the crossings. The integration notes give the
-power-up sequence that avoids this, under "Resets and test".
+Power-up, or any time at which the flip-flops may hold arbitrary values,
+needs the three resets low together, with ``sys_hi``, ``lclk_lc`` and
+``mac_clk`` running, ``test_mode`` and ``scan_en`` at 0, for at least:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Cycles
+     - Time
+   * - ``sys_hi``
+     - 32
+     - 28.4 ns
+   * - ``lclk_lc``
+     - 32
+     - 51.2 ns
+   * - ``mac_clk``
+     - 32
+     - 99.3 ns
+
+So all three are held low for at least 99.3 ns. The resets may then be
+released together or in any order. Every functional output is known from
+the release on (``m_axis_tdata`` whenever ``m_axis_tvalid`` is high).
+``scan_out`` follows the last flip-flop of each chain and may stay unknown
+until the chains are shifted. After that, each reset may be pulsed alone
+for any length, and its synchronizer holds the domain in reset for two of
+its clock cycles after the release.
 
 ``reg_ack`` is low while the core is in reset, and no request is served
-then. A request that the port had already sampled when ``core_rst_n`` fell
+then. A request that the port had already taken when ``core_rst_n`` fell
 (one that was high for three core cycles or more) is not served after the
 reset: the port waits for ``reg_req`` to fall first. A request that rises
-later, during the reset or in the first cycle after ``core_rst_n`` rises, is
-served once the core has left reset. The core clock is stopped while
-``core_rst_n`` is low, so the port cannot tell these two apart.
+later, during the reset or in the first cycle after ``core_rst_n`` rises,
+is served once the core has left reset, and so is one that falls and rises
+again during the reset.
 
 Requests that meet
 ------------------

@@ -84,12 +84,24 @@ else can restart it:
   enable is its control flip-flop OR ``test_mode``, and the second input's
   is its control flip-flop AND NOT ``test_mode``. No scan flip-flop can
   stop a clock during shift.
-- Each side's enable and its interlock output are ANDed with that side's
-  own reset, synchronized on that side's clock and asserted asynchronously.
-  While a source is stopped its side stays in reset, so the other side can
-  always be started by a reset. A control flip-flop that powers up at 1 on a
-  dead ``lclk_lc`` therefore cannot hold ``link_clk`` stopped once
-  ``link_rst_n`` has been asserted.
+- While the mux's reset is low, the side that is not selected is cleared:
+  its control flip-flops are reset, and its enable and its interlock output
+  are forced to 0, all by that side's own reset, synchronized on that
+  side's clock and asserted asynchronously. The selected side goes on
+  synchronizing its request, so the selected clock runs while the reset is
+  low and each domain is reset on its own clock edges before the reset is
+  released. A source that is stopped and not selected stays cleared, so the
+  other side can always be started by a reset with the other input
+  selected. A control flip-flop that powers up at 1 on a dead ``lclk_lc``
+  therefore cannot hold ``link_clk`` stopped once ``link_rst_n`` has been
+  asserted with ``LINK_SEL`` at 1.
+
+The rule is the same for a reset asserted during a switch: the side that
+the select has left is cleared at once, on its clock's low phase through
+its gate, and the other side starts through its two synchronizer stages,
+so no pulse shorter than the faster source's half period can reach the
+output. Release 1.0 cleared both sides while the reset was low, which
+stopped the core and link clocks during their resets (design review C-9).
 
 The old source must keep running until the switch has completed, which
 ``CLK_CTRL`` reports.
@@ -139,7 +151,12 @@ Each domain has its own active-low reset input (``core_rst_n``,
 into each mux input's side, by two ``DFFASRHQNx1`` flip-flops, so the
 synchronized reset asserts at once and releases on the domain's clock. The
 logic uses synchronous resets from these synchronizers, because no ASAP7
-scan flip-flop has an asynchronous reset. The outputs that signal a transfer
+scan flip-flop has an asynchronous reset. The clock of every domain runs
+while its reset is low (the rate muxes keep the selected source running),
+so holding the three resets low together for the time that the interface
+document gives puts every flip-flop but the data registers without reset
+in its reset state, whatever it held before, and the resets may then be
+released in any order. The outputs that signal a transfer
 (``m_axis_tvalid`` and ``reg_ack``) are also ANDed with their synchronized
 reset, so they fall as soon as the reset is asserted. The reset
 synchronizers are the only flip-flops that are not on a scan chain. In test

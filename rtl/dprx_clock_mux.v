@@ -11,6 +11,8 @@ module dprx_clock_mux (
 
     wire rst_a_n;
     wire rst_b_n;
+    wire a_clear;
+    wire b_clear;
     wire a_state;
     wire b_state;
     wire a_request;
@@ -40,16 +42,22 @@ module dprx_clock_mux (
         .rst_n     (rst_b_n)
     );
 
-    // Interlock each side on both control flops of the other side.
-    // A side reset masks its side while that clock is stopped, so the other side can start.
-    assign a_state = (a_sync | a_on) & rst_a_n;
-    assign b_state = (b_sync | b_on) & rst_b_n;
+    // While the reset is low only the side that is not selected is cleared,
+    // so the selected clock keeps running and the domain is reset on its
+    // edges. The clear also masks a side whose clock has stopped, so the
+    // other side can start.
+    assign a_clear = ~rst_a_n & select;
+    assign b_clear = ~rst_b_n & ~select;
+
+    // Interlock each side on both control flops of the other side
+    assign a_state = (a_sync | a_on) & ~a_clear;
+    assign b_state = (b_sync | b_on) & ~b_clear;
     assign a_request = ~select & ~b_state;
     assign b_request = select & ~a_state;
 
     // Synchronize the side a request
     always @(posedge clk_a) begin
-        if (!rst_a_n) begin
+        if (a_clear) begin
             a_sync <= 1'b0;
             a_on <= 1'b0;
         end else begin
@@ -60,7 +68,7 @@ module dprx_clock_mux (
 
     // Synchronize the side b request
     always @(posedge clk_b) begin
-        if (!rst_b_n) begin
+        if (b_clear) begin
             b_sync <= 1'b0;
             b_on <= 1'b0;
         end else begin
@@ -70,8 +78,8 @@ module dprx_clock_mux (
     end
 
     // Force the gate enables in test mode so that no scan flop can stop the clock
-    assign a_enable = (a_on & rst_a_n) | test_mode;
-    assign b_enable = b_on & rst_b_n & ~test_mode;
+    assign a_enable = (a_on & ~a_clear) | test_mode;
+    assign b_enable = b_on & ~b_clear & ~test_mode;
 
     dprx_clock_gate u_gate_a (
         .clk         (clk_a),
@@ -94,6 +102,6 @@ module dprx_clock_mux (
     );
 
     // Report side b as the running side
-    assign b_active = b_on & rst_b_n;
+    assign b_active = b_on & ~b_clear;
 
 endmodule

@@ -31,12 +31,14 @@ module dprx_reg_port (
         .q   (request)
     );
 
-    // Serve a request only after it has been seen low.
-    // In reset this tracks the last sample, which after a stopped clock is the request
-    // as it stood when the reset began, so a request raised after the pin rises is served.
+    // Serve a request only after it has been seen low. The core clock runs
+    // in reset, so a request seen low during the reset is served after it,
+    // and one that the port had already started is not served again.
     always @(posedge clk) begin
         if (!rst_n) begin
-            request_low <= ~request;
+            if (!request) begin
+                request_low <= 1'b1;
+            end
         end else if (start) begin
             request_low <= 1'b0;
         end else if (!request) begin

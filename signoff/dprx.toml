@@ -107,7 +107,7 @@ reason = "test-mode bypass of the reset synchronizers, and the reset gating of m
 [[crossing]]
 scheme = "other"
 from = ["u_clocking.u_link_mux.a_on", "u_clocking.u_link_mux.a_sync", "u_clocking.u_link_mux.u_rst_a.u_stage2", "u_clocking.u_link_mux.b_on", "u_clocking.u_link_mux.b_sync", "u_clocking.u_link_mux.u_rst_b.u_stage2", "u_regs.link_sel_bit", "u_clocking.u_core_mux.a_on", "u_clocking.u_core_mux.a_sync", "u_clocking.u_core_mux.u_rst_a.u_stage2", "u_clocking.u_core_mux.b_on", "u_clocking.u_core_mux.b_sync", "u_clocking.u_core_mux.u_rst_b.u_stage2", "u_regs.core_sel_bit", "u_clocking.u_core_rst.u_stage2"]
-reason = "glitch-free clock mux interlock: each side synchronizes its request ANDed with the other side's state, and the select is held until the switch completes; the core reset holds the selects at R1; tested by the clocking unit test and the switch test"
+reason = "glitch-free clock mux interlock: each side synchronizes its request ANDed with the other side's state, and the select is held until the switch completes; while the reset is low the side that is not selected is cleared by its own reset, which asserts at once, and the selected side keeps running; the core reset holds the selects at R1; tested by the clocking unit test, the switch test and the power-up test"
 
 [[macro]]
 name = "fakeram_256x128"

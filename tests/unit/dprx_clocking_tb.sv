@@ -240,9 +240,11 @@ module dprx_clocking_tb;
         end
     endtask
 
-    // Reset of one domain: asserts at once, releases on the second edge
+    // Reset of one domain: asserts at once, keeps the selected clock running
+    // while it is low, and releases on the second edge
     task automatic check_core_reset(input int low_ps);
         int rises;
+        int expected;
         core_rst_pin_n = 1'b0;
         #0.2;
         if (core_rst_n !== 1'b0) begin
@@ -250,9 +252,11 @@ module dprx_clocking_tb;
         end
         #(CORE_MIN_PULSE + 450);
         rises = core_rises;
+        expected = low_ps / (core_select ? 2 * SYS_LO_HIGH + 1 : 2 * SYS_HI_HIGH + 1);
         #(low_ps);
-        if (core_rises != rises) begin
-            fail($sformatf("core_clk ran %0d edges while core reset was low", core_rises - rises));
+        if (core_rises - rises < expected - 1) begin
+            fail($sformatf("core_clk ran %0d edges in %0d ps of core reset, not the %0d of the selected source",
+                           core_rises - rises, low_ps, expected));
         end
         core_rst_pin_n = 1'b1;
         @(posedge core_clk);
@@ -269,6 +273,7 @@ module dprx_clocking_tb;
 
     task automatic check_link_reset(input int low_ps);
         int rises;
+        int expected;
         link_rst_pin_n = 1'b0;
         #0.2;
         if (link_rst_n !== 1'b0) begin
@@ -276,9 +281,11 @@ module dprx_clocking_tb;
         end
         #(LINK_MIN_PULSE + 1700);
         rises = link_rises;
+        expected = low_ps / (link_select ? 2 * LCLK_RO_HALF : 2 * LCLK_LC_HALF);
         #(low_ps);
-        if (link_rises != rises) begin
-            fail($sformatf("link_clk ran %0d edges while link reset was low", link_rises - rises));
+        if (link_rises - rises < expected - 1) begin
+            fail($sformatf("link_clk ran %0d edges in %0d ps of link reset, not the %0d of the selected source",
+                           link_rises - rises, low_ps, expected));
         end
         link_rst_pin_n = 1'b1;
         @(posedge link_clk);

@@ -248,7 +248,7 @@ module dprx_regs_tb;
         served = (reg_ack === 1'b1);
         read_value = reg_rdata;
         #($urandom_range(0, 1500));
-        if (reg_rdata !== read_value) begin
+        if (reg_rdata !== read_value && reg_ack === 1'b1) begin
             fail($sformatf("reg_rdata changed while reg_ack was high at 0x%04h", address));
         end
         reg_req = 1'b0;
