@@ -175,11 +175,17 @@ ECO_LIBERTY = $(foreach vt,$(VT_FLAVOURS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 $(BUILD)/6_2_eco_start.stamp: FORCE
 	@$(MAKE) --no-print-directory release-1.0
-	$(call stamp,$(RELEASE_BASE)/6_final.def $(RELEASE_BASE)/6_final.odb $(RELEASE_BASE)/6_final.v $(RELEASE_BASE)/1_synth.v,$(RELEASE_BASE_COMMIT))
+	$(call stamp,$(RELEASE_BASE)/6_final.def $(RELEASE_BASE)/6_final.odb $(RELEASE_BASE)/6_final.v $(RELEASE_BASE)/1_synth.v \
+		$(RELEASE_BASE)/2_1_floorplan.def $(RELEASE_BASE)/reports/scan_chains.txt,$(RELEASE_BASE_COMMIT))
+# The floorplan, the scan chain report and the M7 reservation notes of the
+# release stay those of the patched layout, whose checks read them here.
 $(BUILD)/6_2_eco_start.odb: $(BUILD)/6_2_eco_start.stamp
+	@mkdir -p $(BUILD)/reports
 	@for suffix in odb def v spef; do cp $(RELEASE_BASE)/6_final.$$suffix $(BUILD)/6_2_eco_start.$$suffix; done
 	@cp $(RELEASE_BASE)/1_synth.v $(BUILD)/6_2_eco_start_synth.v
-	@echo "6_2_eco_start: copied the final layout of release 1.0"
+	@cp $(RELEASE_BASE)/2_1_floorplan.def $(BUILD)/2_1_floorplan.def
+	@for report in scan_chains.txt scan_order.txt m7_reservation.txt; do cp $(RELEASE_BASE)/reports/$$report $(BUILD)/reports/$$report; done
+	@echo "6_2_eco_start: copied the final layout, floorplan, chain report and M7 notes of release 1.0"
 
 $(BUILD)/6_3_functional_eco.stamp: $(BUILD)/6_2_eco_start.odb $(BUILD)/1_synth.v FORCE
 	$(call stamp,$(BUILD)/6_2_eco_start.def $(BUILD)/6_2_eco_start.v $(BUILD)/6_2_eco_start_synth.v $(BUILD)/1_synth.v \
@@ -555,6 +561,7 @@ CI_STAGE := 3_2_scan_stitch
 ci:
 	@$(MAKE) --no-print-directory test-model
 	@$(MAKE) --no-print-directory unit
+	@$(MAKE) --no-print-directory powerup-test
 	@$(MAKE) --no-print-directory ci-signoff
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(CI_STAGE)
@@ -766,14 +773,20 @@ check-layout: abstract
 	if [ -n "$$failed" ]; then echo "check-layout: FAIL in $${failed#, }"; exit 1; fi; \
 	echo "check-layout: all checks passed"
 
-# Flow to GDS, the views, the sign-off run at the release bars and the own
-# checks, with a summary. Every step runs even when one before it fails, but
+# The release 1.0 layout rebuilt and compared with its record, the flow to
+# GDS (the functional ECO of that layout), the views, the sign-off run at
+# the release bars and the own checks, with a summary. Every step runs even
+# when one before it fails, but
 # none runs on a layout that the flow could not finish, since the build
 # folder may hold an older one. The views come before the sign-off run,
 # whose faults damage copies of them. A release run compares its figures
 # with runs/signoff.csv, which only a run without the release bars can
 # write: RECORD=1 makes that run. SIGNOFF_FLAGS adds options to the run.
-SIGNOFF_OWN_STEPS := scan-shift check-layout reset-check switch-test switch-test-netlist
+SIGNOFF_OWN_STEPS := scan-shift scan-shift-netlist check-layout reset-check reset-check-netlist switch-test switch-test-netlist \
+	powerup-test powerup-test-netlist
+# The own steps run after the sign-off run, so the power-up runs may use
+# eight cores.
+SIGNOFF_STEP_FLAGS := POWERUP_JOBS=8
 SIGNOFF_FLAGS ?=
 RECORD ?=
 SIGNOFF_BARS = $(if $(RECORD),--record,--release)
@@ -787,12 +800,13 @@ signoff:
 		if [ $$result = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 		rows+=("$$name|$$result|$$(( $$(date +%s) - begin ))|$$(grep -v -E '^\s*$$|^make(\[[0-9]+\])?: ' $(LOGS)/signoff_$$name.log | tail -n 1 | cut -c 1-60)"); \
 	}; \
+	run_step release-1.0 $(MAKE) --no-print-directory release-1.0; \
 	run_step gds $(MAKE) --no-print-directory gds; \
 	if [ $$failed -eq 0 ]; then \
 		run_step views $(MAKE) --no-print-directory views; \
 		run_step signoff-run $(SIGNOFF) run signoff/dprx.toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 		for step in $(SIGNOFF_OWN_STEPS); do \
-			run_step $$step $(MAKE) --no-print-directory $$step; \
+			run_step $$step $(MAKE) --no-print-directory $$step $(SIGNOFF_STEP_FLAGS); \
 		done; \
 	else \
 		for step in views signoff-run $(SIGNOFF_OWN_STEPS); do \

@@ -6,6 +6,16 @@ synth = "build/dprx/1_synth.v"
 def = "build/dprx/6_final.def"
 gds = "build/dprx/6_final.gds"
 
+# Release 1.1 is a functional ECO of release 1.0, whose layout make rebuilds
+# from its own commit (make release-1.0). The patch removed three gates of
+# the old cones, which the release's netlist held where the new cones needed
+# other functions; every other cell of release 1.0 keeps its place.
+[frozen]
+start = "build/release-1.0/build/dprx/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_051890_", "_078107_", "_078499_"]
+reason = "functional ECO of release 1.0 for design review C-9: the three gates left the cones of the clock mux control flip-flops that the change rewrote"
+
 [[mode]]
 name = "r1"
 sdc = ["constraints/r1.sdc"]
