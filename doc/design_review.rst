@@ -106,7 +106,8 @@ Closure review
 
 The routed block was then reviewed as a production block is judged for
 release. Each finding names the run or test that settles it. C-9 came from
-the switch test on the final netlist.
+the switch test on the final netlist, and C-10 from the bench on the RTL of
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +151,12 @@ the switch test on the final netlist.
      - run record "Hold buffers of the final layout"
    * - C-9
      - From unknown flip-flops the netlist does not leave reset cleanly when the three resets are released together: the core and link domains are reset only on their first clock edges after the release, and the crossings sample each other's flags before then.
-     - No change to the frozen RTL. The integration notes require a test-mode reset of four ``scan_clk`` edges at power-up and ``mac_rst_n`` released 8 ``sys_hi`` cycles after ``core_rst_n``. Open for the next RTL revision.
-     - switch test on the final netlist from unknown flip-flops; run record "Rate switch test on the final netlist"
+     - Release 1.0 required a test-mode reset at power-up. Closed in release 1.1: while a mux's reset is low only its unselected side is cleared, so the selected clock runs and every domain is reset on its own edges while its reset is held; the register port serves a request that falls and rises during a core reset. Applied to the release 1.0 layout as a functional ECO.
+     - power-up test on the RTL and on the final netlist (``make powerup-test``, ``make powerup-test-netlist``, bench run ``powerup``), failing on release 1.0 and passing on release 1.1; run records "Power-up test", "Reset check and scan shift on the final netlist" and "Release 1.1 sign-off"
+   * - C-10
+     - With the core and link clocks running in reset, the link locks a few blocks sooner after a link reset, and the bench run ``reset_link`` then failed on a line whose attribute record the PHY had sent while the link was down. The interface document gives such a line the width of the last record received, so the bench expected more than the specification. Release 1.0 fails the same way with a 10 ns link reset.
+     - The bench polls ``LINK_STATUS`` for the realignment and checks each line whose record may have been lost against its own width or an earlier record's, exactly; every other line must still arrive whole.
+     - bench run ``reset_link`` with ``+link_reset_ns`` from 1 to 40 ns on both releases' RTL
 
 Mutants that no test catches
 ----------------------------

@@ -249,14 +249,14 @@ gives the full effect of each reset under "Resets".
    * - Pin
      - Resets
      - While it is low
-     - The clock that must run when it rises
+     - The clock that must run while it is low and when it rises
    * - ``core_rst_n``
      - registers, so both muxes select R1, and the core side of the block
-     - the core clock is stopped and ``reg_ack`` is low
+     - the core clock runs on ``sys_hi`` and ``reg_ack`` is low
      - ``sys_hi``
    * - ``link_rst_n``
      - lanes, deskew, the link side of the link-to-core FIFO
-     - the link clock is stopped and the line being received is aborted
+     - the link clock keeps running on the selected source and the line being received is aborted
      - ``lclk_lc``, or ``lclk_ro`` if the core is out of reset with ``LINK_SEL`` at 1
    * - ``mac_rst_n``
      - the MAC side of the egress FIFO and the output stage
@@ -266,57 +266,61 @@ gives the full effect of each reset under "Resets".
 Power-up sequence
 ~~~~~~~~~~~~~~~~~
 
-The core and link flip-flops have synchronous resets, and the rate muxes
-stop the core and link clocks while those resets are low. These two domains
-are therefore reset only on their first clock edges after the release, and
-until then they hold the values that they powered up with, which the other
-domains sample across the crossings. To start the block from its reset
-state, you must power it up in this order:
+The rate muxes keep the selected clock running while a reset is low, so
+each domain is reset on its own clock edges while its reset is held, and
+the crossings see reset values on both sides before any reset ends. A
+chip-level reset is enough; no test-mode step is needed. At power-up, or
+whenever the flip-flops may hold arbitrary values:
 
 1. Hold ``core_rst_n``, ``link_rst_n`` and ``mac_rst_n`` low, with
-   ``scan_en`` at 0.
-2. Raise ``test_mode`` while ``scan_clk`` is low, give at least four rising
-   ``scan_clk`` edges, and lower ``test_mode`` while ``scan_clk`` is low
-   again.
-3. With ``sys_hi``, ``lclk_lc`` and ``mac_clk`` running, release
-   ``core_rst_n`` and ``link_rst_n`` together.
-4. Release ``mac_rst_n`` at least 8 ``sys_hi`` cycles (7.1 ns) after
-   ``core_rst_n``.
+   ``test_mode`` and ``scan_en`` at 0, and ``sys_hi``, ``lclk_lc`` and
+   ``mac_clk`` running. ``scan_clk`` may stand still.
+2. Keep all three low together for at least the longest of these:
 
-In test mode every tree runs on ``scan_clk`` and each domain takes its
-reset pin directly, so the first edge of step 2 resets every domain. The
-other three carry the reset values through the synchronizers to the other
-side. The deepest crossing is the link FIFO pointer, with two synchronizer
-stages and a register.
+   .. list-table::
+      :header-rows: 1
 
-Step 4 keeps the MAC side from taking the core side's egress request before
-the core has cleared it. After the release the core's first clock edge is
-the fifth rising ``sys_hi`` edge, because the mux first passes two edges
-through its reset synchronizer and two through its enable synchronizer. The
-MAC side samples the request on its first ``mac_clk`` edge after its own
-release. The eight cycles also cover one more edge when the release meets
-the synchronizer's first edge, and the delays from the pins to the
-flip-flops. Step 2 already clears the request, but step 4 still matters
-when you reset the core and the MAC together without test mode, as in a
-chip-level reset, since the core then keeps the request that it held when
-its clock stopped.
+      * - Clock
+        - Minimum reset length
+      * - ``sys_hi``
+        - 32 cycles, 28.4 ns
+      * - ``lclk_lc``
+        - 32 cycles, 51.2 ns
+      * - ``mac_clk``
+        - 32 cycles, 99.3 ns
 
-No order of the three releases can replace step 2. Each side of the link
-FIFO is reset on its own first clock edges and samples the other side's
-handshake flags on those same edges, so whichever side starts first takes
-the other side's values from before its reset. On silicon these values are
-arbitrary rather than unknown, and the handshake holds both sides while any
-of its four flags is up. Runs from random starting values without step 2
-pass, but they try only three starting states.
+3. Release the three resets together or one after the other, in any order.
 
-The rate switch test on the final netlist of run 19 (and of run 20 in the
-release run) starts every
-flip-flop unknown and uses this sequence. It passes at the slow and the
-fast corner, with every functional output known once the resets are
-released. Without steps 2 and 4 it fails with ``m_axis_tvalid`` unknown
-24.5 ns after the release, and with step 4 alone it fails 189 ns after the
-release, once the stream is enabled. The run record "Rate switch test on
-the final netlist" gives these runs and the runs from random values.
+Every functional output is known from the release on, ``m_axis_tdata``
+whenever ``m_axis_tvalid`` is high. ``scan_out`` follows the last
+flip-flop of each chain, which may be a data register without reset, and
+is known only once the chains have been shifted.
+
+The first cycles of a reset from arbitrary values can carry a short pulse
+on ``core_clk`` or ``link_clk``, until the mux's control flip-flops have
+taken their reset values. Only flip-flops that are being reset see it,
+and the 32 cycles leave room for it. Every reset after that keeps the
+mux outputs free of short pulses, also when it meets a rate switch.
+
+The power-up test runs this sequence from every flip-flop unknown and from
+random values, releasing the resets together and in each of the six orders,
+on the RTL and on the final netlist with delays from the layout. The run
+record "Power-up test" gives the runs, and the record of release 1.0's
+runs shows the same test failing on that release.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The test-mode reset and the 8-cycle lag of ``mac_rst_n`` that release 1.0
+  needed at power-up are no longer needed. The sequence of release 1.0
+  still works.
+- The core and link clocks run while their resets are low, on ``sys_hi``
+  and ``lclk_lc`` during a core reset, so these sources must run then.
+- A register request that falls and rises again during a core reset is
+  served after it.
+- Pins, pin order, outline, macros, power grid and the placement of every
+  cell that release 1.0 kept are unchanged. Three cells were removed and
+  eight added, and the views were written again.
 
 Resets after power-up
 ~~~~~~~~~~~~~~~~~~~~~
@@ -583,10 +587,12 @@ Estimates and what was not run
 - One set of extraction rules serves every corner, so the parasitics of the
   fast and typical corners are those of the slow corner.
 - The insertion delays are nominal, with no derates.
-- Not simulated: a core reset in R2, and a capture cycle of the routed
-  netlist. The power-up sequence was simulated on the final netlist from
-  unknown flip-flops at SS and FF, and without its test-mode reset only
-  from three random starting states.
+- Not simulated: a capture cycle of the routed netlist. The power-up
+  sequence was simulated on the final netlist at SS only, from unknown
+  flip-flops in each release order and from three random starting states;
+  the RTL from 20 random starting states. The reset in R2 was simulated
+  with both link sources running; with ``lclk_lc`` stopped, a core reset
+  stops the link clock until software selects ``lclk_ro`` again.
 - The clock mux interlock and the reset gating of ``m_axis_tvalid`` and
   ``reg_ack`` are accepted by sign-off on their written reason, and are
   covered by the clocking unit test and the switch test.

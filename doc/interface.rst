@@ -198,10 +198,11 @@ Software selects the rate with ``CLK_CTRL``. R1 runs the core on ``sys_hi``
 and the link on ``lclk_lc``; R2 runs them on ``sys_lo`` and ``lclk_ro``. Each
 selection passes a glitch-free mux, which first stops the old clock and then
 starts the new one. The old source must keep running until ``CLK_CTRL``
-reports the new selection. A source that has stopped is never selected
-again while its own side of the mux is held in reset. So a reset always lets
-the mux start the other source, even when the selected source is stopped.
-A stopped source must stop low.
+reports the new selection. While a reset is low, the side of the mux that
+is not selected is held cleared, and the selected source keeps running. So
+a reset with the other source selected always lets the mux start it, even
+when the source that ran before has stopped. A stopped source must stop
+low.
 
 In test mode (``test_mode`` at 1) every clock of the block is ``scan_clk``,
 each reset synchronizer is bypassed by its reset pin, and the mux control

@@ -10,9 +10,12 @@ database and DEF to the build folder (``build/dprx`` unless you give
 Running the flow
 ----------------
 
-Run ``make gds`` for the whole flow, or name a stage to stop there. A stage
-is run again only when the content of its inputs, scripts, settings or
-constraints changes. The flow uses ``THREADS`` threads (8 by default).
+Since release 1.1, ``make gds`` builds the final layout as a functional
+ECO of release 1.0 (see "Functional ECO" below): ``FINAL_FROM=6_1_fill``
+builds it from the whole flow instead, and the stages in the table below
+are that flow. Name a stage to stop there. A stage is run again only when
+the content of its inputs, scripts, settings or constraints changes. The
+flow uses ``THREADS`` threads (8 by default).
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +405,75 @@ takes its layout from the platform's GDS of its flavour. The kit has no
 layout for ``fakeram_256x128`` and ``fakeregfile_64x64``, so they stay
 empty cells of their own name (``GDS_EMPTY_CELLS``), and any other cell
 without a layout stops the stream.
+
+Functional ECO
+--------------
+
+Release 1.1 changed the RTL of the clock mux and the register port after
+release 1.0 was signed off, and its layout is release 1.0's with that change
+patched in, as a released block is changed. ``make gds`` runs these stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target or stage
+     - Script
+     - Writes
+     - Time on 8 threads
+   * - ``release-1.0``
+     - the Makefile
+     - ``build/release-1.0``: the files of commit ``5fd489b`` and their
+       layout in ``build/release-1.0/build/dprx``
+     - 10 min, seconds once built
+   * - ``6_2_eco_start``
+     - the Makefile
+     - a copy of the release's final layout, synthesized netlist, floorplan
+       DEF, chain report and M7 notes
+     - 1 s
+   * - ``synth``
+     - ``tools/synth.tcl``
+     - ``1_synth.v`` of the present RTL, with the release's script and
+       settings
+     - 10 s
+   * - ``functional-eco``
+     - ``scripts/eco_cones.py``, ``functional_eco.tcl``
+     - ``6_3_functional_eco``, ``6_3_functional_eco_patch.v``,
+       ``reports/6_3_eco_cones.txt``, ``reports/6_3_functional_eco_*``
+     - 1.5 min
+   * - ``eco`` (or ``final``)
+     - ``eco.tcl``
+     - ``6_final``, as in the whole flow
+     - 1 min with nothing to repair
+
+``release-1.0`` writes the release's files with ``git archive`` and builds
+them with their own Makefile at 8 threads, in an environment that holds
+only the search path, the home folder and the platform and kit roots, so
+that no setting of the present checkout reaches them. It stops unless the
+final DEF has the SHA-256 that the run record "Release 1.0 sign-off" gives.
+
+``scripts/eco_cones.py`` finds the ends whose logic changed: the inputs of
+every register, clock gate and macro, and the outputs, in the release's
+synthesized netlist and in the present one. It evaluates the cone of each
+end over 1,024 random patterns of its leaves (ports, constants and the
+outputs of registers, gates and macros, matched by name), from the
+functions in the cells' Liberty, so that synthesis may restructure
+unchanged logic without the end counting as changed. It copies the new
+netlist's cone of each changed end into the release's routed netlist, with
+the layout's own nets as leaves, and sweeps the gates that are left without
+loads. It stops on a register, gate or macro that only one netlist has,
+since a new flip-flop would need a chain. A change that the patterns miss
+would reach the layout unpatched; the sign-off's ``equiv`` check proves the
+final netlist equal to the present synthesized netlist, and would fail on
+it.
+
+``functional_eco.tcl`` has the routed database take on the patched netlist
+through the router's netlist update, which keeps every cell that still
+serves. It locks every cell of the release but the fill, places the new
+cells in room that the fill gives up, routes the changed nets in detail,
+fills the rows again, checks placement, supplies and routing, extracts,
+times the six scenes and writes the worst setup and hold path through the
+patch in each scene. ``eco.tcl`` then starts from ``6_3_functional_eco``
+with every cell locked (``ECO_LOCK_CELLS``), so that a repair could only add
+buffers. ``scripts/eco_changes.py START.def FINAL.def`` counts the cells
+added, removed, resized and moved and the nets that changed. The run record
+"Functional ECO of release 1.0" gives the figures of release 1.1.

@@ -12,10 +12,11 @@ Running sign-off
 ----------------
 
 Run ``make signoff`` from a clean checkout placed beside the project's
-checkout, where the sign-off command finds the locked limits. It builds the
-layout with ``make gds``, writes and reads back the views, runs the whole
-sign-off at the release bars into ``build/signoff/dprx``, and then runs the
-own checks:
+checkout, where the sign-off command finds the locked limits. It rebuilds
+the layout of release 1.0 and compares it with its record, builds the
+layout of the present release with ``make gds`` (the functional ECO of
+release 1.0), writes and reads back the views, runs the whole sign-off at
+the release bars into ``build/signoff/dprx``, and then runs the own checks:
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +24,10 @@ own checks:
    * - Step
      - Target
      - What passes
+   * - release 1.0
+     - ``release-1.0``
+     - the layout of commit ``5fd489b``, rebuilt, has the final DEF that
+       its sign-off recorded
    * - layout
      - ``gds``
      - the flow reaches ``6_final.gds``
@@ -35,6 +40,11 @@ own checks:
    * - scan shift
      - ``scan-shift``
      - every chain of ``6_final.v`` shifts both patterns through unchanged
+   * - scan shift with delays
+     - ``scan-shift-netlist``
+     - the same with the delays of the final layout at SS and at FF, and no
+       timing check violated (run record "Reset check and scan shift on the
+       final netlist")
    * - final layout
      - ``check-layout``
      - the floorplan check on the floorplan and the final DEF, and the
@@ -42,13 +52,34 @@ own checks:
    * - reset
      - ``reset-check``
      - ``tb/dprx_reset_tb.sv`` sees no unknown control output after reset
+   * - reset, final netlist
+     - ``reset-check-netlist``
+     - the same on ``6_final.v`` with the delays of the final layout, from
+       unknown flip-flops, with ``scan_clk`` still
    * - rate switch
      - ``switch-test``
      - the rate switch test on the RTL
    * - rate switch, final netlist
      - ``switch-test-netlist``
      - the same test on ``6_final.v`` with the delays of the final layout,
-       from unknown flip-flops with the power-up sequence
+       from unknown flip-flops
+   * - power-up
+     - ``powerup-test``
+     - 27 runs of ``tb/dprx_powerup_tb.sv`` on the RTL: the resets released
+       together and in each of the six orders in four states, and 20 seeds
+       from random values (run record "Power-up test")
+   * - power-up, final netlist
+     - ``powerup-test-netlist``
+     - 10 runs on ``6_final.v`` with the delays of the final layout at SS:
+       the seven orders from unknown flip-flops and three seeds from random
+       values
+
+The sign-off configuration freezes the layout of release 1.0
+(``[frozen]``): its start is the rebuilt release's final DEF, and pins, pin
+order, outline, placement and the clock trees must be unchanged but for the
+three gates that the functional ECO removed, which are listed with their
+reason. ``files.synth`` is the synthesized netlist of the present RTL, so
+``equiv`` proves the patched layout equal to it.
 
 The views come before the sign-off run, because its faults damage copies
 of them. A release run compares its figures with ``runs/signoff.csv``, and

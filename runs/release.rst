@@ -33,7 +33,10 @@ Release run
 ``make signoff`` on a clone of commit ``5fd489b``, with the figures of the
 record run committed, ran at the release bars and passed every step in
 57.5 minutes on 8 cores. The layout was rebuilt in 571 s, and its final
-DEF equals run 20's, byte for byte (SHA-256 ``9bb7a6b0ae67...``).
+DEF equals run 20's, byte for byte, with SHA-256
+``9bb7a6b0ae67eb3173e2bca98b0034c8341dd0fe960e476050a5f51e98c383bc``.
+``make release-1.0`` rebuilds this layout from the commit's files and
+compares its final DEF with this value.
 
 .. code-block:: text
 
