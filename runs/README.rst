@@ -252,6 +252,36 @@ area including the macros, in um2.
      - 0
      - 35,479
      - Release 1.0 sign-off
+   * - 21, functional ECO of run 20 for release 1.1, own build folder
+     - GDS
+     - +100.4
+     - 0
+     - +100.4
+     - +10.1
+     - 1 edge (run 20's)
+     - 0
+     - 35,480
+     - Functional ECO of release 1.0
+   * - 21, ``make signoff RECORD=1`` on a clean clone
+     - SIGNOFF PASS
+     - +110.8
+     - 0
+     - +110.8
+     - +8.6
+     - 1 edge (run 20's)
+     - 0
+     - 35,480
+     - Release 1.1 sign-off
+   * - 21, ``make signoff`` at the release bars, release 1.1
+     - SIGNOFF PASS
+     - +110.8
+     - 0
+     - +110.8
+     - +8.6
+     - 1 edge (run 20's)
+     - 0
+     - 35,480
+     - Release 1.1 sign-off
 
 From run 6 on, timing is taken with the clock trees propagated, over the
 modes ``r1``, ``r2`` and ``shift`` at the slow and the fast corner. WNS and
@@ -271,6 +301,12 @@ gated branches of their trees, which run 15 corrects ("Final layout"). In runs 2
 constraint question and not a long path. The RTL changed between runs 2 to 4 and run 5, so their figures differ by a few
 hundred cells. The grid is described in "Power grid through the M7
 reservation".
+
+Run 21 is the layout of run 20 with the functional ECO of release 1.1
+("Functional ECO of release 1.0"): no cell of run 20 moved, so its global
+route's overflow and its area stand, and timing comes from the routed ECO
+stage's timer on extracted wires (first row) and from the sign-off (the
+other two).
 
 Runs 17 to 20 start from the netlist of the frozen RTL on the fixed
 outline, with the south pins placed by group ("Fixed outline, pin order and
