@@ -41,18 +41,12 @@ proc hook_routed_repair {{hold_margin 2} {missed_only 0}} {
         -route_args [list -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer]
 }
 
-# Functional ECO on a routed design. The session of edits opens before the
-# netlist changes. update_netlist keeps every cell that still serves and
-# gives new cells a place nearby; follow_edits places the changed cells,
-# moving fill out of their way, routes the changed nets in detail and
-# extracts them. global_route -end_incremental closes the session.
+# Edits of a routed design. The session of edits opens before the netlist
+# changes; follow_edits places the changed cells, moving fill out of their
+# way, routes the changed nets in detail and extracts them.
+# global_route -end_incremental closes the session.
 proc hook_open_edits {} {
     follow_edits
-}
-
-proc hook_update_netlist {netlist} {
-    set changed [update_netlist $netlist]
-    puts "update_netlist: $changed nets with other pins"
 }
 
 proc hook_follow_edits {route_args} {
