@@ -81,10 +81,17 @@ $(BUILD)/1_synth.stamp: FORCE
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	$(call run_stage,$(SYNTH_RUN))
 
+# The floorplan copies the pins of release 1.1's final layout, rebuilt from
+# its commit; another copy of that DEF may stand in (PIN_DEF), but only with
+# the same content.
+PIN_DEF ?= $(RELEASE_1_1)/6_final.def
 $(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+	@$(if $(filter $(RELEASE_1_1)/6_final.def,$(PIN_DEF)),$(MAKE) --no-print-directory release-1.1)
+	@sha=$$(sha256sum < $(PIN_DEF) | cut -c 1-64); if [ "$$sha" != "$(RELEASE_1_1_DEF_SHA256)" ]; then \
+		echo "2_1_floorplan: $(PIN_DEF) has SHA-256 $$sha, not that of release 1.1's final DEF"; exit 1; fi
+	$(call stamp,$< $(PIN_DEF) flow/floorplan.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp
-	$(call run_stage,$(PNR_RUN) flow/floorplan.tcl)
+	$(call run_stage,PIN_DEF=$(abspath $(PIN_DEF)) $(PNR_RUN) flow/floorplan.tcl)
 
 $(BUILD)/2_2_power.stamp: $(BUILD)/2_1_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_1_floorplan.def flow/power_grid.tcl $(SETTINGS),$(VT_FLAVOURS))
@@ -136,33 +143,51 @@ $(BUILD)/6_1_fill.stamp: $(BUILD)/5_2_detail_route.odb FORCE
 $(BUILD)/6_1_fill.odb: $(BUILD)/6_1_fill.stamp
 	$(call run_stage,$(PNR_RUN) flow/fill.tcl)
 
-# Release 1.0, rebuilt from its own commit in a folder of its own, is the
-# start of the functional ECO. Its flow runs at 8 threads, at which it
-# repeats exactly, in a clean environment, so that nothing of this
-# checkout's settings reaches it, and its final DEF must equal the one that
-# its sign-off recorded.
+# A released layout, rebuilt from its own commit in a folder of its own.
+# Its flow runs at 8 threads, at which it repeats exactly, in a clean
+# environment, so that nothing of this checkout's settings reaches it, and
+# its final DEF must equal the one that its sign-off recorded. Release 1.0
+# is the start of release 1.1's functional ECO, and release 1.1's final
+# layout gives release 1.2 its pins.
+RELEASE_ENV := env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$(PDK_ROOT)"
+# Give a recipe release_rebuild NAME COMMIT DEF_SHA256
+define release_rebuild
+	@mkdir -p $(dir $(BUILD))$(1)
+	@if [ "$$(cat $(dir $(BUILD))$(1)/.commit 2>/dev/null)" != "$(2)" ]; then \
+		echo "$(1): writing the files of commit $(2) to $(dir $(BUILD))$(1)"; \
+		find $(dir $(BUILD))$(1) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +; \
+		git archive $(2) | tar -x -C $(dir $(BUILD))$(1) \
+			&& echo $(2) > $(dir $(BUILD))$(1)/.commit \
+			|| { echo "$(1): cannot read commit $(2)"; exit 1; }; \
+	fi
+	@echo "$(1): building the layout of commit $(2) at 8 threads"
+	@$(RELEASE_ENV) make -C $(dir $(BUILD))$(1) --no-print-directory gds THREADS=8 | sed 's/^/$(1): /'
+	@sha=$$(sha256sum < $(dir $(BUILD))$(1)/build/dprx/6_final.def | cut -c 1-64); \
+	if [ "$$sha" != "$(3)" ]; then \
+		echo "$(1): FAIL the final DEF has SHA-256 $$sha, the release recorded $(3)"; exit 1; \
+	fi; \
+	echo "$(1): PASS the final DEF equals the recorded one, SHA-256 $$sha"
+endef
+
 RELEASE_BASE_COMMIT := 5fd489b5b40a886c51807285076fe8428805b1dc
 RELEASE_BASE_DEF_SHA256 := 9bb7a6b0ae67eb3173e2bca98b0034c8341dd0fe960e476050a5f51e98c383bc
-RELEASE_BASE_SOURCE := $(dir $(BUILD))release-1.0
-RELEASE_BASE := $(RELEASE_BASE_SOURCE)/build/dprx
-RELEASE_BASE_ENV := env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$(PDK_ROOT)"
-.PHONY: release-1.0
+RELEASE_BASE := $(dir $(BUILD))release-1.0/build/dprx
+RELEASE_1_1_COMMIT := 7d36411a0f74447f428d67b6fcadef9a65d11867
+RELEASE_1_1_DEF_SHA256 := b2c54e59bfda1ab36771ccbb5d4001831e35bb32f62cb7e0a73e1098301c86a5
+RELEASE_1_1 := $(dir $(BUILD))release-1.1/build/dprx
+.PHONY: release-1.0 release-1.1
 release-1.0:
-	@mkdir -p $(RELEASE_BASE_SOURCE)
-	@if [ "$$(cat $(RELEASE_BASE_SOURCE)/.commit 2>/dev/null)" != "$(RELEASE_BASE_COMMIT)" ]; then \
-		echo "release-1.0: writing the files of commit $(RELEASE_BASE_COMMIT) to $(RELEASE_BASE_SOURCE)"; \
-		find $(RELEASE_BASE_SOURCE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +; \
-		git archive $(RELEASE_BASE_COMMIT) | tar -x -C $(RELEASE_BASE_SOURCE) \
-			&& echo $(RELEASE_BASE_COMMIT) > $(RELEASE_BASE_SOURCE)/.commit \
-			|| { echo "release-1.0: cannot read commit $(RELEASE_BASE_COMMIT)"; exit 1; }; \
+	$(call release_rebuild,release-1.0,$(RELEASE_BASE_COMMIT),$(RELEASE_BASE_DEF_SHA256))
+# Release 1.1 rebuilds release 1.0 from git in its own build folder. Its
+# folder holds no clone, so release 1.0's files are written there first.
+release-1.1:
+	@mkdir -p $(dir $(BUILD))release-1.1/build/release-1.0
+	@if [ "$$(cat $(dir $(BUILD))release-1.1/build/release-1.0/.commit 2>/dev/null)" != "$(RELEASE_BASE_COMMIT)" ]; then \
+		git archive $(RELEASE_BASE_COMMIT) | tar -x -C $(dir $(BUILD))release-1.1/build/release-1.0 \
+			&& echo $(RELEASE_BASE_COMMIT) > $(dir $(BUILD))release-1.1/build/release-1.0/.commit \
+			|| { echo "release-1.1: cannot read commit $(RELEASE_BASE_COMMIT)"; exit 1; }; \
 	fi
-	@echo "release-1.0: building the layout of commit $(RELEASE_BASE_COMMIT) at 8 threads"
-	@$(RELEASE_BASE_ENV) make -C $(RELEASE_BASE_SOURCE) --no-print-directory gds THREADS=8 | sed 's/^/release-1.0: /'
-	@sha=$$(sha256sum < $(RELEASE_BASE)/6_final.def | cut -c 1-64); \
-	if [ "$$sha" != "$(RELEASE_BASE_DEF_SHA256)" ]; then \
-		echo "release-1.0: FAIL the final DEF has SHA-256 $$sha, the release recorded $(RELEASE_BASE_DEF_SHA256)"; exit 1; \
-	fi; \
-	echo "release-1.0: PASS the final DEF equals the recorded one, SHA-256 $$sha"
+	$(call release_rebuild,release-1.1,$(RELEASE_1_1_COMMIT),$(RELEASE_1_1_DEF_SHA256))
 
 # Functional ECO of the release 1.0 layout to the present RTL
 # The start is a copy of the release's final layout. scripts/eco_cones.py
@@ -202,8 +227,8 @@ $(BUILD)/6_3_functional_eco.odb: $(BUILD)/6_3_functional_eco.stamp
 
 # Repair what still fails on the routed layout, or pass it on unchanged. The
 # routed layout comes from the functional ECO of release 1.0, or with
-# FINAL_FROM=6_1_fill from the whole flow.
-FINAL_FROM ?= 6_3_functional_eco
+# FINAL_FROM=6_1_fill from the whole flow, the default since release 1.2.
+FINAL_FROM ?= 6_1_fill
 $(BUILD)/6_final.stamp: $(BUILD)/$(FINAL_FROM).odb FORCE
 	$(call stamp,$(BUILD)/$(FINAL_FROM).def flow/eco.tcl $(SETTINGS) $(SDC_INPUTS),$(FINAL_FROM) $(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
@@ -773,10 +798,10 @@ check-layout: abstract
 	if [ -n "$$failed" ]; then echo "check-layout: FAIL in $${failed#, }"; exit 1; fi; \
 	echo "check-layout: all checks passed"
 
-# The release 1.0 layout rebuilt and compared with its record, the flow to
-# GDS (the functional ECO of that layout), the views, the sign-off run at
-# the release bars and the own checks, with a summary. Every step runs even
-# when one before it fails, but
+# The release 1.1 layout rebuilt and compared with its record, the flow to
+# GDS (with release 1.1's pins), the views, the sign-off run at the release
+# bars, and the own checks, with a summary. Every step runs
+# even when one before it fails, but
 # none runs on a layout that the flow could not finish, since the build
 # folder may hold an older one. The views come before the sign-off run,
 # whose faults damage copies of them. A release run compares its figures
@@ -800,7 +825,7 @@ signoff:
 		if [ $$result = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 		rows+=("$$name|$$result|$$(( $$(date +%s) - begin ))|$$(grep -v -E '^\s*$$|^make(\[[0-9]+\])?: ' $(LOGS)/signoff_$$name.log | tail -n 1 | cut -c 1-60)"); \
 	}; \
-	run_step release-1.0 $(MAKE) --no-print-directory release-1.0; \
+	run_step release-1.1 $(MAKE) --no-print-directory release-1.1; \
 	run_step gds $(MAKE) --no-print-directory gds; \
 	if [ $$failed -eq 0 ]; then \
 		run_step views $(MAKE) --no-print-directory views; \

@@ -149,12 +149,8 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $placed] macros inside the core and clear of each other"
 
-# Place the south pins by group, then the buses on the other edges
-set regions [dict create west [list 0 $west_strip] block [list $west_strip $block_east] \
-    east [list $block_east $core_width]]
-place_south_pins $regions
-constrain_pins
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# Copy the pins of release 1.1's final layout
+read_pin_shapes $::env(PIN_DEF)
 
 # Reserve one M7 track in three for the top level
 # An obstruction of the wire width on the track centre leaves exactly the

@@ -6,11 +6,7 @@ read_constraints $::env(SDC_FILE)
 check_constraints
 set_layer_parasitics
 
-# Place once to find where the pins belong
-global_placement -skip_io -density $place_density
-constrain_pins 0
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
-
+# The pins stand where the floorplan put them, so one placement serves
 global_placement -timing_driven -routability_driven -density $place_density
 place_clock_cells
 

@@ -40,17 +40,17 @@ set west_ports {phy_data[*] phy_lock[*]}
 set east_ports {m_axis_*}
 
 # Pins
-# The west and east buses are placed in groups in bit order. The south edge
-# is placed by position: each group is centred at a share of the width of a
-# floorplan region (west strip, macro block, east strip), west to east, with
-# buses in bit order. A scan group holds the input and output pairs of one
-# domain's chains. Clock and reset pins stand further apart than the rest.
+# Every pin keeps the shape that release 1.1's final layout gives it, read
+# from that layout's DEF (PIN_DEF), so the pin placer does not run. In that
+# layout the west and east buses stand in groups in bit order, and the south
+# edge holds groups, each centred at a share of the width of a floorplan
+# region (west strip, macro block, east strip), west to east, with buses in
+# bit order; the floorplan check holds the pins to these groups. A scan
+# group holds the input and output pairs of one domain's chains. Clock and
+# reset pins stand further apart than the rest.
 # scan_clk enters beside the MAC tree, so that in shift the trees are clocked
 # in the order of the data flow, MAC first and link last, and the crossings
 # between domains meet hold by that order rather than by buffers.
-set south_pin_layer M5
-set south_pin_pitch 0.192
-set clock_pin_pitch 1.92
 set south_pin_groups {
     west  0.30 scan  link
     west  0.85 clock {lclk_lc link_rst_n lclk_ro}
@@ -63,10 +63,6 @@ set south_pin_groups {
     east  0.40 clock {mac_clk mac_rst_n}
     east  0.80 scan  mac
 }
-# Horizontal pins may use both layers below the reserved M7. In bit order
-# the 579 egress pins fit on M4 alone.
-set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5}
 set tap_master TAPCELL_ASAP7_75t_[lindex $vt_flavours 0]
 # Taps 25 um apart keep every cell within 12.5 um of one (30 um allowed).
 set tap_distance 25
@@ -398,141 +394,82 @@ proc save_stage {name} {
     puts "Saved $name"
 }
 
-# The pin groups are kept in the database, so only the first call sets them.
-proc constrain_pins {{set_groups 1}} {
-    global west_ports east_ports
-    set west {}
-    foreach pattern $west_ports {
-        set bus [bus_ports $pattern]
-        if {$set_groups} {
-            set_io_pin_constraint -pin_names $bus -group -order
-        }
-        set west [concat $west $bus]
-    }
-    set east {}
-    set east_buses {}
-    foreach pattern $east_ports {
-        foreach port [get_ports $pattern] {
-            dict set east_buses [regsub {\[\d+\]$} [get_full_name $port] {}] 1
-        }
-    }
-    foreach bus [dict keys $east_buses] {
-        set ports [bus_ports $bus]
-        if {$set_groups && [llength $ports] > 1} {
-            set_io_pin_constraint -pin_names $ports -group -order
-        }
-        set east [concat $east $ports]
-    }
-    puts "Pins: [llength $west] west, [llength $east] east, in [expr {[llength $west_ports] + [dict size $east_buses]}] buses"
-    set_io_pin_constraint -pin_names $west -region left:*
-    set_io_pin_constraint -pin_names $east -region right:*
-}
-
-# Ports of a bus or a single port, in bit order
-proc bus_ports {name} {
-    set base [regsub {\[\*\]$} $name {}]
-    set bits {}
-    foreach port [get_ports -quiet "$base\[*\]"] {
-        if {![regexp {\[(\d+)\]$} [get_full_name $port] -> bit]} {
-            error "cannot read the bit of [get_full_name $port]"
-        }
-        lappend bits [list $bit $port]
-    }
-    if {[llength $bits] == 0} {
-        set ports [get_ports -quiet $base]
-        if {[llength $ports] != 1} {
-            error "no port matches $name"
-        }
-        return $ports
-    }
-    return [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]
-}
-
-# Place the south pins by group, centred on a share of a region's width
-proc place_south_pins {regions} {
-    global south_pin_groups south_pin_layer south_pin_pitch clock_pin_pitch scan_chain_shares west_ports east_ports
+# Copy every signal pin shape of a layout from its DEF
+# Each pin gets the same layer and box, and is fixed, so that no later step
+# moves it. The DEF must hold a shape for every signal port of the netlist,
+# each on a layer of the technology, and name no port that the netlist lacks.
+proc read_pin_shapes {def_file} {
     set block [ord::get_db_block]
-    set layer [[ord::get_db_tech] findLayer $south_pin_layer]
-    set dbu [$block getDbUnitsPerMicron]
-    set pin_width [expr {double([$layer getWidth]) / $dbu}]
-    set pin_depth [expr {4 * $pin_width}]
-    set track_x [[$block findTrackGrid $layer] getGridX]
-    set first_track [expr {double([lindex $track_x 0]) / $dbu}]
-    set track_pitch [expr {double([lindex $track_x 1] - [lindex $track_x 0]) / $dbu}]
-    set first_chain {}
-    set chain 0
-    dict for {domain share} $scan_chain_shares {
-        dict set first_chain $domain $chain
-        incr chain $share
-    }
-    if {abs(round($south_pin_pitch / $track_pitch) * $track_pitch - $south_pin_pitch) > 1e-6 ||
-        abs(round($clock_pin_pitch / $track_pitch) * $track_pitch - $clock_pin_pitch) > 1e-6} {
-        error "the south pin pitches are not whole multiples of the $south_pin_layer track pitch $track_pitch um"
-    }
-    set placed 0
-    set previous_end 0.0
-    foreach {region share kind members} $south_pin_groups {
-        switch $kind {
-            scan {
-                set names {}
-                set first [dict get $first_chain $members]
-                for {set chain $first} {$chain < $first + [dict get $scan_chain_shares $members]} {incr chain} {
-                    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    set tech [ord::get_db_tech]
+    set stream [open $def_file]
+    set units ""
+    set in_pins 0
+    set pins {}
+    set name ""
+    set shapes {}
+    set special 0
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> units]} {
+            continue
+        }
+        if {[regexp {^PINS \d+ ;} $line]} {
+            set in_pins 1
+            continue
+        }
+        if {!$in_pins} {
+            continue
+        }
+        if {[string match "END PINS*" $line]} {
+            break
+        }
+        if {[regexp {^\s+- (\S+) \+ NET} $line -> pin_name]} {
+            set name $pin_name
+            set shapes {}
+            set special [string match "*+ SPECIAL*" $line]
+        } elseif {[regexp {^\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+            lappend shapes [list $layer $x1 $y1 $x2 $y2]
+        } elseif {[regexp {^\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $line -> status x y]} {
+            if {!$special} {
+                if {[llength $shapes] != 1} {
+                    error "pin $name in $def_file has [llength $shapes] shapes, one expected"
                 }
-                set ports [lmap name $names {get_ports $name}]
-                set pitch $south_pin_pitch
+                dict set pins $name [list {*}[lindex $shapes 0] $x $y]
             }
-            clock {
-                set ports [lmap name $members {get_ports $name}]
-                set pitch $clock_pin_pitch
-            }
-            pins {
-                set ports {}
-                foreach name $members {
-                    set ports [concat $ports [bus_ports $name]]
-                }
-                set pitch $south_pin_pitch
-            }
-            default {
-                error "unknown pin group kind $kind"
-            }
+        } elseif {[regexp {^\s+\+ (PLACED|FIXED)} $line] && !$special} {
+            error "cannot read the placement of pin $name in $def_file: $line"
         }
-        lassign [dict get $regions $region] low high
-        set center [expr {$low + $share * ($high - $low)}]
-        set start [expr {$first_track + [snap_down [expr {$center - $pitch * ([llength $ports] - 1) / 2.0 - $first_track}] $track_pitch]}]
-        if {$start < $previous_end + $south_pin_pitch} {
-            error "the south pin group at $region $share overlaps the group before it"
-        }
-        set x $start
-        foreach port $ports {
-            place_pin -pin_name [get_full_name $port] -layer $south_pin_layer \
-                -location [list $x [expr {$pin_depth / 2}]] -pin_size [list $pin_width $pin_depth]
-            set x [expr {$x + $pitch}]
-            incr placed
-        }
-        set previous_end [expr {$x - $pitch}]
-        puts [format "South pins %-6s %.2f %-5s %3d pins from %.3f to %.3f um" $region $share $kind \
-            [llength $ports] $start $previous_end]
     }
-    set south 0
+    close $stream
+    if {$units eq "" || $units != [$block getDbUnitsPerMicron]} {
+        error "$def_file has DEF units '$units', the database [$block getDbUnitsPerMicron]"
+    }
+    set copied 0
     foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
         if {[$bterm getSigType] in {POWER GROUND}} {
             continue
         }
-        set edge_port 0
-        foreach pattern [concat $west_ports $east_ports] {
-            if {[string match [regsub {\[\*\]$} $pattern {}] [regsub {\[\d+\]$} $name {}]]} {
-                set edge_port 1
-            }
+        set port [$bterm getName]
+        if {![dict exists $pins $port]} {
+            error "$def_file has no pin $port"
         }
-        if {!$edge_port} {
-            incr south
+        lassign [dict get $pins $port] layer_name x1 y1 x2 y2 x y
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "pin $port in $def_file is on $layer_name, which the technology lacks"
         }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus FIRM
+        dict unset pins $port
+        incr copied
     }
-    if {$placed != $south} {
-        error "placed $placed south pins of $south"
+    if {[dict size $pins] > 0} {
+        error "$def_file has pins that the netlist lacks: [lrange [dict keys $pins] 0 9]"
     }
+    puts "Copied $copied pin shapes from $def_file"
 }
 
 proc check_supplies {cells_on_rows} {

@@ -1,20 +1,23 @@
 include = "signoff/dprx.limits.toml"
 design = "design.json"
 
-[files]
-synth = "build/dprx/1_synth.v"
-def = "build/dprx/6_final.def"
-gds = "build/dprx/6_final.gds"
+# A candidate layout in another build folder: -D layout=FOLDER
+[vars]
+layout = "build/dprx"
 
-# Release 1.1 is a functional ECO of release 1.0, whose layout make rebuilds
-# from its own commit (make release-1.0). The patch removed three gates of
-# the old cones, which the release's netlist held where the new cones needed
-# other functions; every other cell of release 1.0 keeps its place.
+[files]
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# Release 1.2 is a new layout of release 1.1's RTL with the pins of release
+# 1.1, whose layout make rebuilds from its own commit (make release-1.1).
+# The scan order, the clock trees and the hold repair are built anew, so
+# the placement and the trees are not kept.
 [frozen]
-start = "build/release-1.0/build/dprx/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_051890_", "_078107_", "_078499_"]
-reason = "functional ECO of release 1.0 for design review C-9: the three gates left the cones of the clock mux control flip-flops that the change rewrote"
+start = "build/release-1.1/build/dprx/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "hold-buffer and power recovery on the release 1.1 RTL: the chains are reordered after the clock trees, the macro clock pins hang on taps ahead of their registers and hold is repaired once on the routed layout, so every cell is placed anew"
 
 [[mode]]
 name = "r1"
