@@ -39,7 +39,7 @@ export SDC_FILE := $(abspath $(SDC_FILE))
 
 SETTINGS := flow/settings.tcl tools/tools.mk tools/flow_hooks.tcl
 
-.PHONY: all synth floorplan power scan place stitch repair detail cts global-route route fill functional-eco eco final gds
+.PHONY: all synth floorplan power scan place stitch repair detail cts scan-order global-route route fill functional-eco eco final gds
 .PHONY: ci-flow check-floorplan check-scan reports units picture clean FORCE
 all: gds reports picture
 
@@ -52,6 +52,7 @@ stitch: $(BUILD)/3_2_scan_stitch.odb
 repair: $(BUILD)/3_3_repair.odb
 detail: $(BUILD)/3_4_detail_place.odb
 cts: $(BUILD)/4_1_cts.odb
+scan-order: $(BUILD)/4_2_scan_order.odb
 global-route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_2_detail_route.odb
 fill: $(BUILD)/6_1_fill.odb
@@ -128,8 +129,13 @@ $(BUILD)/4_1_cts.stamp: $(BUILD)/3_4_detail_place.odb FORCE
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.stamp
 	$(call run_stage,$(PNR_RUN) flow/cts.tcl)
 
-$(BUILD)/5_1_global_route.stamp: $(BUILD)/4_1_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_1_cts.def flow/global_route.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/4_2_scan_order.stamp: $(BUILD)/4_1_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_1_cts.def flow/scan_order.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/4_2_scan_order.odb: $(BUILD)/4_2_scan_order.stamp
+	$(call run_stage,$(PNR_RUN) flow/scan_order.tcl)
+
+$(BUILD)/5_1_global_route.stamp: $(BUILD)/4_2_scan_order.odb FORCE
+	$(call stamp,$(BUILD)/4_2_scan_order.def flow/global_route.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.stamp
 	$(call run_stage,$(PNR_RUN) flow/global_route.tcl)
 

@@ -218,12 +218,10 @@ while {[llength $pending] > 0} {
 set_dont_touch [get_cells $tree_cells]
 puts "Sized up $upsized of the [llength $tree_cells] cells of the scan enable tree"
 
-# Repair limits, setup and hold in every mode and corner
+# Repair limits and setup in every mode and corner
+# Hold is repaired once the scan chains follow the trees.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-if {![run_hook repair_hold $hold_margin]} {
-    repair_timing -hold -hold_margin $hold_margin
-}
 detailed_placement
 check_placement -verbose
 puts "check_placement is clean"

@@ -1,7 +1,7 @@
 # Global routing
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 4_1_cts $timing_corners
+load_stage 4_2_scan_order $timing_corners
 define_modes
 set_layer_parasitics
 estimate_parasitics -placement
