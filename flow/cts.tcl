@@ -141,15 +141,41 @@ proc tree_leaves {net} {
     return $leaves
 }
 
-# Give each macro clock pin a buffer of its own beside a leaf buffer
-# The new buffer shares the input of the nearest leaf buffer, so the macro
-# sees about the arrival of the registers on that leaf.
+# Give each macro clock pin a tap of its own above the nearest leaf
+# The tap buffer stands at the macro and takes its input from the net that
+# feeds the leaf's driver, one level up the tree, so that the macro sees
+# its clock about one stage ahead of the registers on that leaf, and the
+# leaf's own net keeps its load.
 set leaves_of {}
 dict for {domain root} $tree_roots {
     dict set leaves_of $domain [tree_leaves [tree_root_net $root]]
     puts "Tree $domain: [llength [dict get $leaves_of $domain]] leaf buffers"
 }
-set hung 0
+
+# Give the leaves of the trees named in clock_leaf_cells a smaller buffer
+# The tree builder sizes every leaf for the slowest tree, and the leaves
+# of the core and MAC trees have insertion to spare.
+foreach {domain cell} $clock_leaf_cells {
+    set master [$db findMaster $cell]
+    set resized 0
+    foreach leaf [dict get $leaves_of $domain] {
+        if {[[$leaf getMaster] getName] ne $cell} {
+            $leaf swapMaster $master
+            incr resized
+        }
+    }
+    puts "Tree $domain: $resized leaf buffers resized to $cell"
+}
+
+proc up_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    return $net
+}
+set taps {}
 foreach entry $macro_clocks {
     lassign $entry inst pin net_name
     if {![dict exists $root_net_domain $net_name]} {
@@ -168,19 +194,68 @@ foreach entry $macro_clocks {
             set best $leaf
         }
     }
-    set name "clkbuf_macro_[incr hung]"
+    set name "clkbuf_macro_[expr {[llength $taps] + 1}]"
     set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] $name]
-    $buffer setLocation {*}[$best getLocation]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect [up_net [[$best findITerm A] getNet]]
     set output_net [odb::dbNet_create $block ${name}_out]
     $output_net setSigType CLOCK
     [$buffer findITerm Y] connect $output_net
     $iterm connect $output_net
+    lappend taps [list $buffer $inst $pin $domain]
 }
-puts "Hung $hung macro clock pins on the register trees"
 global_connect
 detailed_placement
+
+# Report how far each macro's clock leads the earliest register of its
+# tree that launches into it. Moving taps further up was tried and loaded
+# the upper nets of the core tree with the long wires to the macros, which
+# made every register of that tree later.
+set sinks_of {}
+dict for {domain root} $tree_roots {
+    foreach iterm [clock_tree_pins [tree_root_net $root]] {
+        dict set sinks_of $domain [[$iterm getInst] getName] 1
+    }
+}
+set ss_scene [scene_name [main_mode] ss]
+proc arrival_ps {pin} {
+    global ss_scene
+    lassign [clock_arrival $pin $ss_scene] early late
+    return [expr {($early + $late) / 2.0}]
+}
+estimate_parasitics -placement
+set leads {}
+foreach tap $taps {
+    lassign $tap buffer inst pin domain
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+            lappend inputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    set earliest 1e9
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_ports -quiet [get_full_name $start]] ne ""} {
+            continue
+        }
+        set register [$block findInst [get_full_name [get_cells -of_objects $start]]]
+        if {$register ne "NULL" && [dict exists $sinks_of $domain [$register getName]]
+            && [$register findITerm CLK] ne "NULL"} {
+            set earliest [expr {min($earliest, [arrival_ps [get_pins "[$register getName]/CLK"]])}]
+        }
+    }
+    if {$earliest == 1e9} {
+        error "no register of the $domain tree launches into [$inst getName]"
+    }
+    lappend leads [expr {$earliest - [arrival_ps [get_pins "[$inst getName]/$pin"]]}]
+}
+set leads [lsort -real $leads]
+puts [format "Macro clock lead over the earliest launching register at SS: least %.1f ps, median %.1f ps, %d of %d late" \
+    [lindex $leads 0] [lindex $leads [expr {[llength $leads] / 2}]] [llength [lsearch -all -inline -regexp $leads {^-}]] \
+    [llength $leads]]
+set hung [llength $taps]
+puts "Hung $hung macro clock pins on the register trees"
 run_hook balance_clock_tree
 
 # Time every mode on the built trees

@@ -169,12 +169,18 @@ set clock_wire_layer M5
 # SLVT buffers keep the insertion delay low at the slow corner. BUFx24 and
 # BUFx16f drive the trunks across the die, BUFx12f and BUFx8 the branches,
 # and BUFx6f the register clusters, which keeps clock pins under 60 ps at
-# the typical corner.
+# the typical corner. Clusters of up to 32 sinks within 30 um (24 within
+# 20 um before) give the core tree a quarter fewer leaf buffers, each of
+# which draws its internal power at 1.125 GHz, and the core and MAC
+# leaves then take BUFx4f, since those trees have insertion to spare and
+# the link tree has 15 ps.
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
-set clock_cluster_size 24
-set clock_cluster_diameter 20
-set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_cluster_size 32
+set clock_cluster_diameter 30
+set clock_leaf_cells {core BUFx4f_ASAP7_75t_SL mac BUFx4f_ASAP7_75t_SL}
+# The macro taps drive one clock pin each, so an LVT cell serves.
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set clock_max_skew 50
 set clock_max_slew 45
 # Keep 10 ps of hold slack in hand after the tree, because routed clock
