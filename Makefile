@@ -39,7 +39,7 @@ export SDC_FILE := $(abspath $(SDC_FILE))
 
 SETTINGS := flow/settings.tcl tools/tools.mk tools/flow_hooks.tcl
 
-.PHONY: all synth floorplan power scan place stitch repair detail cts scan-order global-route route fill functional-eco eco final gds
+.PHONY: all synth floorplan power scan place stitch repair detail cts scan-order global-route route fill routed-eco hold-trim eco final gds
 .PHONY: ci-flow check-floorplan check-scan reports units picture clean FORCE
 all: gds reports picture
 
@@ -56,7 +56,8 @@ scan-order: $(BUILD)/4_2_scan_order.odb
 global-route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_2_detail_route.odb
 fill: $(BUILD)/6_1_fill.odb
-functional-eco: $(BUILD)/6_3_functional_eco.odb
+routed-eco: $(BUILD)/6_2_routed_eco.odb
+hold-trim: $(BUILD)/6_3_hold_trim.odb
 eco final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -177,7 +178,6 @@ endef
 
 RELEASE_BASE_COMMIT := 5fd489b5b40a886c51807285076fe8428805b1dc
 RELEASE_BASE_DEF_SHA256 := 9bb7a6b0ae67eb3173e2bca98b0034c8341dd0fe960e476050a5f51e98c383bc
-RELEASE_BASE := $(dir $(BUILD))release-1.0/build/dprx
 RELEASE_1_1_COMMIT := 7d36411a0f74447f428d67b6fcadef9a65d11867
 RELEASE_1_1_DEF_SHA256 := b2c54e59bfda1ab36771ccbb5d4001831e35bb32f62cb7e0a73e1098301c86a5
 RELEASE_1_1 := $(dir $(BUILD))release-1.1/build/dprx
@@ -195,50 +195,22 @@ release-1.1:
 	fi
 	$(call release_rebuild,release-1.1,$(RELEASE_1_1_COMMIT),$(RELEASE_1_1_DEF_SHA256))
 
-# Functional ECO of the release 1.0 layout to the present RTL
-# The start is a copy of the release's final layout. scripts/eco_cones.py
-# patches the release's netlist where the resynthesized RTL changed the cone
-# of a register, clock gate, macro input or port, and the router places and
-# routes the patch with every other cell locked.
-ECO_CONES = python3 scripts/eco_cones.py --liberty $(ECO_LIBERTY) --macros fakeram_256x128 fakeregfile_64x64 \
-	--keep TAPCELL FILLER DECAP TIEHI TIELO
-ECO_LIBERTY = $(foreach vt,$(VT_FLAVOURS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-$(BUILD)/6_2_eco_start.stamp: FORCE
-	@$(MAKE) --no-print-directory release-1.0
-	$(call stamp,$(RELEASE_BASE)/6_final.def $(RELEASE_BASE)/6_final.odb $(RELEASE_BASE)/6_final.v $(RELEASE_BASE)/1_synth.v \
-		$(RELEASE_BASE)/2_1_floorplan.def $(RELEASE_BASE)/reports/scan_chains.txt,$(RELEASE_BASE_COMMIT))
-# The floorplan, the scan chain report and the M7 reservation notes of the
-# release stay those of the patched layout, whose checks read them here.
-$(BUILD)/6_2_eco_start.odb: $(BUILD)/6_2_eco_start.stamp
-	@mkdir -p $(BUILD)/reports
-	@for suffix in odb def v spef; do cp $(RELEASE_BASE)/6_final.$$suffix $(BUILD)/6_2_eco_start.$$suffix; done
-	@cp $(RELEASE_BASE)/1_synth.v $(BUILD)/6_2_eco_start_synth.v
-	@cp $(RELEASE_BASE)/2_1_floorplan.def $(BUILD)/2_1_floorplan.def
-	@for report in scan_chains.txt scan_order.txt m7_reservation.txt; do cp $(RELEASE_BASE)/reports/$$report $(BUILD)/reports/$$report; done
-	@echo "6_2_eco_start: copied the final layout, floorplan, chain report and M7 notes of release 1.0"
+# Routed hold repair to the sign-off margin, removal of the hold buffers
+# that no end needs, then threshold recovery and the final layout
+$(BUILD)/6_2_routed_eco.stamp: $(BUILD)/6_1_fill.odb FORCE
+	$(call stamp,$(BUILD)/6_1_fill.def flow/eco.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/6_2_routed_eco.odb: $(BUILD)/6_2_routed_eco.stamp
+	$(call run_stage,$(PNR_RUN) flow/eco.tcl)
 
-$(BUILD)/6_3_functional_eco.stamp: $(BUILD)/6_2_eco_start.odb $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(BUILD)/6_2_eco_start.def $(BUILD)/6_2_eco_start.v $(BUILD)/6_2_eco_start_synth.v $(BUILD)/1_synth.v \
-		scripts/eco_cones.py flow/functional_eco.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
-$(BUILD)/6_3_functional_eco.odb: $(BUILD)/6_3_functional_eco.stamp
-	@mkdir -p $(BUILD)/reports $(LOGS)
-	@echo "6_3_functional_eco: patching the netlist, log in $(LOGS)/6_3_eco_cones.log"
-	@$(ECO_CONES) --old-synth $(BUILD)/6_2_eco_start_synth.v --new-synth $(BUILD)/1_synth.v \
-		--layout $(BUILD)/6_2_eco_start.v --out $(BUILD)/6_3_functional_eco_patch.v \
-		--report $(BUILD)/reports/6_3_eco_cones.txt > $(LOGS)/6_3_eco_cones.log 2>&1 \
-		|| { tail -n 20 $(LOGS)/6_3_eco_cones.log; echo "6_3_functional_eco: FAILED to patch the netlist"; exit 1; }
-	@grep -E '^(ends|cells|nets)' $(LOGS)/6_3_eco_cones.log | cut -c 1-120 | sed 's/^/6_3_functional_eco: /'
-	$(call run_stage,ECO_NETLIST=$(abspath $(BUILD))/6_3_functional_eco_patch.v $(PNR_RUN) flow/functional_eco.tcl)
+$(BUILD)/6_3_hold_trim.stamp: $(BUILD)/6_2_routed_eco.odb FORCE
+	$(call stamp,$(BUILD)/6_2_routed_eco.def $(BUILD)/6_2_routed_eco.spef flow/hold_trim.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/6_3_hold_trim.odb: $(BUILD)/6_3_hold_trim.stamp
+	$(call run_stage,$(PNR_RUN) flow/hold_trim.tcl)
 
-# Repair what still fails on the routed layout, or pass it on unchanged. The
-# routed layout comes from the functional ECO of release 1.0, or with
-# FINAL_FROM=6_1_fill from the whole flow, the default since release 1.2.
-FINAL_FROM ?= 6_1_fill
-$(BUILD)/6_final.stamp: $(BUILD)/$(FINAL_FROM).odb FORCE
-	$(call stamp,$(BUILD)/$(FINAL_FROM).def flow/eco.tcl $(SETTINGS) $(SDC_INPUTS),$(FINAL_FROM) $(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/6_final.stamp: $(BUILD)/6_3_hold_trim.odb FORCE
+	$(call stamp,$(BUILD)/6_3_hold_trim.def $(BUILD)/6_3_hold_trim.spef flow/final.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
-	$(call run_stage,ECO_FROM=$(FINAL_FROM) ECO_LOCK_CELLS=$(if $(filter 6_1_fill,$(FINAL_FROM)),0,1) $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,$(PNR_RUN) flow/final.tcl)
 
 # Stream the layout with the cells' own layouts, from the final DEF
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/stream_gds.py

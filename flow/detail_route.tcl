@@ -20,25 +20,10 @@ puts "Detailed routing left $violations violations"
 save_stage 5_2_detail_route
 
 # Time on extracted wires
-proc extract_wires {} {
-    global extraction_rules build_dir
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $build_dir/5_2_detail_route.spef
-    read_spef $build_dir/5_2_detail_route.spef
-}
-extract_wires
-set worst_hold [report_scenes $report_dir/5_2_detail_route_before_repair.txt]
-
-# Mend hold on the routed wires
-# Routed and extracted wires can take a few ps from the hold margin of
-# global routing. The repair routes its changes and checks them again.
-if {$worst_hold < 0 && [run_hook routed_repair]} {
-    drt::check_drc -output_file $report_dir/5_2_route_drc.rpt
-    set violations [route_violations $report_dir/5_2_route_drc.rpt]
-    puts "Routing after the repair has $violations violations"
-    save_stage 5_2_detail_route
-    extract_wires
-}
+# Hold is repaired to the sign-off margin in the routed ECO.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/5_2_detail_route.spef
+read_spef $build_dir/5_2_detail_route.spef
 
 # Check the routing and report
 set antennas [check_antennas -report_file $report_dir/5_2_antennas.rpt]

@@ -183,12 +183,13 @@ set clock_leaf_cells {core BUFx4f_ASAP7_75t_SL mac BUFx4f_ASAP7_75t_SL}
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set clock_max_skew 50
 set clock_max_slew 45
-# Keep 10 ps of hold slack in hand after the tree, because routed clock
-# wires move the arrivals by a few ps and hold repair after routing costs a
-# new route. Global routes come within a few ps of the extracted wires, so
-# 5 ps serves there. Only the ends that miss the margin get buffers.
-set hold_margin 10
-set route_hold_margin 5
+# Hold before routing is repaired only to the error of the stage's wire
+# estimate: on release 1.1's routed layout, 9 in 10 ends under 30 ps at FF
+# had an estimate at most 2.1 ps (placement) and 2.0 ps (global routes)
+# above their extracted slack. The ends that end up under the sign-off
+# margin are repaired on the routed layout.
+set hold_margin 2.1
+set route_hold_margin 2.0
 
 # Global routing
 # Share of each layer's tracks that the global router keeps back for the
@@ -209,9 +210,18 @@ set layer_adjustments {
 set congestion_iterations 100
 
 # Routed ECO
-# Hold ends under 10 ps of slack are repaired on the routed layout. Sign-off
-# read hold up to 2.3 ps lower than the router's timer on the same layout.
-set eco_hold_margin 10
+# The one hold margin is taken here, on extracted wires: on two candidate
+# layouts of release 1.2, end by end, sign-off read hold up to 6.7 and
+# 7.8 ps lower than the router's timer, most at macro data pins and scan
+# inputs (its fast corner takes minimum RC, the router one extraction),
+# and 1.2 ps more is kept for another layout.
+set eco_hold_margin 9.0
+
+# Threshold recovery
+# Cells whose worst path has this much setup slack in every scene go to
+# RVT, and any whose path then falls under the floor goes back.
+set threshold_spare 60
+set threshold_floor 30
 
 # Detailed routing and fill
 set route_bottom_layer M2
@@ -476,6 +486,146 @@ proc read_pin_shapes {def_file} {
         error "$def_file has pins that the netlist lacks: [lrange [dict keys $pins] 0 9]"
     }
     puts "Copied $copied pin shapes from $def_file"
+}
+
+# Hold buffers
+# Hold repair names each cell that it adds hold<N>, with one counter over
+# the whole flow.
+proc hold_buffer_insts {} {
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold\d+$} [$inst getName]]} {
+            lappend buffers $inst
+        }
+    }
+    return $buffers
+}
+
+proc plain_name {name} {
+    return [string map {\\ {}} $name]
+}
+
+# Classify an endpoint pin
+# A reset synchronizer counts as reset at every pin, since its D input is
+# tied and its set or reset pin carries the reset.
+proc endpoint_class {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+        return functional
+    }
+    if {[regexp {\.u_(\w+_)?rst(_[ab])?\.u_stage\d$} [$inst getName]] || $pin in {SETN RESETN}} {
+        return reset
+    }
+    if {$pin eq "SI" || [string match DLL* [$master getName]]} {
+        return scan_input
+    }
+    if {$pin eq "D"} {
+        return functional
+    }
+    return other
+}
+
+proc is_endpoint {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]}]
+}
+
+# Follow a buffer through logic to the register, macro and port pins it
+# feeds, and give each its class
+proc buffer_endpoints {buffer} {
+    set pending [list [[$buffer findITerm Y] getNet]]
+    set seen {}
+    set ends {}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                set port [$bterm getName]
+                dict set ends $port [expr {[string match scan_out* $port] ? "scan_output" : "functional"}]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[is_endpoint $iterm]} {
+                dict set ends "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [endpoint_class $iterm]
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $ends
+}
+
+# Worst hold path to each end in each scene
+# Returns, by end (without the escapes of the database) and scene, the slack, the
+# startpoint, the capture less the launch clock latency, and the delay of
+# each hold buffer on the path.
+proc hold_paths {ends} {
+    set pins {}
+    set name_of {}
+    foreach name $ends {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            set pin [get_ports -quiet $name]
+        }
+        if {[llength $pin] == 0} {
+            error "the timer finds no pin $name"
+        }
+        lappend pins $pin
+        dict set name_of [plain_name $name] $name
+    }
+    set paths {}
+    foreach scene [timing_scenes] {
+        tee -variable text -quiet [list report_checks -path_delay min -to $pins -scenes $scene \
+            -group_path_count 1000000 -endpoint_path_count 1 -format full -digits 3]
+        set in_data 0
+        set count 0
+        foreach line [split $text "\n"] {
+            if {[regexp {^Startpoint:\s+(\S+)} $line -> start]} {
+                set start [plain_name $start]
+                set last_pin ""
+                set delays {}
+                set latencies {}
+                set in_data 1
+            } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock network delay} $line -> delay]} {
+                lappend latencies $delay
+            } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\(} $line -> delay time pin]} {
+                if {$in_data} {
+                    set last_pin [plain_name $pin]
+                    if {[regexp {^(hold\d+)/Y$} $last_pin -> buffer]} {
+                        dict incr delays $buffer 0
+                        dict set delays $buffer [expr {[dict get $delays $buffer] + $delay}]
+                    }
+                }
+            } elseif {[regexp {data arrival time} $line]} {
+                set in_data 0
+            } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+                if {$last_pin eq "" || [llength $latencies] != 2} {
+                    error "cannot read a hold path in $scene, which ends after $last_pin"
+                }
+                if {![dict exists $name_of $last_pin]} {
+                    error "a hold path in $scene ends at $last_pin, which was not asked for"
+                }
+                set skew [expr {[lindex $latencies 1] - [lindex $latencies 0]}]
+                dict set paths $last_pin $scene [list $slack $start $skew $delays]
+                incr count
+            }
+        }
+        puts "Scene $scene: $count hold paths"
+    }
+    return $paths
 }
 
 proc check_supplies {cells_on_rows} {

@@ -23,12 +23,7 @@ if {[catch {
     # Hold repair names its buffers hold<N>, with one counter over the
     # whole flow, so the stage that added a buffer is found from the
     # earlier layouts that hold it.
-    set hold_buffers {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^hold\d+$} [$inst getName]]} {
-            lappend hold_buffers $inst
-        }
-    }
+    set hold_buffers [hold_buffer_insts]
     if {[llength $hold_buffers] == 0} {
         error "no hold buffer in $def_file"
     }
@@ -41,7 +36,7 @@ if {[catch {
     puts "Found [llength $hold_buffers] hold buffers"
 
     set stage_of {}
-    foreach {stage label} {4_1_cts cts 5_1_global_route global_route 5_2_detail_route detail_route} {
+    foreach {stage label} {4_2_scan_order placement 5_1_global_route global_route 6_2_routed_eco routed_eco 6_3_hold_trim removal} {
         set stage_def [file join [file dirname $def_file] $stage.def]
         if {![file exists $stage_def] || [file mtime $stage_def] > [file mtime $def_file]} {
             puts "No $stage_def older than the final layout, so the stage of a buffer is not told"
@@ -63,68 +58,11 @@ if {[catch {
         close $stream
     }
 
-    # Classify an endpoint pin
-    # A reset synchronizer counts as reset at every pin, since its D input
-    # is tied and its set or reset pin carries the reset.
-    proc endpoint_class {iterm} {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set pin [[$iterm getMTerm] getName]
-        if {[$master isBlock]} {
-            return functional
-        }
-        if {[regexp {\.u_(\w+_)?rst(_[ab])?\.u_stage\d$} [$inst getName]] || $pin in {SETN RESETN}} {
-            return reset
-        }
-        if {$pin eq "SI" || [string match DLL* [$master getName]]} {
-            return scan_input
-        }
-        if {$pin eq "D"} {
-            return functional
-        }
-        return other
-    }
-
-    proc is_endpoint {iterm} {
-        set master [[$iterm getInst] getMaster]
-        return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]}]
-    }
-
     # Follow each buffer through logic to the register, macro and port pins it feeds
     set endpoints_of {}
     set all_endpoints {}
     foreach buffer $hold_buffers {
-        set pending [list [[$buffer findITerm Y] getNet]]
-        set seen {}
-        set ends {}
-        while {[llength $pending] > 0} {
-            set pending [lassign $pending net]
-            if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-                continue
-            }
-            dict set seen [$net getName] 1
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "OUTPUT"} {
-                    set port [$bterm getName]
-                    dict set ends $port [expr {[string match scan_out* $port] ? "scan_output" : "functional"}]
-                }
-            }
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                if {[is_endpoint $iterm]} {
-                    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-                    dict set ends $name [endpoint_class $iterm]
-                    continue
-                }
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal]} {
-                        lappend pending [$output getNet]
-                    }
-                }
-            }
-        }
+        set ends [buffer_endpoints $buffer]
         dict set endpoints_of [$buffer getName] $ends
         foreach name [dict keys $ends] {
             dict set all_endpoints $name 1
@@ -135,54 +73,14 @@ if {[catch {
     # Time the worst hold path to each endpoint in each scene
     # The cell delay of the hold buffers on that path is taken off its
     # slack, which gives the slack the path would have without them.
-    set endpoint_pins {}
-    foreach name [dict keys $all_endpoints] {
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] == 0} {
-            set pin [get_ports -quiet $name]
-        }
-        if {[llength $pin] == 0} {
-            error "the timer finds no pin $name"
-        }
-        lappend endpoint_pins $pin
-    }
-    proc plain {name} {
-        return [string map {\\ {}} $name]
-    }
+    set paths [hold_paths [dict keys $all_endpoints]]
     set bare {}
-    foreach scene [timing_scenes] {
-        tee -variable text -quiet [list report_checks -path_delay min -to $endpoint_pins -scenes $scene \
-            -group_path_count 1000000 -endpoint_path_count 1 -format full -digits 3]
-        set in_data 0
-        set paths 0
-        foreach line [split $text "\n"] {
-            if {[regexp {^Startpoint:\s+(\S+)} $line -> start]} {
-                set start [plain $start]
-                set last_pin ""
-                set buffer_delay 0.0
-                set latencies {}
-                set in_data 1
-            } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock network delay} $line -> delay]} {
-                lappend latencies $delay
-            } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\(} $line -> delay time pin]} {
-                if {$in_data} {
-                    set last_pin [plain $pin]
-                    if {[regexp {^hold\d+/Y$} $last_pin]} {
-                        set buffer_delay [expr {$buffer_delay + $delay}]
-                    }
-                }
-            } elseif {[regexp {data arrival time} $line]} {
-                set in_data 0
-            } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
-                if {$last_pin eq "" || [llength $latencies] != 2} {
-                    error "cannot read a hold path in $scene, which ends after $last_pin"
-                }
-                set skew [expr {[lindex $latencies 1] - [lindex $latencies 0]}]
-                dict set bare $last_pin $scene [list [expr {$slack - $buffer_delay}] $start $skew]
-                incr paths
-            }
+    dict for {end scenes} $paths {
+        dict for {scene record} $scenes {
+            lassign $record slack start skew delays
+            set buffer_delay [tcl::mathop::+ 0.0 {*}[dict values $delays]]
+            dict set bare $end $scene [list [expr {$slack - $buffer_delay}] $start $skew]
         }
-        puts "Scene $scene: $paths hold paths"
     }
 
     # Decide the modes that need each buffer
@@ -219,7 +117,7 @@ if {[catch {
         foreach mode $timing_modes {
             set mode_worst {}
             foreach end [dict keys $ends] {
-                set record [slack_without $bare [plain $end] $mode]
+                set record [slack_without $bare [plain_name $end] $mode]
                 if {[llength $record] > 0 && ([llength $mode_worst] == 0 || [lindex $record 0] < [lindex $mode_worst 0])} {
                     set mode_worst [list {*}$record $end $mode]
                 }
@@ -257,7 +155,7 @@ if {[catch {
         } else {
             set label [join $needed +]
         }
-        set stage [expr {[dict exists $stage_of $name] ? [dict get $stage_of $name] : "eco"}]
+        set stage [expr {[dict exists $stage_of $name] ? [dict get $stage_of $name] : "final"}]
         dict incr counts $label,$class
         dict incr counts $label,total
         dict incr counts all,$class
@@ -269,7 +167,7 @@ if {[catch {
         dict incr counts $stage,$class
         dict incr counts $stage,total
         puts $list_stream [join [list $name [[$buffer getMaster] getName] $stage $class [dict size $ends] $label \
-            $worst_mode $worst_slack [plain $start] [plain $end] $skew {*}$mode_slacks] ,]
+            $worst_mode $worst_slack [plain_name $start] [plain_name $end] $skew {*}$mode_slacks] ,]
     }
     close $list_stream
 
@@ -294,7 +192,7 @@ if {[catch {
         {r1+r2+shift r1+r2 r1+shift r2+shift "r1 only" "r2 only" "shift only" none untimed all} $columns $counts
     write_table $table "Needed in each mode (a buffer counts in every mode that needs it)" $timing_modes $columns $counts
     if {[dict size $stage_of] > 0} {
-        write_table $table "By the stage that added them" {cts global_route detail_route eco} $columns $counts
+        write_table $table "By the stage that added them" {placement global_route routed_eco removal final} $columns $counts
     }
     close $table
     puts "Wrote $table_file and $list_file"
