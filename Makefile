@@ -265,6 +265,42 @@ hold-census:
 		$(PNR_RUN) scripts/hold_buffers.tcl > $(LOGS)/hold_census.log 2>&1 || { tail -n 20 $(LOGS)/hold_census.log; exit 1; }
 	@cat $(BUILD)/reports/hold_buffers.txt
 
+# Power of the final layout by class, from the sign-off's power run on the
+# workload, with the hold buffers by census class
+POWER_INSTANCES ?= $(SIGNOFF_OUT)/$(DESIGN)/power/instances.tsv
+POWER_LABEL ?= $(DESIGN) final layout
+.PHONY: power-split
+power-split:
+	@for input in $(POWER_INSTANCES) $(BUILD)/6_final.v $(BUILD)/reports/hold_buffers.csv; do \
+		test -s $$input || { echo "power-split: cannot run without $$input"; exit 1; }; \
+	done
+	@python3 scripts/power_split.py --instances $(POWER_INSTANCES) --netlist $(BUILD)/6_final.v \
+		--hold-list $(BUILD)/reports/hold_buffers.csv --out $(BUILD)/reports/power_split.tsv --label "$(POWER_LABEL)" \
+		| tee $(BUILD)/reports/power_split.txt
+
+# Job targets of release 1.2: hold buffers of the final layout, and the
+# standard cells' power in the sign-off run
+MAX_HOLD_BUFFERS := 2835
+MAX_CELL_POWER_MW := 19.0
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(DESIGN)/report.json
+.PHONY: target-hold-buffers target-cell-power
+target-hold-buffers:
+	@$(MAKE) --no-print-directory hold-census
+	@python3 scripts/job_targets.py --census $(BUILD)/reports/hold_buffers.csv --max-hold-buffers $(MAX_HOLD_BUFFERS)
+
+target-cell-power:
+	@$(MAKE) --no-print-directory power-split
+	@python3 scripts/job_targets.py --report $(SIGNOFF_REPORT) --max-cell-power-mw $(MAX_CELL_POWER_MW)
+
+# Tests of the project's report scripts on hand-written inputs
+.PHONY: script-tests
+script-tests:
+	@failed=0; \
+	for runner in tests/cases/power_split/run.sh tests/cases/job_targets/run.sh; do \
+		echo "script-tests: $$runner"; bash $$runner || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] && echo "script-tests: all passed"
+
 # Cells, area and flops by unit, from a synthesis that keeps the units apart
 UNIT_MODULES ?= dprx_link dprx_unpack dprx_linebuf dprx_output dprx_regs dprx_time_sync
 units: $(BUILD)/1_synth.v
@@ -517,16 +553,19 @@ powerup-test-netlist:
 	@$(powerup_runner); \
 	library="$(call SIM_LIBRARY,$(POWERUP_MODELS) $(MACRO_MODELS))"; \
 	for order in $(POWERUP_ORDERS); do \
-		powerup_job powerup_netlist_order$$order "$(POWERUP_NETLIST_SOURCES)" "$$library" \
-			"+order=$$order $(POWERUP_OPTIONS) $(call SIM_TIMING_CHECKS,$(POWERUP_DIR)/timing_checks_order$$order.txt)"; \
+		powerup_job powerup_netlist_$(POWERUP_CORNER)_order$$order "$(POWERUP_NETLIST_SOURCES)" "$$library" \
+			"+order=$$order $(POWERUP_OPTIONS) $(call SIM_TIMING_CHECKS,$(POWERUP_DIR)/timing_checks_$(POWERUP_CORNER)_order$$order.txt)"; \
 	done; \
 	for seed in $(POWERUP_NETLIST_SEEDS); do \
-		powerup_job powerup_netlist_seed$$seed "$(POWERUP_NETLIST_SOURCES)" "$$library" \
-			"+order=$$((seed % 7)) $(POWERUP_OPTIONS) $(call SIM_TIMING_CHECKS,$(POWERUP_DIR)/timing_checks_seed$$seed.txt) $(call SIM_RANDOM_START,$$seed)"; \
+		powerup_job powerup_netlist_$(POWERUP_CORNER)_seed$$seed "$(POWERUP_NETLIST_SOURCES)" "$$library" \
+			"+order=$$((seed % 7)) $(POWERUP_OPTIONS) $(call SIM_TIMING_CHECKS,$(POWERUP_DIR)/timing_checks_$(POWERUP_CORNER)_seed$$seed.txt) $(call SIM_RANDOM_START,$$seed)"; \
 	done; \
 	$(call powerup_total,powerup-test-netlist)
 
-.PHONY: powerup-test powerup-test-netlist
+powerup-test-netlist-ff:
+	@$(MAKE) --no-print-directory powerup-test-netlist POWERUP_CORNER=FF
+
+.PHONY: powerup-test powerup-test-netlist powerup-test-netlist-ff
 
 # Test vectors from the reference model
 cases:
@@ -563,6 +602,7 @@ CI_STAGE := 3_2_scan_stitch
 .PHONY: ci ci-signoff ci-early
 ci:
 	@$(MAKE) --no-print-directory test-model
+	@$(MAKE) --no-print-directory script-tests
 	@$(MAKE) --no-print-directory unit
 	@$(MAKE) --no-print-directory powerup-test
 	@$(MAKE) --no-print-directory ci-signoff
@@ -778,7 +818,7 @@ check-layout: abstract
 
 # The release 1.1 layout rebuilt and compared with its record, the flow to
 # GDS (with release 1.1's pins), the views, the sign-off run at the release
-# bars, and the own checks, with a summary. Every step runs
+# bars, the own checks and the job targets, with a summary. Every step runs
 # even when one before it fails, but
 # none runs on a layout that the flow could not finish, since the build
 # folder may hold an older one. The views come before the sign-off run,
@@ -786,7 +826,7 @@ check-layout: abstract
 # with runs/signoff.csv, which only a run without the release bars can
 # write: RECORD=1 makes that run. SIGNOFF_FLAGS adds options to the run.
 SIGNOFF_OWN_STEPS := scan-shift scan-shift-netlist check-layout reset-check reset-check-netlist switch-test switch-test-netlist \
-	powerup-test powerup-test-netlist
+	powerup-test powerup-test-netlist powerup-test-netlist-ff target-hold-buffers target-cell-power
 # The own steps run after the sign-off run, so the power-up runs may use
 # eight cores.
 SIGNOFF_STEP_FLAGS := POWERUP_JOBS=8
