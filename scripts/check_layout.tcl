@@ -38,9 +38,11 @@ if {[catch {
     puts "Checking $def_file with $spef_file"
 
     # Check skew and insertion of each tree in each rate
-    # The derates are taken off, so that the figures are nominal. A
-    # register's latency is its late arrival of the rising edge, counted
-    # from the clock port through the test mux and the rate mux.
+    # The derates are taken off, so that the figures are nominal. A sink's
+    # latency is its late arrival of the rising edge, counted from the clock
+    # port through the test mux and the rate mux. The bars hold over every
+    # sink of a tree, the macro clock pins among them; the registers and the
+    # macros are also given apart.
     foreach mode $check_modes {
         set_mode $mode
         unset_timing_derate
@@ -56,9 +58,10 @@ if {[catch {
                 lappend registers $pin
             }
         }
+        set sinks [concat $registers $macros]
         foreach scene [timing_scenes] {
             set_mode [lindex [split $scene _] 0]
-            foreach kind {registers macros} {
+            foreach kind {sinks registers macros} {
                 set latencies {}
                 foreach pin [set $kind] {
                     lappend latencies [lindex [clock_arrival $pin $scene] 1]
@@ -70,7 +73,7 @@ if {[catch {
                 set latest [tcl::mathfunc::max {*}$latencies]
                 set detail [format "%d %s, latency %.1f to %.1f ps, skew %.1f ps, insertion %.1f ps" \
                     [llength $latencies] $kind $earliest $latest [expr {$latest - $earliest}] $latest]
-                if {$kind eq "registers"} {
+                if {$kind eq "sinks"} {
                     result [expr {$latest - $earliest <= $max_skew && $latest <= $max_insertion}] \
                         clock_tree_${domain}_$scene "$detail (at most $max_skew and $max_insertion)"
                 } else {

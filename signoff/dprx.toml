@@ -166,6 +166,13 @@ says = "FAIL reservation_routed"
 needs = ["build/dprx/2_1_floorplan.def", "build/dprx/6_final.def", "build/dprx/6_final.spef", "build/dprx/views/dprx.lef"]
 
 [[fault]]
+name = "layout_macro_clock_late"
+build = "python3 tests/faults/edit_def.py slow_macro_tap build/dprx/6_final.def"
+command = "make -o abstract check-layout THREADS=1"
+says = "FAIL clock_tree_core_r1_ss"
+needs = ["build/dprx/2_1_floorplan.def", "build/dprx/6_final.def", "build/dprx/6_final.spef", "build/dprx/views/dprx.lef"]
+
+[[fault]]
 name = "routing_layer_m8"
 build = "python3 tests/faults/edit_def.py wire_on_m8 build/dprx/6_final.def"
 command = "make -o build/dprx/6_final.def check-floorplan CHECK_DEF=build/dprx/6_final.def THREADS=1"

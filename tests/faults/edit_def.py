@@ -95,7 +95,17 @@ def wire_on_m8(line):
     return f"{match.group(1)}M8 ( {match.group(2)} {match.group(3)} ) ( * {match.group(4)} )\n", text
 
 
-FAULTS = {"moved_macro": moved_macro, "pin_side": pin_side, "reserved_track": reserved_track, "wire_on_m8": wire_on_m8}
+# Give the first macro clock tap the kit's slowest buffer, so that its macro sees its clock late
+def slow_macro_tap(line):
+    match = component_pattern.match(line)
+    if state["section"] != "COMPONENTS" or not match or not match.group(2).startswith("clkbuf_macro_"):
+        return None
+    text = f"tap {match.group(2)} changed from {match.group(3)} to HB1xp67_ASAP7_75t_R"
+    return line.replace(f" {match.group(3)} ", " HB1xp67_ASAP7_75t_R ", 1), text
+
+
+FAULTS = {"moved_macro": moved_macro, "pin_side": pin_side, "reserved_track": reserved_track, "wire_on_m8": wire_on_m8,
+          "slow_macro_tap": slow_macro_tap}
 if len(sys.argv) != 3 or sys.argv[1] not in FAULTS:
     fail(f"usage: edit_def.py {'|'.join(FAULTS)} DEF")
 fault, def_file = sys.argv[1:]
