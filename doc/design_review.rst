@@ -158,6 +158,61 @@ release 1.1.
      - The bench polls ``LINK_STATUS`` for the realignment and checks each line whose record may have been lost against its own width or an earlier record's, exactly; every other line must still arrive whole.
      - bench run ``reset_link`` with ``+link_reset_ns`` from 1 to 40 ns on both releases' RTL
 
+Hold-buffer and power review
+----------------------------
+
+Release 1.1 met every target but carried 5,670 hold buffers, 9.4% of its
+placed cells, and its census ("Hold buffers of the final layout") showed
+that most of them came from how the flow was set up. Release 1.2 removes
+the causes on the unchanged RTL, in a new layout with release 1.1's
+outline, pins and pin order. The plan was read once more before the work
+(P2-1 to P2-5). Each row names the run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - ID
+     - Finding
+     - Fix
+     - Covered by
+   * - H-1
+     - 3,096 hold buffers were needed by no mode: repair margins of 10, 5, 2 and 10 ps were taken one on top of another at four stages.
+     - Before routing, hold is repaired only to the error of the stage's wire estimate (2.1 ps after the clock trees, 2.0 ps on global routes); detailed routing repairs nothing; the one sign-off margin (9.0 ps) is taken on the extracted routed layout; a scripted stage then removes every hold buffer that no end needs at that margin.
+     - run record "Hold and power recovery" (hold margins and removal); hold census and sign-off hold at SS, TT and FF, run record "Release 1.2 sign-off"
+   * - H-2
+     - 3,460 hold buffers sat on scan inputs, because the chains were stitched before the clock trees.
+     - After the trees, a chain is reordered only where a hop misses the hold margin at FF; the column order stays elsewhere.
+     - hold census by class; scan order stage log (280 hops reordered); scan shift of all 16 chains with layout delays at SS and FF (``make scan-shift-netlist``)
+   * - H-3
+     - 1,758 hold buffers fed macro inputs: each macro clock pin hung on a buffer of its own beside a leaf buffer and saw its clock 37.9 ps (median) after the registers that launch into it.
+     - Each macro clock pin hangs on a tap of its own one level above the nearest leaf, placed at the macro.
+     - run record "Hold and power recovery" (macro clock taps); layout check with the macros counted (``make check-layout``, fault ``layout_macro_clock_late``); 13 of 32 macros are still later than their earliest launching register, listed as open
+   * - H-4
+     - The clock network drew 5.4 mW of the standard cells' 19.6 mW, and no step acted on it.
+     - Larger sink clusters (32 within 30 um), LVT macro taps, and RVT for every cell off the clock paths with setup slack to spare, on the routed database. The clock gates already stood ahead of their own subtrees.
+     - power split before and after (run records "Power split of release 1.1" and "Hold and power recovery"); ``make target-cell-power`` in the release run
+   * - P2-1
+     - Standard cells drew 19.63 mW; the 19.0 mW target needs 0.63 mW off, but all the hold buffers drew 0.49 mW.
+     - The clock network step of H-4, each part given in the power split.
+     - power split of the candidates and of the release layout (18.55 mW); ``target-cell-power``
+   * - P2-2
+     - A job target missed and left open would make a release run fail, against SIGNOFF PASS with nothing open.
+     - The two targets are own steps of ``make signoff`` (``target-hold-buffers``, ``target-cell-power``); a target missed after three attempts would stand open in ``tb/pending`` and the release run would be made without the release bars.
+     - release record: both targets met, so nothing stands in ``tb/pending``
+   * - P2-3
+     - One margin measured between worst slacks and taken before routing: ends drifted by up to 16.7 ps after detailed routing, and sign-off read up to 2.3 ps under the router.
+     - Pre-route margins are the estimate error measured end by end; the sign-off margin is taken on the routed layout from the largest end-by-end gap between the router and sign-off, measured on this release's candidate layouts (7.8 ps), with 1.2 ps more.
+     - ``scripts/hold_estimate_error.tcl`` and ``scripts/hold_gap.py`` (run record "Hold and power recovery"); sign-off hold at FF +4.7 ps in the release run
+   * - P2-4
+     - The flow placed the pins a second time after global placement, so the west and east pins would move with a new netlist.
+     - The floorplan reads every pin from release 1.1's final DEF and the pin placer does not run.
+     - sign-off ``frozen`` (pins, pin order, outline)
+   * - P2-5
+     - Ordering every chain by clock arrival would replace short column hops with long scan wires, while 2,928 of the 3,460 scan-input buffers were on hops that met hold at FF without them.
+     - Only hops under the margin are reordered, in windows of at most eight flops, with at most 12 um more wire per pair.
+     - scan order stage log (280 hops, 768 flops moved, 1.8% more scan wire); hold census by class; scan shift at SS and FF
+
 Mutants that no test catches
 ----------------------------
 

@@ -15,6 +15,29 @@ the layout that it was measured on by the SHA-256 digest of its final DEF.
 After a new layout you must run both targets again before you use these
 tables.
 
+Changes since release 1.1
+-------------------------
+
+Release 1.2 has the RTL, outline, pins, pin order, macro placement and
+power grid of release 1.1, so the abstract's pins and the block's function
+are unchanged. Every standard cell is placed anew, and you must take every
+view again:
+
+- The clock trees are new. The insertion table under "Clocks" is measured
+  on the new layout, and the port budgets of the timing views count from
+  its new mean arrivals. The link tree's latest register stands at
+  330.7 ps at SS against 335.0 ps in release 1.1, and the core and MAC
+  trees' at 313.5 ps and 208.0 ps against 304.8 ps and 184.9 ps.
+- The scan chains keep their ports, domains, lengths, heads, tails,
+  lockup latches and parity, but the order of the flip-flops inside some
+  chains changed where a hop would have missed hold. Generate test
+  patterns again from the new netlist.
+- The block draws 155.8 mW on the workload at SS against 156.9 mW, 18.5 mW
+  of it in the standard cells against 19.6 mW (see "Physical data").
+- Setup slack inside the block is smaller at SS in R1 (cells with slack to
+  spare were moved to the slower RVT flavour); the port budgets and the
+  constraints are those of release 1.1.
+
 Views
 -----
 
@@ -553,12 +576,12 @@ analysis below did not feed them.
    :start-after: .. supply start
    :end-before: .. supply end
 
-The static drop comes from the sign-off of run 20 (run record "Release
-1.0 sign-off"). At the slow corner (0.63 V) the block drew 156.7 mW, of
-which 137.1 mW is in the macros (their Liberty power plus the 3.0 mW stated
-for each SRAM and 0.8 mW for each register file). Each net was fed over its
-M8 pin straps, with every strap held at the supply along its whole length.
-The drop came to 2.21% (13.9 mV), against a limit of 3%.
+The static drop comes from the sign-off of run 22, release 1.2 (run
+record "Release 1.2 sign-off"). At the slow corner (0.63 V) the block drew
+155.8 mW, of which 137.3 mW is in the macros (their Liberty power plus the
+3.0 mW stated for each SRAM and 0.8 mW for each register file). Each net
+was fed over its M8 pin straps, with every strap held at the supply along
+its whole length. The drop came to 2.22% (14.0 mV), against a limit of 3%.
 
 That figure holds only for a landing along the whole length of every M8
 strap. Your M9 grid must therefore cross the block with straps of both nets

@@ -10,10 +10,8 @@ database and DEF to the build folder (``build/dprx`` unless you give
 Running the flow
 ----------------
 
-Since release 1.1, ``make gds`` builds the final layout as a functional
-ECO of release 1.0 (see "Functional ECO" below): ``FINAL_FROM=6_1_fill``
-builds it from the whole flow instead, and the stages in the table below
-are that flow. Name a stage to stop there. A stage is run again only when
+``make gds`` builds the final layout through the stages in the table below.
+Name a stage to stop there. A stage is run again only when
 the content of its inputs, scripts, settings or constraints changes. The
 flow uses ``THREADS`` threads (8 by default).
 
@@ -44,6 +42,10 @@ flow uses ``THREADS`` threads (8 by default).
      - ``cts.tcl``
      - ``4_1_cts``, clock and timing reports
      - 2 min
+   * - ``scan-order``
+     - ``scan_order.tcl``
+     - ``4_2_scan_order``, the chain reports again
+     - 1 min
    * - ``global-route``
      - ``global_route.tcl``
      - ``5_1_global_route``, ``reports/5_1_congestion.rpt``
@@ -56,17 +58,27 @@ flow uses ``THREADS`` threads (8 by default).
      - ``fill.tcl``
      - ``6_1_fill``, ``reports/6_1_fill_drc.rpt``
      - 30 s
-   * - ``eco`` (or ``final``)
+   * - ``routed-eco``
      - ``eco.tcl``
+     - ``6_2_routed_eco``
+     - 2 min
+   * - ``hold-trim``
+     - ``hold_trim.tcl``
+     - ``6_3_hold_trim``
+     - 2 min
+   * - ``final`` (or ``eco``)
+     - ``final.tcl``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``
-     - 1 min with nothing to repair
+     - 2 min
    * - ``gds``
      - ``scripts/stream_gds.py``
      - ``6_final.gds``
      - 2 min
 
 The stages before placement (synthesis, floorplan, power grid and the scan
-flop swap) take about half a minute together. ``make check-scan`` traces the
+flop swap) take about half a minute together. The floorplan needs release
+1.1's final layout for its pins (see below), which ``make release-1.1``
+builds first, in about 13 minutes the first time. ``make check-scan`` traces the
 scan chains in ``6_final.def`` (or in ``SCAN_DEF``) and holds them to the
 chain report. ``make reports REPORT_STAGE=6_final`` gives the timing per
 clock on the extracted wires of the final layout.
@@ -79,10 +91,19 @@ in ``flow/settings.tcl``), the outline frozen with the RTL. The floorplan
 prints the starting utilization of the netlist that it is given against
 the planned 53%, and the floorplan check holds it there within one point.
 
-The south edge is placed by ``place_south_pins`` in ``flow/settings.tcl``
-from the table ``south_pin_groups``. Each group is centred at a share of
-the width of a region that the floorplan script finds (the west strip, the
-macro block or the east strip). Pins stand 0.192 um apart (four M5 tracks),
+Every pin keeps the shape, layer and place that it has in release 1.1's
+final layout. The floorplan reads them from that layout's DEF
+(``PIN_DEF``, by default ``build/release-1.1/build/dprx/6_final.def``,
+which ``make release-1.1`` rebuilds from its commit) and fixes them, and the
+pin placer does not run, since a second pin placement after global
+placement would move the west and east pins with the new netlist. The
+floorplan stops if that DEF's SHA-256 is not the one that the release
+recorded, or if a port of the netlist has no pin there.
+
+In that layout the south edge was placed from the table
+``south_pin_groups`` of ``flow/settings.tcl``, which the floorplan check
+still holds the pins to. Each group is centred at a share of the width of
+a region (the west strip, the macro block or the east strip). Pins stand 0.192 um apart (four M5 tracks),
 and clock and reset pins 1.92 um apart, so that no clock pin has a signal
 pin on the next track. Buses run in bit order from west to east.
 
@@ -124,8 +145,8 @@ pin on the next track. Buses run in bit order from west to east.
      - the MAC chain
 
 The west edge carries ``phy_data`` and ``phy_lock`` and the east edge the
-``m_axis_*`` egress. Each bus there is one group in bit order, and the pin
-placer chooses where along the edge each group goes. The integration notes
+``m_axis_*`` egress. Each bus there is one group in bit order, placed along
+the edge by the pin placer of the first releases. The integration notes
 give every pin's position, generated from the final layout.
 
 Clock cells
@@ -179,8 +200,13 @@ The port budgets count from the mean clock arrival at the registers, so
 the constraints are read again once the trees are built, with
 ``::clock_tree_built`` set to 1. Repair works on all six scenes at once.
 
-Hold is repaired at the ends that miss the margin, and the margin shrinks
-as the wires become known:
+Hold is repaired at the ends that miss the margin (with
+``-hold_missed_only``), and the one margin of sign-off is taken on the
+routed layout. Before routing, a stage repairs only to the error of its own
+wire estimate, which ``scripts/hold_estimate_error.tcl`` measured end by
+end on release 1.1's routed layout: it times that layout's netlist with
+placement estimates, with global routes and with the extracted wires, and
+compares the ends under 30 ps.
 
 .. list-table::
    :header-rows: 1
@@ -188,17 +214,21 @@ as the wires become known:
    * - Stage
      - Hold margin
      - Reason
-   * - clock trees
-     - 10 ps
-     - routed clock wires move arrivals by a few ps, and a repair after
-       routing costs a new route of the changed nets
+   * - scan order, after the clock trees
+     - 2.1 ps
+     - 9 in 10 ends had a placement estimate at most this much above their
+       extracted slack (fast corner, ends under 30 ps)
    * - global routing
-     - 5 ps
-     - global routes come within a few ps of the extracted wires
+     - 2.0 ps
+     - the same for the estimate on global routes
    * - detailed routing
-     - 2 ps, only if some scene misses hold
-     - the wires are extracted with the platform's rules, as at sign-off;
-       this repair also pads ends near the margin
+     - none
+     - the routed ECO repairs the extracted wires
+   * - routed ECO and hold buffer removal
+     - 9.0 ps
+     - on two candidate layouts, end by end, sign-off read hold up to 6.7
+       and 7.8 ps lower than the router's timer (``scripts/hold_gap.py``),
+       and 1.2 ps is kept for another layout
 
 Scan chains
 -----------
@@ -256,6 +286,24 @@ last of them, so that the first flop on the tree takes their last bit half
 a cycle later. No chain ends on the first stage of a synchronizer: where
 one would, the nearest other flop is moved to the end.
 
+Once the trees stand, ``scan_order.tcl`` (``make scan-order``) reorders a
+chain only where a hop would miss hold. It reads the hold slack of every
+scan input at the fast corner before any hold buffer is placed, and the
+clock arrival of every flop on a tree. Where a hop's slack is under the
+stage's hold margin (2.1 ps), a window of flops round it, from two up to
+eight, is sorted by falling clock arrival, so that inside the window every
+flop feeds one that is clocked no later than itself. The window takes the
+new order only if each of its hops and both of its ends meet the margin by
+estimate and the flop-to-flop wire grows by at most 12 um per pair of flops.
+The estimate of a new hop is the capture clock's lead over the launch clock
+plus the lower decile of the hop delays of the domain. Elsewhere the column
+order stays, since a longer scan wire is a data net that switches in every
+functional cycle. The chain's ends, its head flops, its lockup latch and
+any flop next to a hop through the buffers or inverter pairs of repair keep
+their places, so the chain's length, domain and parity stay as stitched.
+The stage writes both chain reports again, with the wire column of the new
+order, and then repairs hold.
+
 ``SDFHx1`` has only an inverted output, so each flop inverts the data that
 passes it. A chain whose flop count is odd gives its data at ``scan_out``
 inverted. Inverter pairs that repair adds on a chain leave its parity as
@@ -278,7 +326,8 @@ it is.
      - ``true`` if ``scan_out`` gives the bit that ``scan_in`` took,
        ``invert`` if it gives its complement
    * - ``wire_um``
-     - the sum of the flop-to-flop distances at global placement
+     - the sum of the flop-to-flop distances at global placement, in the
+       order after the clock trees
    * - ``lockup``
      - the lockup latch, or ``none``
    * - ``head``, ``tail``
@@ -334,12 +383,22 @@ builder would put them on chains of a dozen buffers to the trees' latency.
 
 The macro clock pins are taken off their nets while the trees are built,
 since the tree builder would balance them to their Liberty insertion delay
-on a tree of their own. Afterwards each gets a ``BUFx12f`` beside the
-nearest leaf buffer of its tree that is not behind a clock gate, on that
-buffer's input.
+on a tree of their own. Afterwards each gets a tap of its own, a
+``BUFx6f`` LVT at the macro, whose input is on the net that feeds the
+driver of the nearest leaf buffer of its tree that is not behind a clock
+gate, one level above the leaves. A macro then sees its clock about one
+stage ahead of the registers on that leaf, and the leaf's own net keeps
+its load. The stage reports how far each macro's clock leads the earliest
+register of its tree that launches into it. Taps moved further up the tree
+until every macro led were tried: the long wires to the macros then loaded
+the upper nets of the core tree, whose insertion grew by 28 ps, and the
+layout needed more hold buffers.
 
 The trees use SLVT buffers from ``BUFx6f`` at the register clusters to
-``BUFx24`` at the root, with at most 24 sinks a cluster within 20 um. Clock
+``BUFx24`` at the root, with at most 32 sinks a cluster within 30 um. The
+larger clusters of release 1.2 (24 sinks within 20 um before) give the
+core tree about a quarter fewer leaf buffers, and each leaf buffer of the
+core tree draws its own internal power at 1.125 GHz. Clock
 wires are estimated with the values of M5, where the trunks run, because
 the platform's default for clock wires (51 ohm/um) is nearly three times
 that layer's.
@@ -391,14 +450,43 @@ Final layout and GDS
 
 ``fill.tcl`` fills every gap in the rows with the filler cells of the
 flavours in use, keeps the taps, connects the supplies and writes
-``6_1_fill``. ``eco.tcl`` (``make eco``) then extracts the filled layout and
-times all six scenes. It counts the failing setup and hold ends and the
-slew, capacitance and fanout violations. If any fails, it takes the fill
-out, repairs on the routed database (sizing, buffering and hold buffers),
-routes and extracts each round again, fills the rows again and checks the
-routing. If nothing fails it says so and leaves the layout as it is. Either
-way it writes ``6_final.odb``, ``6_final.def``, ``6_final.v`` (without
-fillers and taps) and ``6_final.spef``, and stops if anything still fails.
+``6_1_fill``. Three stages then work on the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it does
+   * - ``6_2_routed_eco`` (``eco.tcl``)
+     - extracts the filled layout and times all six scenes; where a setup
+       or hold end fails, a hold end is under the sign-off margin of 9 ps,
+       or a slew, capacitance or fanout limit is broken, it takes the fill
+       out and repairs on the routed database, routing and extracting each
+       round again, then fills the rows again and checks the routing
+   * - ``6_3_hold_trim`` (``hold_trim.tcl``)
+     - finds the hold buffers that no end needs: each end keeps a budget in
+       each scene, its slack less the margin and 0.5 ps for the lighter
+       load on its driver, and a buffer goes only if every end that it
+       feeds can pay its delay in every scene, the shortest delays first;
+       it removes them with every other cell locked, routes the joined
+       nets, extracts and times again, and repairs any end that falls under
+       the margin
+   * - ``6_final`` (``final.tcl``)
+     - swaps to RVT every LVT and SLVT cell off the clock paths whose worst
+       path has 60 ps of setup slack in every scene, takes back any whose
+       path then falls under 30 ps of setup or under the hold margin, and
+       any round an end that falls under the hold margin, since a swap
+       changes the load on the nets that it shares; the flavours have the
+       same footprint and pins, so nothing is routed again
+
+``6_final`` writes ``6_final.odb``, ``6_final.def``, ``6_final.v``
+(without fillers and taps) and ``6_final.spef``, and stops if anything
+still fails. Clock cells, registers, physical cells and the cells kept from
+resizing keep their flavour; the clock paths are traced from the clock
+ports of every mode through every cell but a register or macro.
+``make hold-census`` counts the hold buffers of the final layout by class,
+mode and stage ("Hold buffers of the final layout").
+
 The GDS is streamed by KLayout from ``6_final.def``
 with the platform's ``asap7.lyt`` and its layer map, and each standard cell
 takes its layout from the platform's GDS of its flavour. The kit has no
@@ -406,74 +494,17 @@ layout for ``fakeram_256x128`` and ``fakeregfile_64x64``, so they stay
 empty cells of their own name (``GDS_EMPTY_CELLS``), and any other cell
 without a layout stops the stream.
 
-Functional ECO
---------------
+Earlier releases
+----------------
 
-Release 1.1 changed the RTL of the clock mux and the register port after
-release 1.0 was signed off, and its layout is release 1.0's with that change
-patched in, as a released block is changed. ``make gds`` runs these stages:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target or stage
-     - Script
-     - Writes
-     - Time on 8 threads
-   * - ``release-1.0``
-     - the Makefile
-     - ``build/release-1.0``: the files of commit ``5fd489b`` and their
-       layout in ``build/release-1.0/build/dprx``
-     - 10 min, seconds once built
-   * - ``6_2_eco_start``
-     - the Makefile
-     - a copy of the release's final layout, synthesized netlist, floorplan
-       DEF, chain report and M7 notes
-     - 1 s
-   * - ``synth``
-     - ``tools/synth.tcl``
-     - ``1_synth.v`` of the present RTL, with the release's script and
-       settings
-     - 10 s
-   * - ``functional-eco``
-     - ``scripts/eco_cones.py``, ``functional_eco.tcl``
-     - ``6_3_functional_eco``, ``6_3_functional_eco_patch.v``,
-       ``reports/6_3_eco_cones.txt``, ``reports/6_3_functional_eco_*``
-     - 1.5 min
-   * - ``eco`` (or ``final``)
-     - ``eco.tcl``
-     - ``6_final``, as in the whole flow
-     - 1 min with nothing to repair
-
-``release-1.0`` writes the release's files with ``git archive`` and builds
-them with their own Makefile at 8 threads, in an environment that holds
-only the search path, the home folder and the platform and kit roots, so
-that no setting of the present checkout reaches them. It stops unless the
-final DEF has the SHA-256 that the run record "Release 1.0 sign-off" gives.
-
-``scripts/eco_cones.py`` finds the ends whose logic changed: the inputs of
-every register, clock gate and macro, and the outputs, in the release's
-synthesized netlist and in the present one. It evaluates the cone of each
-end over 1,024 random patterns of its leaves (ports, constants and the
-outputs of registers, gates and macros, matched by name), from the
-functions in the cells' Liberty, so that synthesis may restructure
-unchanged logic without the end counting as changed. It copies the new
-netlist's cone of each changed end into the release's routed netlist, with
-the layout's own nets as leaves, and sweeps the gates that are left without
-loads. It stops on a register, gate or macro that only one netlist has,
-since a new flip-flop would need a chain. A change that the patterns miss
-would reach the layout unpatched; the sign-off's ``equiv`` check proves the
-final netlist equal to the present synthesized netlist, and would fail on
-it.
-
-``functional_eco.tcl`` has the routed database take on the patched netlist
-through the router's netlist update, which keeps every cell that still
-serves. It locks every cell of the release but the fill, places the new
-cells in room that the fill gives up, routes the changed nets in detail,
-fills the rows again, checks placement, supplies and routing, extracts,
-times the six scenes and writes the worst setup and hold path through the
-patch in each scene. ``eco.tcl`` then starts from ``6_3_functional_eco``
-with every cell locked (``ECO_LOCK_CELLS``), so that a repair could only add
-buffers. ``scripts/eco_changes.py START.def FINAL.def`` counts the cells
-added, removed, resized and moved and the nets that changed. The run record
-"Functional ECO of release 1.0" gives the figures of release 1.1.
+``make release-1.0`` and ``make release-1.1`` rebuild the layouts of
+releases 1.0 and 1.1 from their commits, in ``build/release-1.0`` and
+``build/release-1.1``. Each writes the release's files with ``git archive``
+and builds them with their own Makefile at 8 threads, in an environment
+that holds only the search path, the home folder and the platform and kit
+roots, so that no setting of the present checkout reaches them, and stops
+unless the final DEF has the SHA-256 that the release's sign-off record
+gives. Release 1.1 is a functional ECO of release 1.0, so its build
+rebuilds release 1.0 inside its own folder; its files are written there
+first, since that folder holds no clone. The run records "Release 1.0
+sign-off" and "Release 1.1 sign-off" give the figures of both.

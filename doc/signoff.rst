@@ -13,10 +13,11 @@ Running sign-off
 
 Run ``make signoff`` from a clean checkout placed beside the project's
 checkout, where the sign-off command finds the locked limits. It rebuilds
-the layout of release 1.0 and compares it with its record, builds the
-layout of the present release with ``make gds`` (the functional ECO of
-release 1.0), writes and reads back the views, runs the whole sign-off at
-the release bars into ``build/signoff/dprx``, and then runs the own checks:
+the layout of release 1.1 (and within it release 1.0) and compares it with
+its record, builds the layout of the present release with ``make gds``
+from release 1.1's pins, writes and reads back the views, runs the whole
+sign-off at the release bars into ``build/signoff/dprx``, and then runs the
+own checks and the job targets:
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +25,11 @@ the release bars into ``build/signoff/dprx``, and then runs the own checks:
    * - Step
      - Target
      - What passes
-   * - release 1.0
-     - ``release-1.0``
-     - the layout of commit ``5fd489b``, rebuilt, has the final DEF that
-       its sign-off recorded
+   * - release 1.1
+     - ``release-1.1``
+     - the layout of commit ``7d36411``, rebuilt, has the final DEF that
+       its sign-off recorded, and so has release 1.0 (commit ``5fd489b``),
+       which that build rebuilds first
    * - layout
      - ``gds``
      - the flow reaches ``6_final.gds``
@@ -69,17 +71,29 @@ the release bars into ``build/signoff/dprx``, and then runs the own checks:
        together and in each of the six orders in four states, and 20 seeds
        from random values (run record "Power-up test")
    * - power-up, final netlist
-     - ``powerup-test-netlist``
-     - 10 runs on ``6_final.v`` with the delays of the final layout at SS:
-       the seven orders from unknown flip-flops and three seeds from random
-       values
+     - ``powerup-test-netlist``, ``powerup-test-netlist-ff``
+     - 10 runs on ``6_final.v`` with the delays of the final layout at SS,
+       and 10 at FF: the seven orders from unknown flip-flops and three
+       seeds from random values
+   * - hold buffers
+     - ``target-hold-buffers``
+     - the hold buffer census of the final layout counts at most 2,835
+   * - standard-cell power
+     - ``target-cell-power``
+     - the sign-off run's ``power_mw`` less its ``macro_power_mw`` is at most
+       19.0 mW; the power split by class is written beside it
+       (``reports/power_split.txt``)
 
-The sign-off configuration freezes the layout of release 1.0
+The sign-off configuration freezes the outside of release 1.1's layout
 (``[frozen]``): its start is the rebuilt release's final DEF, and pins, pin
-order, outline, placement and the clock trees must be unchanged but for the
-three gates that the functional ECO removed, which are listed with their
-reason. ``files.synth`` is the synthesized netlist of the present RTL, so
-``equiv`` proves the patched layout equal to it.
+order and outline must be unchanged. Placement and the clock trees are not
+kept, because release 1.2 reorders the scan chains from the trees, hangs
+the macro clock pins on taps of their own and repairs hold once on the
+routed layout, so every standard cell is placed anew. ``files.synth`` is
+the synthesized netlist of the present RTL, release 1.1's, so ``equiv``
+proves the new layout equal to it. ``-D layout=FOLDER`` has the sign-off
+read a layout in another build folder, with ``--out`` to a folder of its
+own.
 
 The views come before the sign-off run, because its faults damage copies
 of them. A release run compares its figures with ``runs/signoff.csv``, and

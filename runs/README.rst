@@ -282,6 +282,26 @@ area including the macros, in um2.
      - 0
      - 35,480
      - Release 1.1 sign-off
+   * - A to E, candidates of release 1.2
+     - final layout, sign-off of power and slack
+     - +24.3 to +39.6
+     - 0
+     - +24.3 to +39.6
+     - -0.02 to +3.1
+     - not recorded
+     - 0
+     - not recorded
+     - Hold and power recovery
+   * - 22, ``signoff run --record``, release 1.2
+     - SIGNOFF PASS
+     - +37.5
+     - 0
+     - +37.5
+     - +4.7
+     - 3 edges
+     - 0
+     - 34,870
+     - Release 1.2 sign-off
 
 From run 6 on, timing is taken with the clock trees propagated, over the
 modes ``r1``, ``r2`` and ``shift`` at the slow and the fast corner. WNS and
@@ -301,6 +321,11 @@ gated branches of their trees, which run 15 corrects ("Final layout"). In runs 2
 constraint question and not a long path. The RTL changed between runs 2 to 4 and run 5, so their figures differ by a few
 hundred cells. The grid is described in "Power grid through the M7
 reservation".
+
+Run 22 is release 1.2, the whole flow on release 1.1's RTL with release
+1.1's pins, built in the project's checkout at commit ``c7eb375`` and
+recorded by the sign-off; its overflow is that of its last global route.
+The candidates A to E are described in "Hold and power recovery".
 
 Run 21 is the layout of run 20 with the functional ECO of release 1.1
 ("Functional ECO of release 1.0"): no cell of run 20 moved, so its global

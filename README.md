@@ -11,10 +11,49 @@ as a hard macro, two copies per chip.
 
 ![Final layout: macros in grey, standard cells coloured by unit, pins in black](doc/layout.png)
 
-The picture shows the final layout of run 21 (`make doc-picture`): the
+The picture shows the final layout of run 22, release 1.2 (`make doc-picture`): the
 link logic in the west strip, the 16 SRAMs in three rows of facing column
 pairs, the register files and output stage in the east strip, and the
 south band with the register block and the pins.
+
+## Release 1.2
+
+Release 1.2 is a new layout of release 1.1's RTL that removes the causes of
+release 1.1's 5,670 hold buffers and takes power off the clock network,
+with release 1.1's outline, pins and pin order. It has 2,314 hold buffers
+(target at most 2,835) and its standard cells draw 18.55 mW on the
+workload (target at most 19.0 mW, release 1.1 19.63 mW), with every
+mission target still met. What changed, each in its own commit:
+
+- The floorplan copies every pin of release 1.1's final layout, which
+  `make release-1.1` rebuilds from its commit and checks against its
+  recorded DEF, and the pin placer no longer runs.
+- The scan chains are reordered after the clock trees, only where a hop
+  would miss hold at FF: 280 hops, 768 flops moved, 1.8% more scan wire
+  (31,027 to 31,572 um from flop to flop).
+- Each macro clock pin hangs on an LVT tap of its own one level above its
+  nearest leaf; larger sink clusters and smaller leaves in the core and
+  MAC trees. The clock network draws 4.61 mW against 5.42 mW.
+- Hold is repaired before routing only to the measured error of each
+  stage's wire estimate (2.1 and 2.0 ps), and once to the sign-off margin
+  of 9.0 ps on the extracted routed layout, after which a scripted stage
+  removes every hold buffer that no end needs; cells with setup slack to
+  spare go to RVT on the routed database.
+
+The run records are "Power split of release 1.1" (the baseline), "Hold
+and power recovery" (the candidate layouts and what each step gained or
+cost) and "Release 1.2 sign-off". `make signoff` gives the two job targets
+as own steps (`target-hold-buffers`, `target-cell-power`). The recovery
+cost setup slack: `r1` at SS keeps +37.5 ps (release 1.1 +110.8 ps), since
+the threshold recovery spends slack down to 30 ps on the router's timer.
+
+Open in release 1.2: 13 of the 32 macro clock pins still see their clock
+after the earliest register of their tree that launches into them, on the
+estimated wires after the trees (by up to 49.3 ps; the median macro leads
+by 3.5 ps), and moving their taps higher made the core tree later; of the 2,314 hold
+buffers, 1,241 are needed by no mode at zero slack and serve the 9.0 ps
+sign-off margin, which the gap between the router's timer and sign-off
+(up to 7.8 ps at one end) sets.
 
 ## Release 1.1
 
@@ -94,37 +133,42 @@ insertion delays, the power-up sequence and what the chip must meet.
 
 ## Targets and results
 
-Figures come from the release runs of release 1.1 on commits `276e24a`
-(record) and `7d36411` (release), on the layout of run 21 in
-`runs/README.rst`. Timing, layout, deck and function figures are from
-`signoff run`; clock tree, SLVT, scan and M7 figures from the own checks
-of `make signoff`; throughput from the testbench's workload run. Figures
-that depend on the SRAM and register-file views are estimates, because
-those views are typical only (10% derate at every corner).
+Release 1.2's figures come from its record run, `signoff run --record` on
+the layout of commit `c7eb375` (run 22 in `runs/README.rst`), and from
+its release run ("Release 1.2 sign-off"), which rebuilt the same layout
+on a clean clone and confirmed them; release 1.1's are from its release
+run on commit `7d36411` (run 21). Timing, layout, deck, power and
+function figures are from `signoff run`; clock tree, SLVT, scan and M7
+figures from the own checks of `make signoff`; the hold buffers from the
+census and the power split from `make power-split` on the sign-off's power
+table; throughput from the testbench's workload run. Figures that depend
+on the SRAM and register-file views are estimates, because those views are
+typical only (10% derate at every corner).
 
-| Target | Required | Measured |
-|---|---|---|
-| `sys_hi` 1.125 GHz, R1, setup at SS | slack at least 0 | +110.8 ps (r1, SS) |
-| R2 (`sys_lo`, `lclk_ro`) on the same trees | slack at least 0 | +388.6 ps (r2, SS) |
-| scan shift, `scan_clk` 100 MHz | slack at least 0 | +4,571.8 ps (shift, SS); all 16 chains shift with layout delays at SS and FF |
-| hold at SS, TT and FF, every mode | slack at least 0 | +8.6 ps (FF), +16.9 ps (TT), +27.5 ps (SS) |
-| clock skew per domain, R1 and R2 | at most 80 ps | core 26.8, link 34.4, MAC 8.6 ps at SS (26.8, 24.2, 11.0 at FF) |
-| insertion from pin through mux, R1 and R2 | at most 350 ps | core 304.8, link 335.0, MAC 184.9 ps at SS (209.8, 223.8, 122.7 at FF) |
-| SLVT share | at most 32% | 4.4% (2,620 of 60,139 cells) |
-| outline, fixed at RTL freeze | 60,800 to 62,050 um2 | 217.512 x 282.420 um, 61,430 um2 (1.298 tall to 1 wide) |
-| starting utilization | 53% | 53.1% (57.8% routed, before fill) |
-| M7 reservation | one track in three free | 1,133 of 3,399 tracks, no block shape on them, open in the LEF |
-| scan chains | 16, at most 1,300 flops, one domain each | 9 link, 6 core, 1 MAC; longest 1,205; all 16 shift |
-| cells | about 50,000 | 46,684 synthesized (sign-off's count, macros aside), 60,139 placed |
-| power-up from the functional resets alone | every output known from the release, packets as the model's, no mux pulse under half the faster period | 27 of 27 RTL runs, 10 of 10 netlist runs (SS); shortest pulses 0.452/0.437 ns core, 0.807/0.793 ns link on the netlist |
-| changes against release 1.0 (`frozen`) | pins, pin order, outline, placement, clock trees kept | 8 cells added, 3 removed and listed, 0 resized, 0 moved, 27 nets rerouted |
-| video delivered, workload | at least 100% | 100% |
-| egress beats per cycle, workload | at least 1.0 | 1.0 |
-| video rate at egress, workload | reported | 75.3 Gb/s |
-| DRC, LVS, routing | no violation | 0 router violations; drc and lvs pass (macros as black boxes) |
-| coverage (lines, branches) | at least 90% | 98.9%, 98.3% |
-| mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (release 1.0 also drew seeds 2 and 3: 28, 19 and 28, 18) |
-| static IR drop | under 3% per rail | 2.22% (14.0 mV) at 156.9 mW, fed over the 27 M8 pin straps; an estimate, since the macros' power comes from their Liberty and `power.macro_mw` |
+| Target | Required | Release 1.2 | Release 1.1 |
+|---|---|---|---|
+| hold buffers (job target) | at most 2,835 | 2,314: 1,582 on scan inputs, 4 on scan outputs, 728 functional; 1,073 needed by a mode, 1,241 by the 9.0 ps margin alone | 5,670 |
+| standard-cell power, workload at SS (job target) | at most 19.0 mW | 18.55 mW: clock 4.61, sequential 8.51, combinational 5.43 (hold buffers 0.19 of it) | 19.63 mW: 5.42, 8.62, 5.59 (0.49) |
+| `sys_hi` 1.125 GHz, R1, setup at SS | slack at least 0 | +37.5 ps | +110.8 ps |
+| R2 (`sys_lo`, `lclk_ro`) on the same trees | slack at least 0 | +269.8 ps | +388.6 ps |
+| scan shift, `scan_clk` 100 MHz | slack at least 0 | +4,578.7 ps; all 16 chains shift with layout delays at SS and FF | +4,571.8 ps; the same |
+| hold at SS, TT and FF, every mode | slack at least 0 | +4.7 ps (FF), +13.0 ps (TT), +19.5 ps (SS) | +8.6, +16.9, +27.5 ps |
+| clock skew per domain, R1 and R2, macros counted | at most 80 ps | core 45.7, link 40.2, MAC 33.6 ps at SS (38.1, 28.3, 22.3 at FF) | registers alone: 26.8, 34.4, 8.6 ps at SS (26.8, 24.2, 11.0 at FF) |
+| insertion from pin through mux, R1 and R2, macros counted | at most 350 ps | core 313.5, link 330.7, MAC 212.3 ps at SS (209.2, 216.7, 138.7 at FF) | registers alone: 304.8, 335.0, 184.9 ps at SS (209.8, 223.8, 122.7 at FF) |
+| SLVT share | at most 32% | 3.0% (1,686 of 56,850 cells) | 4.4% (2,620 of 60,139) |
+| outline, pins and pin order (`frozen` against release 1.1) | unchanged | 217.512 x 282.420 um, 871 pins, same shapes and order | fixed at RTL freeze |
+| starting utilization | 53% | 53.1% (57.3% routed, before fill) | 53.1% (57.8%) |
+| M7 reservation | one track in three free | 1,133 of 3,399 tracks, no block shape on them, open in the LEF | the same |
+| scan chains | 16, at most 1,300 flops, one domain each | 9 link, 6 core, 1 MAC; longest 1,205; all 16 shift | the same |
+| cells | about 50,000 | 46,684 synthesized (sign-off's count, macros aside), 56,850 placed | 46,684, 60,139 |
+| power-up from the functional resets alone | every output known from the release, packets as the model's, no mux pulse under half the faster period | PUP_ROW | 27 of 27 RTL runs, 10 of 10 netlist runs (SS) |
+| video delivered, workload | at least 100% | 100% | 100% |
+| egress beats per cycle, workload | at least 1.0 | 1.0 | 1.0 |
+| video rate at egress, workload | reported | 75.3 Gb/s | 75.3 Gb/s |
+| DRC, LVS, routing | no violation | 0 router violations; drc and lvs pass (macros as black boxes) | the same |
+| coverage (lines, branches) | at least 90% | 98.9%, 98.3% | 98.9%, 98.3% |
+| mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| static IR drop | under 3% per rail | 2.22% (14.0 mV) at 155.8 mW, fed over the 27 M8 pin straps; an estimate, since the macros' power comes from their Liberty and `power.macro_mw` | 2.22% at 156.9 mW |
 
 ## Status
 
@@ -159,16 +203,30 @@ Closed in release 1.1:
 - The bench run `reset_link` follows the interface document for a line
   whose attribute record was sent while the link was down (C-10).
 
+Closed in release 1.2:
+
+- Hold-buffer and power recovery on the release 1.1 RTL, in a new layout
+  with release 1.1's outline, pins and pin order (see "Release 1.2"): the
+  causes H-1 to H-4 and the plan review P2-1 to P2-5 in the design review.
+- The power-up test on the final netlist runs at FF as well as at SS.
+- The layout check counts the macro clock pins in each tree's skew and
+  insertion.
+
 Open:
 
-- The power-up test on the final netlist runs at SS only, and from three
-  random starting states besides the seven orders from unknown values.
+- The power-up test on the final netlist runs from three random starting
+  states besides the seven orders from unknown values, at each corner.
+- 13 of the 32 macro clock pins see their clock after the earliest
+  register of their tree that launches into them (by up to 49.3 ps on the
+  estimated wires after the trees); 1,241 of the 2,314 hold buffers serve
+  only the 9.0 ps sign-off margin, which the gap between the router's
+  timer and sign-off sets ("Hold and power recovery").
 - Coverage of the sign-off's bench misses the clear of an unselected mux
   side while its clock runs (`rtl/dprx_clock_mux.v` lines 60 to 62); the
   clocking unit test covers it.
-- The link tree keeps 15 ps of margin to its 350 ps insertion target
-  (335.0 ps in `r2` at SS); every other skew and insertion figure keeps
-  45 ps or more. The run record "Fixed outline, pin order and clock cells"
+- The link tree keeps 19.3 ps of margin to its 350 ps insertion target
+  (330.7 ps in `r2` at SS), and the core tree 36.5 ps; every skew keeps
+  34 ps or more. The run record "Fixed outline, pin order and clock cells"
   says where the link tree's delay goes.
 - The drc check samples 128 of the die's 638 windows a run. With eight
   further seeds on the final layout, nine draws covered 327 windows
@@ -184,13 +242,11 @@ Open:
 - The clock mux interlock and the reset gating of `m_axis_tvalid` and
   `reg_ack` are crossings of scheme `other`, which sign-off takes on their
   written reason; the clocking unit test and the switch tests cover them.
-- Hold buffers (5,670) are left as they are; `make hold-census` counts them
-  by class, mode and stage for later recovery ("Hold buffers of the final
-  layout").
 
 RTL freeze: the RTL was frozen at commit `27e7854` for release 1.0. Release
 1.1 changed it once, in commit `3c419c1`, for design review C-9, with the
-failing power-up test named in its commit message. A later RTL change
+failing power-up test named in its commit message. Release 1.2 keeps
+release 1.1's RTL. A later RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit message.
 
@@ -214,16 +270,18 @@ sign-off run is made in a checkout placed there.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, unit tests, the power-up test on the RTL, sign-off of the lock, design, bench, coverage and mutants, the flow through scan stitching with the floorplan and scan check, equivalence of that netlist with the RTL, and the early sign-off run on the placed DEF |
+| `make ci` | the test command: model tests, the report scripts' tests, unit tests, the power-up test on the RTL, sign-off of the lock, design, bench, coverage and mutants, release 1.1 rebuilt for its pins, the flow through scan stitching with the floorplan and scan check, equivalence of that netlist with the RTL, and the early sign-off run on the placed DEF |
 | `make cases` | regenerates the test vectors in `tests/cases/` from the reference model |
 | `make unit`, `make bench`, `make switch-test` | the unit tests, the twelve testbench runs and the rate switch test in the simulator |
-| `make powerup-test`, `make powerup-test-netlist` | the power-up test on the RTL (27 runs) and on the final netlist with layout delays (10 runs) |
+| `make powerup-test`, `make powerup-test-netlist`, `make powerup-test-netlist-ff` | the power-up test on the RTL (27 runs) and on the final netlist with layout delays at SS and at FF (10 runs each) |
 | `make reset-check-netlist`, `make scan-shift-netlist` | the four-state reset check and the scan shift on the final netlist with layout delays |
-| `make release-1.0` | release 1.0 rebuilt from its commit in `build/release-1.0`, its final DEF compared with its record |
-| `make gds` | release 1.1: the functional ECO of release 1.0's layout (`functional-eco`), the routed ECO stage and GDS; `FINAL_FROM=6_1_fill` runs the whole flow from synthesis instead |
+| `make release-1.0`, `make release-1.1` | release 1.0 or 1.1 rebuilt from its commit in `build/release-1.0` or `build/release-1.1`, its final DEF compared with its record |
+| `make gds` | the whole flow from synthesis to GDS, with release 1.1's pins: scan order after the clock trees, the routed hold repair, the hold buffer removal and the threshold recovery |
 | `make views` | the hand-off views, read back by `make check-views` |
-| `make signoff` | the flow, the views, the sign-off run at the release bars and the own checks; `RECORD=1` records `runs/signoff.csv` instead |
+| `make signoff` | release 1.1 rebuilt, the flow, the views, the sign-off run at the release bars, the own checks and the two job targets; `RECORD=1` records `runs/signoff.csv` instead |
 | `make pin-table`, `make clock-insertion`, `make hold-census` | the pin order and insertion tables of the integration notes, and the hold buffer census |
+| `make power-split`, `make target-hold-buffers`, `make target-cell-power` | the sign-off's power of the final layout by class, and the job targets of release 1.2 |
+| `make script-tests` | the power split and job target scripts on hand-written good and damaged inputs |
 | `make reports`, `make picture`, `make doc-picture` | timing per mode and the layout pictures |
 
 `build/` holds every result; it is not committed.
