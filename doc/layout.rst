@@ -474,10 +474,11 @@ flavours in use, keeps the taps, connects the supplies and writes
    * - ``6_final`` (``final.tcl``)
      - swaps to RVT every LVT and SLVT cell off the clock paths whose worst
        path has 60 ps of setup slack in every scene, takes back any whose
-       path then falls under 30 ps of setup or under the hold margin, and
-       any round an end that falls under the hold margin, since a swap
-       changes the load on the nets that it shares; the flavours have the
-       same footprint and pins, so nothing is routed again
+       path then falls under 30 ps of setup or under the hold margin, any
+       round an end that falls under the hold margin (a swap changes the
+       load on the nets that it shares), and any that drives a net past its
+       slew or load limit; the flavours have the same footprint and pins,
+       so nothing is routed again
 
 ``6_final`` writes ``6_final.odb``, ``6_final.def``, ``6_final.v``
 (without fillers and taps) and ``6_final.spef``, and stops if anything

@@ -302,6 +302,16 @@ area including the macros, in um2.
      - 0
      - 34,870
      - Release 1.2 sign-off
+   * - 22, ``make signoff`` at the release bars, release 1.2
+     - SIGNOFF PASS
+     - +37.5
+     - 0
+     - +37.5
+     - +4.7
+     - 3 edges
+     - 0
+     - 34,870
+     - Release 1.2 sign-off
 
 From run 6 on, timing is taken with the clock trees propagated, over the
 modes ``r1``, ``r2`` and ``shift`` at the slow and the fast corner. WNS and
@@ -324,7 +334,9 @@ reservation".
 
 Run 22 is release 1.2, the whole flow on release 1.1's RTL with release
 1.1's pins, built in the project's checkout at commit ``c7eb375`` and
-recorded by the sign-off; its overflow is that of its last global route.
+recorded by the sign-off (first row), then built again on a clean clone of
+commit ``56023b9`` to the same final DEF and signed off at the release bars
+(second row); its overflow is that of its last global route.
 The candidates A to E are described in "Hold and power recovery".
 
 Run 21 is the layout of run 20 with the functional ECO of release 1.1

@@ -66,10 +66,17 @@ Candidates
      - 18.739
      - +39.6
      - +3.1 (FF)
+   * - 22, release 1.2
+     - D with the sign-off margin of 9.0 ps
+     - 2,314
+     - 18.546
+     - +37.5
+     - +4.7 (FF)
 
 Setup, hold and power are the sign-off's (``signoff run --only
 power,slack``, each with its own output folder), hold buffers the census's
-(``make hold-census``). The release flow is D with the margin of E.
+(``make hold-census``). The release flow is D with the margin of E, and
+its layout is run 22.
 
 Scan order from the trees
 -------------------------

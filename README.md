@@ -40,6 +40,24 @@ mission target still met. What changed, each in its own commit:
   removes every hold buffer that no end needs; cells with setup slack to
   spare go to RVT on the routed database.
 
+Release 1.2 is commit `56023b9`. `make signoff` on a clean clone of it,
+placed beside the project's checkout, rebuilt release 1.0 and release 1.1
+to their recorded final DEFs, built the new layout, wrote and read back
+the views (156 checks), and gave SIGNOFF PASS at the release bars with
+`lock`, `frozen`, `goals`, `faults` and `record` passing, and all 16 steps
+passing: the own checks, the power-up test on the final netlist at SS and
+at FF, and both job targets. The run record is "Release 1.2 sign-off"
+(`runs/release_1_2.rst`); `runs/signoff.csv` holds its recorded figures
+and `tb/pending` does not exist, since nothing stands open. The commits
+after `56023b9` change documents and run records only.
+
+The sign-off's `frozen` check holds pins, pin order and outline to
+release 1.1's final layout, which `make release-1.1` rebuilds. It does not
+hold placement and the clock trees, since every standard cell is placed
+anew: the scan order follows the new trees, the macro clock pins hang on
+new taps, and hold is repaired once on the routed layout, so no cell of
+release 1.1's repair and trees could stand where it stood.
+
 The run records are "Power split of release 1.1" (the baseline), "Hold
 and power recovery" (the candidate layouts and what each step gained or
 cost) and "Release 1.2 sign-off". `make signoff` gives the two job targets
@@ -50,10 +68,10 @@ the threshold recovery spends slack down to 30 ps on the router's timer.
 Open in release 1.2: 13 of the 32 macro clock pins still see their clock
 after the earliest register of their tree that launches into them, on the
 estimated wires after the trees (by up to 49.3 ps; the median macro leads
-by 3.5 ps), and moving their taps higher made the core tree later; of the 2,314 hold
-buffers, 1,241 are needed by no mode at zero slack and serve the 9.0 ps
-sign-off margin, which the gap between the router's timer and sign-off
-(up to 7.8 ps at one end) sets.
+by 3.5 ps), and moving their taps higher made the core tree later. Of the
+2,314 hold buffers, 1,241 are needed by no mode at zero slack and serve the
+9.0 ps sign-off margin, which the gap between the router's timer and
+sign-off (up to 7.8 ps at one end) sets.
 
 ## Release 1.1
 
@@ -161,7 +179,7 @@ typical only (10% derate at every corner).
 | M7 reservation | one track in three free | 1,133 of 3,399 tracks, no block shape on them, open in the LEF | the same |
 | scan chains | 16, at most 1,300 flops, one domain each | 9 link, 6 core, 1 MAC; longest 1,205; all 16 shift | the same |
 | cells | about 50,000 | 46,684 synthesized (sign-off's count, macros aside), 56,850 placed | 46,684, 60,139 |
-| power-up from the functional resets alone | every output known from the release, packets as the model's, no mux pulse under half the faster period | PUP_ROW | 27 of 27 RTL runs, 10 of 10 netlist runs (SS) |
+| power-up from the functional resets alone | every output known from the release, packets as the model's, no mux pulse under half the faster period | 27 of 27 RTL runs, 10 of 10 netlist runs at SS and 10 of 10 at FF; shortest pulses 0.452/0.437 ns core, 0.807/0.793 ns link at SS | 27 of 27 RTL runs, 10 of 10 netlist runs (SS) |
 | video delivered, workload | at least 100% | 100% | 100% |
 | egress beats per cycle, workload | at least 1.0 | 1.0 | 1.0 |
 | video rate at egress, workload | reported | 75.3 Gb/s | 75.3 Gb/s |
