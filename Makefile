@@ -39,7 +39,7 @@ export SDC_FILE := $(abspath $(SDC_FILE))
 
 SETTINGS := flow/settings.tcl tools/tools.mk tools/flow_hooks.tcl
 
-.PHONY: all synth floorplan power scan place stitch repair detail cts scan-order global-route route fill routed-eco hold-trim eco final gds
+.PHONY: all synth floorplan power scan place stitch spares repair detail cts scan-order global-route route fill routed-eco hold-trim eco final gds
 .PHONY: ci-flow check-floorplan check-scan reports units picture clean FORCE
 all: gds reports picture
 
@@ -49,8 +49,9 @@ power: $(BUILD)/2_2_power.odb
 scan: $(BUILD)/2_3_scan.odb
 place: $(BUILD)/3_1_global_place.odb
 stitch: $(BUILD)/3_2_scan_stitch.odb
-repair: $(BUILD)/3_3_repair.odb
-detail: $(BUILD)/3_4_detail_place.odb
+spares: $(BUILD)/3_3_spare_cells.odb
+repair: $(BUILD)/3_4_repair.odb
+detail: $(BUILD)/3_5_detail_place.odb
 cts: $(BUILD)/4_1_cts.odb
 scan-order: $(BUILD)/4_2_scan_order.odb
 global-route: $(BUILD)/5_1_global_route.odb
@@ -115,18 +116,23 @@ $(BUILD)/3_2_scan_stitch.stamp: $(BUILD)/3_1_global_place.odb FORCE
 $(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_2_scan_stitch.stamp
 	$(call run_stage,$(PNR_RUN) flow/scan_stitch.tcl)
 
-$(BUILD)/3_3_repair.stamp: $(BUILD)/3_2_scan_stitch.odb FORCE
-	$(call stamp,$(BUILD)/3_2_scan_stitch.def flow/repair.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
-$(BUILD)/3_3_repair.odb: $(BUILD)/3_3_repair.stamp
+$(BUILD)/3_3_spare_cells.stamp: $(BUILD)/3_2_scan_stitch.odb FORCE
+	$(call stamp,$(BUILD)/3_2_scan_stitch.def flow/spare_cells.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/3_3_spare_cells.odb: $(BUILD)/3_3_spare_cells.stamp
+	$(call run_stage,$(PNR_RUN) flow/spare_cells.tcl)
+
+$(BUILD)/3_4_repair.stamp: $(BUILD)/3_3_spare_cells.odb FORCE
+	$(call stamp,$(BUILD)/3_3_spare_cells.def flow/repair.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/3_4_repair.odb: $(BUILD)/3_4_repair.stamp
 	$(call run_stage,$(PNR_RUN) flow/repair.tcl)
 
-$(BUILD)/3_4_detail_place.stamp: $(BUILD)/3_3_repair.odb FORCE
-	$(call stamp,$(BUILD)/3_3_repair.def flow/detail_place.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
-$(BUILD)/3_4_detail_place.odb: $(BUILD)/3_4_detail_place.stamp
+$(BUILD)/3_5_detail_place.stamp: $(BUILD)/3_4_repair.odb FORCE
+	$(call stamp,$(BUILD)/3_4_repair.def flow/detail_place.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/3_5_detail_place.odb: $(BUILD)/3_5_detail_place.stamp
 	$(call run_stage,$(PNR_RUN) flow/detail_place.tcl)
 
-$(BUILD)/4_1_cts.stamp: $(BUILD)/3_4_detail_place.odb FORCE
-	$(call stamp,$(BUILD)/3_4_detail_place.def flow/cts.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
+$(BUILD)/4_1_cts.stamp: $(BUILD)/3_5_detail_place.odb FORCE
+	$(call stamp,$(BUILD)/3_5_detail_place.def flow/cts.tcl $(SETTINGS) $(SDC_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(SDC_FILE))
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.stamp
 	$(call run_stage,$(PNR_RUN) flow/cts.tcl)
 
@@ -236,15 +242,15 @@ SCAN_DEF ?= $(BUILD)/6_final.def
 check-scan: $(SCAN_DEF)
 	@echo "check_scan: $(SCAN_DEF)"
 	@CHECK_DEF=$(abspath $(SCAN_DEF)) CHAIN_REPORT=$(abspath $(BUILD))/reports/scan_chains.txt \
-		$(VIEWER_RUN) scripts/check_scan.tcl 2>&1 | tee $(LOGS)/check_scan.log | grep -E '^(PASS|FAIL|INFO |Checking|check_scan)'
+		SPARE_TABLE=$(abspath $(BUILD))/reports/spare_cells.tsv $(VIEWER_RUN) scripts/check_scan.tcl 2>&1 | tee $(LOGS)/check_scan.log | grep -E '^(PASS|FAIL|INFO |Checking|check_scan)'
 
-ci-flow: stitch
+ci-flow: spares
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/2_1_floorplan.def
-	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/3_2_scan_stitch.def
-	@$(MAKE) --no-print-directory check-scan SCAN_DEF=$(BUILD)/3_2_scan_stitch.def
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/3_3_spare_cells.def
+	@$(MAKE) --no-print-directory check-scan SCAN_DEF=$(BUILD)/3_3_spare_cells.def
 
 # Timing per clock in both rates, cells by unit and flavour
-REPORT_STAGE ?= 3_4_detail_place
+REPORT_STAGE ?= 3_5_detail_place
 reports: $(BUILD)/$(REPORT_STAGE).odb
 	@for mode in r1 r2; do \
 		echo "report: $$mode"; \
@@ -315,7 +321,7 @@ units: $(BUILD)/1_synth.v
 		$(BUILD)/units/reports/units.rpt | tee $(BUILD)/reports/units.txt
 
 # Layout pictures: cells coloured by unit, macros and pins, without wiring
-PICTURE_DEF ?= $(BUILD)/3_4_detail_place.def
+PICTURE_DEF ?= $(BUILD)/3_5_detail_place.def
 PICTURE_OPTIONS = -rd platform_dir=$(PLATFORM_DIR) -rd vt_flavours="$(VT_FLAVOURS)"
 picture: $(BUILD)/layout.png
 $(BUILD)/layout.png: $(PICTURE_DEF) scripts/layout_picture.py
@@ -598,7 +604,7 @@ test-model:
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(dir $(BUILD))signoff
-CI_STAGE := 3_2_scan_stitch
+CI_STAGE := 3_3_spare_cells
 .PHONY: ci ci-signoff ci-early
 ci:
 	@$(MAKE) --no-print-directory test-model

@@ -30,13 +30,17 @@ flow uses ``THREADS`` threads (8 by default).
      - ``scan_stitch.tcl``
      - ``3_2_scan_stitch``, ``reports/scan_chains.txt``, ``reports/scan_order.txt``
      - 1 s
+   * - ``spares``
+     - ``spare_cells.tcl``
+     - ``3_3_spare_cells``, ``reports/spare_cells.tsv``
+     - 2 s
    * - ``repair``
      - ``repair.tcl``
-     - ``3_3_repair``
+     - ``3_4_repair``
      - 9 s
    * - ``detail``
      - ``detail_place.tcl``
-     - ``3_4_detail_place``
+     - ``3_5_detail_place``
      - 2 s
    * - ``cts``
      - ``cts.tcl``
@@ -80,7 +84,9 @@ flop swap) take about half a minute together. The floorplan needs release
 1.1's final layout for its pins (see below), which ``make release-1.1``
 builds first, in about 13 minutes the first time. ``make check-scan`` traces the
 scan chains in ``6_final.def`` (or in ``SCAN_DEF``) and holds them to the
-chain report. ``make reports REPORT_STAGE=6_final`` gives the timing per
+chain report. It takes the spare flip-flops from the spare table, exempts
+them from the chain and scan enable rules and requires their inputs tied,
+so it judges only a DEF from the spare stage on. ``make reports REPORT_STAGE=6_final`` gives the timing per
 clock on the extracted wires of the final layout.
 
 Outline and pins
@@ -148,6 +154,28 @@ The west edge carries ``phy_data`` and ``phy_lock`` and the east edge the
 ``m_axis_*`` egress. Each bus there is one group in bit order, placed along
 the edge by the pin placer of the first releases. The integration notes
 give every pin's position, generated from the final layout.
+
+Spare cells
+-----------
+
+The spare stage (``spare_cells.tcl``) places the spare groups that the
+specification plans ("Spare cells"), after scan stitching, because the
+stitcher finds each flip-flop's domain from its clock, and before repair
+and the clock trees, so that every later stage works round them. It
+chooses the sites by a greedy cover of sample points on the rows, creates
+each group's cells in two rows where they clear the taps, ties their
+inputs, fixes them in place and writes the spare table
+``reports/spare_cells.tsv`` (instance, master, group, region, role, origin,
+orientation and the net of each pin). It then runs the constraint check
+again, which accepts the clock pins of the spare flip-flops as unclocked by
+that table alone, since no constraint can name them.
+
+The spare gates and the tie nets carry dont_touch. The spare flip-flops do
+not, because the clock tree builder stops at a kept cell: each stage that
+edits the netlist holds them by name (``keep_spares_out``) and lets them go
+only while the trees are built. The threshold recovery leaves every spare
+at its flavour, and the hold buffer census and removal count only the
+cells that hold repair names.
 
 Clock cells
 -----------

@@ -435,6 +435,90 @@ vias land only on the other tracks. The integration notes give the track
 offset. The abstract LEF shows M7 obstruction only where the block has
 metal, so the reserved tracks stay open to the top.
 
+Spare cells
+-----------
+
+The block goes to production with spare cells in its base layers, so that a
+logic fix after tape-out changes only metal and vias. The spares stand in
+groups. A group holds the cells that the likely fixes in this block need,
+with every input tied and every output open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Fix that it serves
+   * - Tie low, tie high
+     - ``TIELOx1``, ``TIEHIx1`` (RVT)
+     - 1 each
+     - tie the group's inputs, and give a fix a constant
+   * - Inverter
+     - ``INVx2`` (SLVT)
+     - 2
+     - an inverted condition or a polarity fix
+   * - Buffer
+     - ``BUFx4f`` (SLVT)
+     - 1
+     - a long or heavily loaded net on a core path that misses setup
+   * - Delay buffer
+     - ``BUFx2`` (RVT)
+     - 2
+     - a hold fix, where slow edges add delay
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1`` (SLVT)
+     - 2 each
+     - an enable or qualifier added to a datapath or a write strobe
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1`` (LVT)
+     - 1 each
+     - a select fix, a two-way mux with an inverter
+   * - NAND3
+     - ``NAND3x1`` (LVT)
+     - 1
+     - a register address decode
+   * - XOR2, XNOR2
+     - ``XOR2x2``, ``XNOR2x2`` (LVT)
+     - 1 each
+     - a conditional inversion, a compare or a parity bit
+   * - Scan flip-flop
+     - ``SDFHx1`` (RVT)
+     - 2
+     - a pipeline stage or a synchronizer stage in any of the three domains
+   * - Flip-flop with asynchronous reset
+     - ``DFFASRHQNx1`` (RVT)
+     - 1
+     - a reset-value change or a reset synchronizer stage
+
+A group is 19 cells in two rows, 5.29 um wide. The cells that a setup fix on
+a core path would take are SLVT, since at 1.125 GHz an RVT gate costs a
+large share of the period. The flip-flops are RVT like every register of the
+block, so that a new stage has the clock-to-output and hold of its
+neighbours. The tie cells and the delay buffers are RVT to keep leakage low.
+Each group adds 7 SLVT cells.
+
+Every input is on the group's low tie net, except ``SETN`` of the reset
+flip-flop, which is on its high tie net. ``RESETN`` is held low, so that
+flip-flop is held cleared and its output is known. The clock pins of the
+spare flip-flops are tied low, so they draw no clock power and are on no
+clock tree, and they are on no scan chain. A fix that uses one connects its
+clock pin to the nearest leaf net of its domain, and a chain that takes it
+keeps the chain rules (one domain, at most 1,300 flip-flops). The spare
+gates and the tie nets are kept from every later repair and resizing, and
+the threshold recovery leaves every spare at its flavour.
+
+The groups are placed after scan stitching and before repair, on sites
+chosen so that every standard cell has a whole group within 40 um
+(Manhattan), the distance to a group being the distance to its farthest
+cell. The sites are chosen over sample points every 3 um along every fourth
+row. A cell lies at most 1.5 um and three rows (0.81 um) from a sample
+point, so each sample point must have a group within 37.6 um. A greedy
+cover over candidate sites (every 6 um on every tenth row, where a group
+clears the taps) gives 47 groups: 11 in the west strip, 21 in the channels
+of the macro block, 11 in the east strip and 4 in the south band. Their 893
+cells are 1.7% of the placed cells at that stage, under the ceiling of 2%.
+
 Power grid
 ----------
 

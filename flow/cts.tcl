@@ -1,7 +1,8 @@
 # Clock tree synthesis
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 3_4_detail_place $timing_corners
+load_stage 3_5_detail_place $timing_corners
+keep_spares_out
 read_constraints $::env(SDC_FILE)
 set_layer_parasitics
 estimate_parasitics -placement
@@ -102,9 +103,11 @@ dict for {domain root} $tree_roots {
 set_cts_config -skip_nets $side_nets
 set options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
+keep_spares_out 0
 if {![run_hook clock_tree $options]} {
     clock_tree_synthesis {*}$options
 }
+keep_spares_out
 
 # Find the leaf buffers of a tree
 # Clock gates are not passed, so that no macro hangs on a gated branch.

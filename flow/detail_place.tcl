@@ -1,7 +1,8 @@
 # Detailed placement
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 3_3_repair
+load_stage 3_4_repair
+keep_spares_out
 read_constraints $::env(SDC_FILE)
 set_layer_parasitics
 
@@ -17,4 +18,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_design_area
-save_stage 3_4_detail_place
+save_stage 3_5_detail_place

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 6_1_fill $timing_corners
+keep_spares_out
 
 # Time every mode on extracted wires
 define_modes

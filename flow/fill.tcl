@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 5_2_detail_route $timing_corners
+keep_spares_out
 
 # Fill the rows around the cells and taps
 filler_placement $fill_cells

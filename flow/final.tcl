@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 6_3_hold_trim $timing_corners
+keep_spares_out
 define_modes
 set_layer_parasitics
 read_spef $build_dir/6_3_hold_trim.spef
@@ -14,8 +15,9 @@ set block [ord::get_db_block]
 # balanced with it: the trace runs from the clock ports of every mode
 # (scan_clk is a clock in shift alone) through any cell
 # but a register or macro, and through clock gates from CLK alone.
-# Registers, physical cells and the cells kept from resizing keep theirs
-# too.
+# Registers, physical cells, the cells kept from resizing and the spares
+# keep theirs too. A spare's open output has no slack limit, so it would
+# always pass for a cell with slack to spare.
 set clock_cells {}
 set pending {}
 foreach mode $timing_modes {
@@ -60,6 +62,7 @@ foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^(\w+)_ASAP7_75t_(L|SL)$} $master_name -> cell flavour]
         || [regexp {^(SDF|DFF|DLL|DHL|ICG|FILLER|TAPCELL|DECAP|TIE)} $master_name] || [$inst isDoNotTouch]
+        || [string match spare_* [$inst getName]]
         || [dict exists $clock_cells [$inst getName]]} {
         continue
     }

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 6_2_routed_eco $timing_corners
+keep_spares_out
 define_modes
 set_layer_parasitics
 read_spef $build_dir/6_2_routed_eco.spef

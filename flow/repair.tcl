@@ -1,7 +1,8 @@
 # Timing and design repair
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 3_2_scan_stitch
+load_stage 3_3_spare_cells
+keep_spares_out
 read_constraints $::env(SDC_FILE)
 set_layer_parasitics
 estimate_parasitics -placement
@@ -22,4 +23,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_design_area
-save_stage 3_3_repair
+save_stage 3_4_repair

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 4_1_cts $timing_corners
+keep_spares_out
 define_modes
 set_layer_parasitics
 estimate_parasitics -placement

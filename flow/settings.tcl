@@ -104,6 +104,29 @@ set scan_port_buffer BUFx4_ASAP7_75t_R
 # Least drive in the scan_en tree, whose nets reach up to ten loads
 set scan_enable_drive 4
 
+# Spare cells
+# Groups for metal-only changes after tape-out, laid out in two rows, the
+# lower row first: kind, master and count. Every input is tied low but
+# SETN, so the reset flop is held cleared, and every output is open.
+set spare_group_rows {
+    {tielo TIELOx1_ASAP7_75t_R 1 tiehi TIEHIx1_ASAP7_75t_R 1 inv INVx2_ASAP7_75t_SL 2
+     buf BUFx4f_ASAP7_75t_SL 1 dly BUFx2_ASAP7_75t_R 2 nand2 NAND2x1_ASAP7_75t_SL 2
+     nor2 NOR2x1_ASAP7_75t_SL 2 aoi22 AOI22x1_ASAP7_75t_L 1 oai22 OAI22x1_ASAP7_75t_L 1
+     nand3 NAND3x1_ASAP7_75t_L 1 xor2 XOR2x2_ASAP7_75t_L 1}
+    {xnor2 XNOR2x2_ASAP7_75t_L 1 sdfh SDFHx1_ASAP7_75t_R 2 dffasr DFFASRHQNx1_ASAP7_75t_R 1}
+}
+set spare_high_pins {SETN}
+# Every standard cell must have a whole group within 40 um. The sites are
+# chosen over sample points of the rows, so the bound on a sample point
+# leaves room for the 1.5 um and 3 rows that a cell can lie from one.
+set spare_reach 40.0
+set spare_sample_step 3.0
+set spare_sample_rows 4
+set spare_sample_slack 2.4
+set spare_candidate_step 6.0
+set spare_candidate_rows 10
+set spare_max_share 2.0
+
 # Placement
 # M1 holds the cell pins and rails, and M7 is the top layer of the block.
 set signal_layers M2-M7
@@ -345,7 +368,7 @@ proc read_constraints {sdc {mode ""}} {
     puts "Read $sdc"
 }
 
-proc check_constraints {} {
+proc check_constraints {{spare_table ""}} {
     tee -variable messages -quiet "check_setup -verbose"
 
     # Collect the ports that a set_max_delay bounds, and the endpoints that the
@@ -365,16 +388,47 @@ proc check_constraints {} {
         }
     }
 
+    # Take the spare flops from the spare table
+    # Their clock pins are tied, so the timer lists them as unclocked. No
+    # constraint can name them, since an exception that matches no path
+    # fails sign-off, so they are accepted here by the table alone.
+    set spare_pins {}
+    if {$spare_table ne ""} {
+        set stream [open $spare_table]
+        gets $stream
+        while {[gets $stream line] >= 0} {
+            set fields [split $line "\t"]
+            if {[llength $fields] != 9} {
+                error "cannot read the spare table line '$line'"
+            }
+            lassign $fields inst master group region role
+            if {$role eq "flop"} {
+                foreach pin [split [lindex $fields 8] ,] {
+                    dict set spare_pins $inst/[lindex [split $pin =] 0] 1
+                }
+            }
+        }
+        close $stream
+    }
+
     # Keep every other line as a finding
     set findings {}
     set accepted 0
+    set spares 0
     set headings {input ports missing set_input_delay|output ports missing set_output_delay|unconstrained endpoints}
+    if {[dict size $spare_pins] > 0} {
+        append headings {|unclocked register/latch pins}
+    }
     foreach line [split $messages "\n"] {
         if {[string trim $line] eq ""} {
             continue
         }
         if {[regexp {^\s+(\S+)$} $line -> name] && [dict exists $bounded $name]} {
             incr accepted
+            continue
+        }
+        if {[regexp {^\s+(\S+)$} $line -> name] && [dict exists $spare_pins $name]} {
+            incr spares
             continue
         }
         if {[regexp "^Warning: There are \\d+ ($headings)\\.\$" $line]} {
@@ -387,6 +441,32 @@ proc check_constraints {} {
         error "check_setup reports [llength $findings] lines"
     }
     puts "check_setup is clean ($accepted ports and endpoints bounded only by set_max_delay)"
+    if {$spare_table ne ""} {
+        puts "check_setup lists $spares pins of spare flops as unclocked, which the spare table accepts"
+    }
+}
+
+# Spare cells
+# The gates carry dont_touch from the spare stage. The flops are held by
+# name in every stage that edits the netlist, and let go only while the
+# clock trees are built, since the tree builder stops at a kept cell.
+proc keep_spares_out {{keep 1}} {
+    set flops 0
+    set gates 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]]} {
+            continue
+        }
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch $keep
+            incr flops
+        } elseif {[$inst isDoNotTouch]} {
+            incr gates
+        } else {
+            error "spare [$inst getName] has lost its dont_touch"
+        }
+    }
+    puts "Spares: $gates gates kept, $flops flops [expr {$keep ? "held" : "let go"}]"
 }
 
 proc set_layer_parasitics {} {

@@ -18,6 +18,75 @@ if {[catch {
         }
     }
 
+    # Read the spare table
+    # A table that is missing or has a bad line leaves no flop exempt and
+    # fails the spare rules, so a layout with spares then also fails coverage
+    # and scan_enable.
+    set spare_flops {}
+    set table_problems {}
+    set spare_cells 0
+    set spare_file "no spare table"
+    if {![info exists ::env(SPARE_TABLE)] || $::env(SPARE_TABLE) eq ""} {
+        lappend table_problems "SPARE_TABLE is not set"
+    } elseif {![file readable $::env(SPARE_TABLE)]} {
+        set spare_file $::env(SPARE_TABLE)
+        lappend table_problems "cannot read $spare_file"
+    } else {
+        set spare_file $::env(SPARE_TABLE)
+        set stream [open $spare_file]
+        set lines [split [read $stream] "\n"]
+        close $stream
+        set columns {instance master group region role x y orient pins}
+        set header_seen 0
+        set seen {}
+        set number 0
+        foreach line $lines {
+            incr number
+            if {$line eq "" || [string index $line 0] eq "#"} {
+                continue
+            }
+            set fields [split $line "\t"]
+            if {!$header_seen} {
+                if {$fields ne $columns} {
+                    lappend table_problems "line $number is not the header ([join $columns { }])"
+                    break
+                }
+                set header_seen 1
+                continue
+            }
+            if {[llength $fields] != [llength $columns]} {
+                lappend table_problems "line $number has [llength $fields] fields, not [llength $columns]"
+                continue
+            }
+            lassign $fields name master group region role x y orient pins
+            set pin_list [split $pins ,]
+            set bad_pins [lsearch -all -inline -not -regexp $pin_list {^\w+=(-|[^\s=,]+)$}]
+            if {![regexp {^spare_(g\d\d)_[a-z0-9]+(_\d+)?$} $name -> name_group] || $name_group ne $group} {
+                lappend table_problems "line $number: instance $name does not name group $group"
+            } elseif {[dict exists $seen $name]} {
+                lappend table_problems "line $number: $name listed twice"
+            } elseif {![regexp {^\w+$} $master] || $role ni {tie gate flop} ||
+                      $region ni {west channel east south} || $orient ni {N S E W FN FS FE FW} ||
+                      ![string is entier -strict $x] || ![string is entier -strict $y] ||
+                      [llength $pin_list] == 0 || [llength $bad_pins] > 0} {
+                lappend table_problems "line $number: cannot parse \"[string map [list \t " "] $line]\""
+            } else {
+                dict set seen $name 1
+                incr spare_cells
+                if {$role eq "flop"} {
+                    dict set spare_flops $name [list $master $group]
+                }
+            }
+        }
+        if {!$header_seen && [llength $table_problems] == 0} {
+            lappend table_problems "no header line"
+        }
+    }
+    set table_summary "$spare_cells spare cells, [dict size $spare_flops] of them flops"
+    if {[llength $table_problems] > 0} {
+        set spare_flops {}
+    }
+
     read_lef $tech_lef
     foreach vt $vt_flavours {
         read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -27,7 +96,8 @@ if {[catch {
     }
     read_def $def_file
     set block [ord::get_db_block]
-    puts "Checking $def_file against $chain_file"
+    puts "Checking $def_file against $chain_file and $spare_file"
+    result [expr {[llength $table_problems] == 0}] spare_table "$table_summary; [lrange $table_problems 0 4]"
 
     proc master_of {inst} {
         return [[$inst getMaster] getName]
@@ -215,22 +285,93 @@ if {[catch {
             $port $domain [llength $flops] $inversions $parity [llength $sides]]
     }
 
+    # Check the spare flops
+    # Every input that can clock or load the flop sits on its group's low
+    # tie net, and nothing but the group's TIELO drives that net.
+    set absent {}
+    set other_master {}
+    set untied {}
+    set bad_ties {}
+    set chained_spares {}
+    set tie_nets {}
+    dict for {name entry} $spare_flops {
+        lassign $entry master group
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend absent $name
+            continue
+        }
+        if {[master_of $inst] ne $master} {
+            lappend other_master "$name ([master_of $inst])"
+        }
+        set tie_name spare_${group}_lo
+        if {![dict exists $tie_nets $tie_name]} {
+            set net [$block findNet $tie_name]
+            set drivers {}
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                    }
+                }
+                foreach bterm [$net getBTerms] {
+                    lappend drivers [$bterm getName]
+                }
+            }
+            if {$drivers ne [list spare_${group}_tielo/L] ||
+                ![string match TIELO* [master_of [$block findInst spare_${group}_tielo]]]} {
+                lappend bad_ties "$tie_name driven by {$drivers}"
+            }
+            dict set tie_nets $tie_name 1
+        }
+        foreach pin {D SI SE CLK} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+            if {$net_name ne $tie_name} {
+                lappend untied "$name/$pin on $net_name"
+            }
+        }
+        if {[dict exists $on_chain $name]} {
+            lappend chained_spares $name
+        }
+    }
+    if {[llength $table_problems] > 0} {
+        result 0 spare_flops "not judged without a readable spare table"
+    } else {
+        result [expr {[llength $absent] == 0 && [llength $other_master] == 0 && [llength $untied] == 0 &&
+                      [llength $bad_ties] == 0 && [llength $chained_spares] == 0}] spare_flops \
+            "[dict size $spare_flops] spare flops tied low by their group and on no chain; missing from the DEF [lrange $absent 0 4]; other master [lrange $other_master 0 4]; untied [lrange $untied 0 4]; tie nets [lrange $bad_ties 0 4]; on a chain [lrange $chained_spares 0 4]"
+    }
+
     # Check that every scan flop is on exactly one chain
+    # The spare scan flops of the table are left out here and in the scan
+    # enable check.
     set missing {}
     set twice {}
     set scan_flops 0
+    set exempt 0
     foreach inst [$block getInsts] {
         if {![string match SDFH* [master_of $inst]]} {
             continue
         }
-        incr scan_flops
         set name [$inst getName]
+        if {[dict exists $spare_flops $name]} {
+            incr exempt
+            continue
+        }
+        incr scan_flops
         if {![dict exists $on_chain $name]} {
             lappend missing $name
         } elseif {[dict get $on_chain $name] > 1} {
             lappend twice $name
         }
     }
+    set on_chain [dict remove $on_chain {*}[dict keys $spare_flops]]
+    puts "INFO spare flops: $exempt scan flops exempt from coverage and scan_enable, tied off, on no chain until a metal-only change connects them"
     result [expr {[llength $breaks] == 0}] continuity "each chain runs from its scan_in to its scan_out: [lrange $breaks 0 4]"
     result [expr {[llength $missing] == 0 && [llength $twice] == 0 && [dict size $on_chain] == $scan_flops}] coverage \
         "[dict size $on_chain] of $scan_flops scan flops on the chains; missing [lrange $missing 0 4]; twice [lrange $twice 0 4]"
@@ -286,7 +427,7 @@ if {[catch {
     foreach inst [$block getInsts] {
         set master [master_of $inst]
         if {[string match SDFH* $master] || ([string match ICG* $master] && ![string match u_clocking.* [$inst getName]])} {
-            if {![dict exists $enabled [$inst getName]]} {
+            if {![dict exists $enabled [$inst getName]] && ![dict exists $spare_flops [$inst getName]]} {
                 lappend unreached [$inst getName]
             }
         }
