@@ -298,11 +298,34 @@ target-cell-power:
 	@$(MAKE) --no-print-directory power-split
 	@python3 scripts/job_targets.py --report $(SIGNOFF_REPORT) --max-cell-power-mw $(MAX_CELL_POWER_MW)
 
+# Spare cells of the final layout against their table, tie nets and chains
+SPARE_TABLE ?= $(BUILD)/reports/spare_cells.tsv
+.PHONY: check-spares target-spare-reach
+check-spares:
+	@for input in $(BUILD)/6_final.def $(BUILD)/6_final.v $(SPARE_TABLE) $(BUILD)/reports/scan_chains.txt; do \
+		test -s $$input || { echo "check-spares: cannot run without $$input"; exit 1; }; \
+	done
+	@mkdir -p $(LOGS)
+	@python3 scripts/check_spares.py integrity --table $(SPARE_TABLE) --def $(BUILD)/6_final.def \
+		--netlist $(BUILD)/6_final.v --chains $(BUILD)/reports/scan_chains.txt | tee $(LOGS)/check_spares.log
+
+# Job target of release 1.3: the reach and share of the spares, with the
+# bounds of the flow settings
+MAX_SPARE_DISTANCE := $(shell sed -n 's/^set spare_reach \([0-9.]*\)$$/\1/p' flow/settings.tcl)
+MAX_SPARE_SHARE := $(shell sed -n 's/^set spare_max_share \([0-9.]*\)$$/\1/p' flow/settings.tcl)
+target-spare-reach:
+	@for input in $(BUILD)/6_final.def $(SPARE_TABLE); do \
+		test -s $$input || { echo "target-spare-reach: cannot run without $$input"; exit 1; }; \
+	done
+	@python3 scripts/check_spares.py reach --table $(SPARE_TABLE) --def $(BUILD)/6_final.def \
+		--lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		--max-distance $(MAX_SPARE_DISTANCE) --max-share $(MAX_SPARE_SHARE)
+
 # Tests of the project's report scripts on hand-written inputs
 .PHONY: script-tests
 script-tests:
 	@failed=0; \
-	for runner in tests/cases/power_split/run.sh tests/cases/job_targets/run.sh; do \
+	for runner in tests/cases/power_split/run.sh tests/cases/job_targets/run.sh tests/cases/spare_cells/run.sh; do \
 		echo "script-tests: $$runner"; bash $$runner || failed=1; \
 	done; \
 	[ $$failed -eq 0 ] && echo "script-tests: all passed"
@@ -832,7 +855,8 @@ check-layout: abstract
 # with runs/signoff.csv, which only a run without the release bars can
 # write: RECORD=1 makes that run. SIGNOFF_FLAGS adds options to the run.
 SIGNOFF_OWN_STEPS := scan-shift scan-shift-netlist check-layout reset-check reset-check-netlist switch-test switch-test-netlist \
-	powerup-test powerup-test-netlist powerup-test-netlist-ff target-hold-buffers target-cell-power
+	powerup-test powerup-test-netlist powerup-test-netlist-ff target-hold-buffers target-cell-power \
+	check-spares target-spare-reach
 # The own steps run after the sign-off run, so the power-up runs may use
 # eight cores.
 SIGNOFF_STEP_FLAGS := POWERUP_JOBS=8

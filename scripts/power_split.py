@@ -22,6 +22,7 @@ MASTER_CLASSES = {
     'TIEHI': ('physical', 'ties'), 'TIELO': ('physical', 'ties'),
 }
 SUBCLASSES = {
+    'spare': [],
     'macros': [],
     'hold buffers': HOLD_CLASSES,
     'clock network': ['tree core', 'tree link', 'tree mac', 'tree scan', 'clock inputs', 'macro clock buffers',
@@ -30,6 +31,7 @@ SUBCLASSES = {
     'combinational': [],
     'physical': ['fillers', 'taps', 'decaps', 'ties'],
 }
+SPARE_PREFIX = 'spare_'
 BUFFERS = ('BUF', 'INV', 'CKINV')
 NOT_WRITTEN = ('FILLER', 'TAPCELL', 'DECAP')
 FLAVOUR_MARK = '_ASAP7_75t_'
@@ -239,7 +241,9 @@ def main():
             if not flavour:
                 fail(f'instance {name}: no threshold flavour in master {master}')
             keys += [('standard cells', 'all'), ('standard cells', f'flavour {flavour}')]
-            if name in holds:
+            if name.startswith(SPARE_PREFIX):
+                group, subclass = 'spare', 'all'
+            elif name in holds:
                 group, subclass, needed = 'hold buffers', holds[name][1], holds[name][2]
                 keys.append((group, 'margin only' if needed == 'none' else f'needed {needed}'))
             elif name in clocks:

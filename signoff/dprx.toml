@@ -191,3 +191,24 @@ name = "switch_mux_overlap"
 patch = "tests/faults/switch_no_interlock.patch"
 command = "make switch-test SIM_THREADS=1"
 says = "under the bound of 0.444 ns"
+
+[[fault]]
+name = "spare_moved"
+build = "python3 tests/faults/edit_def.py spare_moved build/dprx/6_final.def"
+command = "make check-spares"
+says = "FAIL def_placement"
+needs = ["build/dprx/6_final.def", "build/dprx/6_final.v", "build/dprx/reports/spare_cells.tsv", "build/dprx/reports/scan_chains.txt"]
+
+[[fault]]
+name = "spare_output_used"
+build = "python3 tests/faults/edit_def.py spare_output_used build/dprx/6_final.def"
+command = "make check-spares"
+says = "FAIL def_outputs"
+needs = ["build/dprx/6_final.def", "build/dprx/6_final.v", "build/dprx/reports/spare_cells.tsv", "build/dprx/reports/scan_chains.txt"]
+
+[[fault]]
+name = "spare_scan_enable"
+build = "python3 tests/faults/edit_def.py spare_scan_enable build/dprx/6_final.def"
+command = "make -o build/dprx/6_final.def check-scan THREADS=1"
+says = "FAIL spare_flops"
+needs = ["build/dprx/6_final.def", "build/dprx/reports/scan_chains.txt", "build/dprx/reports/spare_cells.tsv"]

@@ -37,7 +37,12 @@ pin_pattern = re.compile(r"^\s*- (\S+) \+ NET .*\+ USE SIGNAL")
 pin_layer_pattern = re.compile(rf"^\s*\+ LAYER \S+ {point} {point}")
 pin_place_pattern = re.compile(rf"^(\s*\+ (?:FIXED|PLACED) ){point}( N ;.*)$")
 wire_pattern = re.compile(rf"^(\s*(?:\+ ROUTED|NEW) ){reserved_layer} {point} \( \* (-?\d+) \)\s*$")
-state = {"section": None, "die": None, "tracks": None, "pin": None, "pin_left": None, "net": None}
+row_pattern = re.compile(r"^ROW \S+ \S+ -?\d+ -?\d+ \S+ DO \d+ BY \d+ STEP (\d+) \d+ ;")
+net_pattern = re.compile(r"^(\s*- \S+)(.*)$", re.S)
+spare_gate_pattern = re.compile(r"spare_g\d\d_(?!tielo|tiehi|sdfh|dffasr)")
+spare_scan_pattern = re.compile(r"spare_g\d\d_sdfh")
+state = {"section": None, "die": None, "tracks": None, "pin": None, "pin_left": None, "net": None, "site": None,
+         "spare": None, "added": False, "removed": None}
 
 
 # Move the first macro 10 um sideways, away from the nearer die edge
@@ -104,8 +109,62 @@ def slow_macro_tap(line):
     return line.replace(f" {match.group(3)} ", " HB1xp67_ASAP7_75t_R ", 1), text
 
 
+# Note the first spare of the COMPONENTS section whose name fits
+def first_spare(line, pattern):
+    match = component_pattern.match(line)
+    if state["section"] == "COMPONENTS" and state["spare"] is None and match and pattern.match(match.group(2)):
+        state["spare"] = match.group(2)
+    return match
+
+
+# Move the first spare gate four sites along its row
+def spare_moved(line):
+    match = first_spare(line, spare_gate_pattern)
+    if state["spare"] is None or not match or match.group(2) != state["spare"]:
+        return None
+    if state["site"] is None:
+        fail(f"no ROW ahead of COMPONENTS in {def_file}")
+    x, y = int(match.group(4)), int(match.group(5))
+    shift = 4 * state["site"] if x + 8 * state["site"] < state["die"][2] else -4 * state["site"]
+    text = f"spare {state['spare']} moved from x {x} to {x + shift}"
+    return f"{match.group(1)}( {x + shift} {y} ){match.group(6)}\n", text
+
+
+# Connect the output Y of the first spare gate to the first design net
+def spare_output_used(line):
+    first_spare(line, spare_gate_pattern)
+    if state["section"] != "NETS" or state["spare"] is None or not line.lstrip().startswith("- ") \
+            or state["net"].startswith("spare_"):
+        return None
+    match = net_pattern.match(line)
+    text = f"output Y of spare {state['spare']} connected to net {state['net']}"
+    return f"{match.group(1)} ( {state['spare']} Y ){match.group(2)}", text
+
+
+# Move SE of the first spare scan flop from its tie net onto scan_en
+def spare_scan_enable(line):
+    first_spare(line, spare_scan_pattern)
+    if state["section"] != "NETS" or state["spare"] is None or state["net"] is None:
+        return None
+    connection = f"( {state['spare']} SE )"
+    if state["net"] == "scan_en" and line.lstrip().startswith("- ") and not state["added"]:
+        match = net_pattern.match(line)
+        line = f"{match.group(1)} {connection}{match.group(2)}"
+        state["added"] = True
+    elif state["net"].startswith("spare_") and connection in line and state["removed"] is None:
+        line = line.replace(f" {connection}", "", 1)
+        line = line if line.strip() else ""
+        state["removed"] = state["net"]
+    else:
+        return None
+    if state["added"] and state["removed"]:
+        return line, f"SE of spare {state['spare']} moved from {state['removed']} to scan_en"
+    return line, None
+
+
 FAULTS = {"moved_macro": moved_macro, "pin_side": pin_side, "reserved_track": reserved_track, "wire_on_m8": wire_on_m8,
-          "slow_macro_tap": slow_macro_tap}
+          "slow_macro_tap": slow_macro_tap, "spare_moved": spare_moved, "spare_output_used": spare_output_used,
+          "spare_scan_enable": spare_scan_enable}
 if len(sys.argv) != 3 or sys.argv[1] not in FAULTS:
     fail(f"usage: edit_def.py {'|'.join(FAULTS)} DEF")
 fault, def_file = sys.argv[1:]
@@ -129,6 +188,8 @@ try:
             elif match := tracks_pattern.match(line):
                 start, count, step = (int(value) for value in match.groups())
                 state["tracks"] = [start + index * step for index in range(count)]
+            elif state["site"] is None and (match := row_pattern.match(line)):
+                state["site"] = int(match.group(1))
             if state["die"] is None and state["section"]:
                 fail(f"no DIEAREA ahead of {state['section']} in {def_file}")
             if done is None and (result := edit(line)):

@@ -25,6 +25,7 @@ module dprx (din,
  wire q0_hold;
  wire \u_link.u_fifo.gclk ;
  wire [127:0] ram_out;
+ wire spare_g01_lo;
 
  OR2x6_ASAP7_75t_SL \u_clocking.u_core_mux.u_or  (.A(sys_hi),
     .B(scan_clk),
@@ -49,6 +50,13 @@ module dprx (din,
     .QN(dout),
     .SE(test_mode),
     .SI(q0));
+ NAND2x1_ASAP7_75t_SL spare_g01_nand2_1 (.A(spare_g01_lo),
+    .B(spare_g01_lo));
+ SDFHx1_ASAP7_75t_R spare_g01_sdfh_1 (.CLK(spare_g01_lo),
+    .D(spare_g01_lo),
+    .SE(spare_g01_lo),
+    .SI(spare_g01_lo));
+ TIELOx1_ASAP7_75t_R spare_g01_tielo (.L(spare_g01_lo));
  fakeram_256x128 \u_output.u_ram  (.clk(clk_leaf),
     .ce_in(enable),
     .we_in(din),

@@ -52,7 +52,7 @@ expect_failure() {
     fi
 }
 
-expect_failure truncated_line "instances_truncated.tsv line 10: cannot parse" instances_truncated.tsv hold_buffers.csv
+expect_failure truncated_line "instances_truncated.tsv line 13: cannot parse" instances_truncated.tsv hold_buffers.csv
 expect_failure unknown_hold "hold buffer hold2 is not in the power table" instances.tsv hold_buffers_unknown.csv
 expect_failure missing_table "cannot read" instances_missing.tsv hold_buffers.csv
 
