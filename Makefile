@@ -728,7 +728,7 @@ VIEW_TIMING := r1:SS r1:TT r1:FF r2:SS r2:TT r2:FF shift:SS shift:FF
 VIEW_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SETTINGS) $(SDC_INPUTS)
 VIEW_ENV = VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_WORK_DIR=$(abspath $(VIEW_WORK_DIR))
 VIEW_FILES = $(DESIGN).lef $(DESIGN).gds $(DESIGN).v $(DESIGN).spef $(VIEW_MODES:%=$(DESIGN)_%.sdc) \
-	$(foreach view,$(VIEW_TIMING),$(DESIGN)_$(subst :,_,$(view)).lib)
+	$(foreach view,$(VIEW_TIMING),$(DESIGN)_$(subst :,_,$(view)).lib) $(DESIGN)_spare_cells.tsv
 
 # Give a recipe write_view NAME FILE SCRIPT [VARIABLE=VALUE ...]
 # A view is written again only when the content of its inputs, its script,
@@ -771,7 +771,8 @@ views: abstract
 		mode=$${view%:*}; corner=$${view#*:}; \
 		write_view lib_$${mode}_$$corner $(DESIGN)_$${mode}_$$corner.lib scripts/write_timing_view.tcl \
 			SDC_FILE=$(dir $(SDC_FILE))$$mode.sdc VIEW_CORNER=$$corner || exit 1; \
-	done
+	done; \
+	write_view spare_cells $(DESIGN)_spare_cells.tsv scripts/write_spare_view.tcl || exit 1
 	@test $(BUILD)/6_final.gds -nt $(BUILD)/6_final.def \
 		|| { echo "views: $(BUILD)/6_final.gds is missing or older than the final DEF"; exit 1; }
 	@cp $(BUILD)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
@@ -803,8 +804,9 @@ check-views:
 		fi; \
 	done; \
 	run_check() { \
-		local name=$$1 script=$$2 log=$(LOGS)/check_views_$$1.log status=0; shift 2; \
-		env CHECK_VIEW_DIR=$(abspath $(CHECK_VIEW_DIR)) $(VIEW_ENV) "$$@" $(VIEWER_RUN) $$script > $$log 2>&1 || status=$$?; \
+		local name=$$1 script=$$2 log=$(LOGS)/check_views_$$1.log status=0 runner="$(VIEWER_RUN)"; shift 2; \
+		if [[ $$script == *.py ]]; then runner=python3; fi; \
+		env CHECK_VIEW_DIR=$(abspath $(CHECK_VIEW_DIR)) $(VIEW_ENV) "$$@" $$runner $$script > $$log 2>&1 || status=$$?; \
 		grep -E '^(PASS|FAIL) ' $$log; \
 		local good=$$(grep -c '^PASS ' $$log) bad=$$(grep -c '^FAIL ' $$log); \
 		passed=$$((passed + good)); failed=$$((failed + bad)); \
@@ -821,6 +823,8 @@ check-views:
 		echo "check_views: $(DESIGN)_$${mode}_$$corner.lib with $(DESIGN).lef"; \
 		run_check $${mode}_$$corner scripts/check_views.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner; \
 	done; \
+	echo "check_views: $(DESIGN)_spare_cells.tsv on $(DESIGN).v and the spare stage's table"; \
+	run_check spare_cells scripts/check_spare_view.py SPARE_TABLE=$(abspath $(BUILD))/reports/spare_cells.tsv; \
 	echo "check-views: done in $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
@@ -898,6 +902,17 @@ signoff:
 	[ $$failed -eq 0 ]
 
 .PHONY: scan-shift reset-check abstract views check-layout signoff
+
+# Spare cell groups of the final layout for the integration notes, from the
+# spare cell view, which is written here if it is missing or out of date
+SPARE_DOC ?= doc/spare_groups.rst
+.PHONY: spare-groups
+spare-groups:
+	@$(view_writer); \
+	write_view spare_cells $(DESIGN)_spare_cells.tsv scripts/write_spare_view.tcl
+	@python3 scripts/spare_groups.py --table $(VIEW_DIR)/$(DESIGN)_spare_cells.tsv \
+		--lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		--out $(SPARE_DOC) --run "$(LAYOUT_RUN)"
 
 clean:
 	rm -rf $(BUILD)

@@ -591,6 +591,165 @@ landings small. That drop, and the drop in your own grid, are not in the
 figure, so your analysis of the chip must include them. If the block's 3%
 limit is to hold with them included, they have 0.79% (about 5.0 mV) left.
 
+Spare cells
+-----------
+
+The block holds groups of spare cells for changes after tape-out that are
+made in the metal and via layers alone, with the base layers unchanged.
+Such a change can only connect cells that are already placed, so the spares
+are placed with the layout, after scan stitching and before repair and the
+clock trees. They are fixed in place, and no later step of the flow moves,
+resizes, removes or rewires them. The netlist view holds them as
+instances, and the GDS holds their layout.
+
+Every group holds the same 19 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Count
+     - Use in a change
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - drives the group's low tie net, and gives a constant 0
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - drives the group's high tie net, and gives a constant 1
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_SL``
+     - 2
+     - a polarity fix
+   * - ``buf``
+     - ``BUFx4f_ASAP7_75t_SL``
+     - 1
+     - setup, by buffering a long or heavily loaded net
+   * - ``dly``
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - hold, as delay on a short path
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_SL``
+     - 2
+     - gating a signal, small logic fixes
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_SL``
+     - 2
+     - gating a signal, small logic fixes
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - an AND-OR term, or a 2:1 mux with an inverter
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - an OR-AND term
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - a controlled inversion or a parity bit
+   * - ``xnor2``
+     - ``XNOR2x2_ASAP7_75t_L``
+     - 1
+     - an equality compare
+   * - ``nand3``
+     - ``NAND3x1_ASAP7_75t_L``
+     - 1
+     - a three-input decode or enable
+   * - ``sdfh``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - an added register or pipeline stage, with a scan input
+   * - ``dffasr``
+     - ``DFFASRHQNx1_ASAP7_75t_R``
+     - 1
+     - a register with asynchronous reset and set, such as a reset synchronizer stage
+
+A spare is named ``spare_gNN_<kind>`` after its group number ``NN`` and its
+kind, with ``_1`` or ``_2`` added where a group has two of a kind (for
+example ``spare_g07_tielo`` and ``spare_g07_nand2_2``). The tie nets of a
+group are ``spare_gNN_lo``, driven by the output ``L`` of its ``tielo``
+cell, and ``spare_gNN_hi``, driven by the output ``H`` of its ``tiehi``
+cell.
+
+Placement
+~~~~~~~~~
+
+The groups stand in four regions of the floorplan: the west link strip,
+the macro block, the east output strip and the south band under the
+macros. In the macro block they use the channels between the two SRAM
+columns of each pair and the free rows around the SRAMs, that is below the
+easternmost pair, whose columns hold two SRAMs each, and along the north
+edge. The tables call all of these ``channel``. The groups are placed so
+that every standard cell of the block lies within 40 um (Manhattan
+distance) of a complete group. The region, box and cell count of each group are listed
+in "Spare cell groups", which ``make spare-groups`` generates from the
+final layout.
+
+Ties
+~~~~
+
+Every input of a spare is on a tie net of its own group, and every output
+is left open, with no net. All inputs are tied low, except ``SETN`` of the
+``dffasr`` cell, which is tied high, so that this flip-flop is held cleared
+by its ``RESETN`` at 0. Each tie net reaches only the spares of its own
+group, so you can free a spare input by cutting its tie wire without
+affecting another group.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+The spare flip-flops have their clock pins tied low. They are on no clock
+tree and in no scan chain, and the chain lengths under "Scan chains" do not
+count them. A change that uses a spare flip-flop connects its ``CLK`` to
+the nearest leaf buffer net of its clock domain (the nets named
+``clknet_leaf_*`` in the netlist), and its ``D``, ``SI`` and ``SE`` to
+what the change needs. A flip-flop that joins a scan chain must keep the
+chain rules: a chain holds the flip-flops of one clock domain only, and no
+chain may exceed 1,300 flip-flops. Test patterns must then be generated
+again from the changed netlist.
+
+Spare cell view
+~~~~~~~~~~~~~~~
+
+``make views`` also writes ``dprx_spare_cells.tsv``, which lists every
+spare of the final layout with its site and ties. It is read back against
+the netlist view and against the table that the spare stage wrote, so
+``make views`` fails on a spare that was moved, changed or rewired after
+that stage. The file is tab-separated, with comment lines starting with
+``#`` that name the layout, then a header line and one line per spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``instance``
+     - name of the spare
+   * - ``master``
+     - cell master
+   * - ``group``
+     - ``gNN``
+   * - ``region``
+     - ``west``, ``channel``, ``east`` or ``south``
+   * - ``x_um``, ``y_um``
+     - placement origin as DEF gives it, in um from the block's origin
+   * - ``orient``
+     - orientation as DEF gives it
+   * - ``row``
+     - name of the row that the spare sits in
+   * - ``pins``
+     - every signal pin in order of name, as ``PIN=NET``, or ``PIN=open``
+       for an output without a net
+
+A change that uses spares alters the netlist, the parasitics and the
+timing of the block. After such a change the views must be written again
+from the changed layout, and you must run the chip's timing again with the
+new views.
+
 Estimates and what was not run
 ------------------------------
 
