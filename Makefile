@@ -160,10 +160,11 @@ $(BUILD)/6_1_fill.odb: $(BUILD)/6_1_fill.stamp
 # Its flow runs at 8 threads, at which it repeats exactly, in a clean
 # environment, so that nothing of this checkout's settings reaches it, and
 # its final DEF must equal the one that its sign-off recorded. Release 1.0
-# is the start of release 1.1's functional ECO, and release 1.1's final
-# layout gives release 1.2 its pins.
+# is the start of release 1.1's functional ECO, release 1.1's final layout
+# gives release 1.2 and this layout their pins, and release 1.2's final
+# layout is the start that the sign-off holds this layout's pins to.
 RELEASE_ENV := env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$(PDK_ROOT)"
-# Give a recipe release_rebuild NAME COMMIT DEF_SHA256
+# Give a recipe release_rebuild NAME COMMIT DEF_SHA256 [MAKE_ARGUMENTS]
 define release_rebuild
 	@mkdir -p $(dir $(BUILD))$(1)
 	@if [ "$$(cat $(dir $(BUILD))$(1)/.commit 2>/dev/null)" != "$(2)" ]; then \
@@ -174,7 +175,7 @@ define release_rebuild
 			|| { echo "$(1): cannot read commit $(2)"; exit 1; }; \
 	fi
 	@echo "$(1): building the layout of commit $(2) at 8 threads"
-	@$(RELEASE_ENV) make -C $(dir $(BUILD))$(1) --no-print-directory gds THREADS=8 | sed 's/^/$(1): /'
+	@$(RELEASE_ENV) make -C $(dir $(BUILD))$(1) --no-print-directory gds THREADS=8 $(4) | sed 's/^/$(1): /'
 	@sha=$$(sha256sum < $(dir $(BUILD))$(1)/build/dprx/6_final.def | cut -c 1-64); \
 	if [ "$$sha" != "$(3)" ]; then \
 		echo "$(1): FAIL the final DEF has SHA-256 $$sha, the release recorded $(3)"; exit 1; \
@@ -187,7 +188,10 @@ RELEASE_BASE_DEF_SHA256 := 9bb7a6b0ae67eb3173e2bca98b0034c8341dd0fe960e476050a5f
 RELEASE_1_1_COMMIT := 7d36411a0f74447f428d67b6fcadef9a65d11867
 RELEASE_1_1_DEF_SHA256 := b2c54e59bfda1ab36771ccbb5d4001831e35bb32f62cb7e0a73e1098301c86a5
 RELEASE_1_1 := $(dir $(BUILD))release-1.1/build/dprx
-.PHONY: release-1.0 release-1.1
+RELEASE_1_2_COMMIT := 56023b905678450fd2747be2571921290162dff0
+RELEASE_1_2_DEF_SHA256 := ea8ac568d10fcc55a5abb1dbebd53ee804dd3abd92d3bb71d38babba390ca0a4
+RELEASE_1_2 := $(dir $(BUILD))release-1.2/build/dprx
+.PHONY: release-1.0 release-1.1 release-1.2
 release-1.0:
 	$(call release_rebuild,release-1.0,$(RELEASE_BASE_COMMIT),$(RELEASE_BASE_DEF_SHA256))
 # Release 1.1 rebuilds release 1.0 from git in its own build folder. Its
@@ -200,6 +204,11 @@ release-1.1:
 			|| { echo "release-1.1: cannot read commit $(RELEASE_BASE_COMMIT)"; exit 1; }; \
 	fi
 	$(call release_rebuild,release-1.1,$(RELEASE_1_1_COMMIT),$(RELEASE_1_1_DEF_SHA256))
+
+# Release 1.2 takes its pins from release 1.1's final DEF, which is given
+# from this checkout's rebuild, so that release 1.1 is not built twice.
+release-1.2: release-1.1
+	$(call release_rebuild,release-1.2,$(RELEASE_1_2_COMMIT),$(RELEASE_1_2_DEF_SHA256),PIN_DEF=$(abspath $(RELEASE_1_1))/6_final.def)
 
 # Routed hold repair to the sign-off margin, removal of the hold buffers
 # that no end needs, then threshold recovery and the final layout
@@ -878,6 +887,7 @@ signoff:
 		rows+=("$$name|$$result|$$(( $$(date +%s) - begin ))|$$(grep -v -E '^\s*$$|^make(\[[0-9]+\])?: ' $(LOGS)/signoff_$$name.log | tail -n 1 | cut -c 1-60)"); \
 	}; \
 	run_step release-1.1 $(MAKE) --no-print-directory release-1.1; \
+	run_step release-1.2 $(MAKE) --no-print-directory release-1.2; \
 	run_step gds $(MAKE) --no-print-directory gds; \
 	if [ $$failed -eq 0 ]; then \
 		run_step views $(MAKE) --no-print-directory views; \

@@ -10,14 +10,15 @@ synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Release 1.2 is a new layout of release 1.1's RTL with the pins of release
-# 1.1, whose layout make rebuilds from its own commit (make release-1.1).
-# The scan order, the clock trees and the hold repair are built anew, so
-# the placement and the trees are not kept.
+# Release 1.3 is a new layout of the same RTL with spare cells, and keeps
+# release 1.2's pins, pin order and outline; make rebuilds release 1.2 from
+# its own commit (make release-1.2). The spares are placed before repair
+# and the clock trees, so every cell around them is placed anew and the
+# placement and the trees are not kept.
 [frozen]
-start = "build/release-1.1/build/dprx/6_final.def"
+start = "build/release-1.2/build/dprx/6_final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "hold-buffer and power recovery on the release 1.1 RTL: the chains are reordered after the clock trees, the macro clock pins hang on taps ahead of their registers and hold is repaired once on the routed layout, so every cell is placed anew"
+reason = "spare cells in the base layers for later metal-only changes: the groups are placed after scan stitching and before repair and the clock trees, so every standard cell is placed anew around them"
 
 [[mode]]
 name = "r1"
