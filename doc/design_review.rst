@@ -213,6 +213,44 @@ outline, pins and pin order. The plan was read once more before the work
      - Only hops under the margin are reordered, in windows of at most eight flops, with at most 12 um more wire per pair.
      - scan order stage log (280 hops, 768 flops moved, 1.8% more scan wire); hold census by class; scan shift at SS and FF
 
+Spare cell review
+-----------------
+
+Release 1.2 held no spare cells, so any logic fix after tape-out would have
+needed new base masks. Release 1.3 places groups of spare cells for
+metal-only changes in a new layout of the same RTL, with release 1.2's
+outline, pins and pin order. The plan was read once more before the work
+(P3-1 to P3-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - ID
+     - Finding
+     - Fix
+     - Covered by
+   * - P3-1
+     - A spare scan flip-flop with D, SI and SE tied fails the scan check's scan enable rule, a rule that failed every flop off a chain would also fail the 14 reset synchronizers, and a spare stage before scan stitching stops the stitcher, which finds each flop's domain from its clock.
+     - The spare stage runs after scan stitching and before the clock trees. The scan check takes the spare flops from the spare table, exempts them from chain coverage and the scan enable rule, requires their inputs tied and keeps every other rule.
+     - ``make check-scan`` in CI on the spare stage's DEF and in the release run on the final DEF; fault ``spare_scan_enable``; a damaged spare table fails the check (run record "Spare cells")
+   * - P3-2
+     - The constraint check ran only before the spares exist, so an unclocked spare pin could never fail it, and an SDC rule naming the spares would stop the floorplan or fail the sign-off's ``exceptions`` check.
+     - The spare clocks are tied, no spare rule is in the SDC, and the constraint check runs again at the end of the spare stage, accepting the 141 unclocked spare clock pins by the spare table alone.
+     - spare stage log; a table without one spare flop fails the check (run record "Spare cells"); sign-off ``exceptions`` and ``constrained`` in CI's early run and in the release run
+   * - P3-3
+     - Reading the pins from release 1.2's final DEF would make CI rebuild release 1.2 on top of releases 1.1 and 1.0, about 24 minutes, for pin shapes that release 1.2's ``frozen`` check already held equal to release 1.1's.
+     - The flow and CI keep reading the pins from release 1.1's final DEF; only ``make signoff`` rebuilds release 1.2 (``make release-1.2``) for the ``frozen`` start.
+     - CI time; sign-off ``frozen`` (pins, pin order, outline against release 1.2)
+   * - P3-4
+     - A spare flop clocked from a tree root is rewired and its leaf resized by the tree builder, a dont_touch flop stops the tree builder, and without dont_touch the threshold recovery would swap every spare to RVT, since an open output has no slack limit.
+     - Spare flop clocks are tied. Spare gates and tie nets carry dont_touch; spare flops are held by name in every editing stage and let go only while the trees are built; the threshold recovery skips the spares.
+     - ``make check-spares`` on the final DEF and netlist (site, master, ties, open outputs); the view check against the spare stage's table; faults ``spare_moved`` and ``spare_output_used``
+   * - P3-5
+     - The plan asked for SIGNOFF PASS while allowing SIGNOFF OPEN for a target missed three times or a 'tool:' row, so the job could never end on such a row.
+     - The release run may end SIGNOFF OPEN on such a row alone, without the release bars, and the README then says at what release 1.3 is not signed off.
+     - release record "Release 1.3 sign-off"
+
 Mutants that no test catches
 ----------------------------
 

@@ -15,6 +15,28 @@ the layout that it was measured on by the SHA-256 digest of its final DEF.
 After a new layout you must run both targets again before you use these
 tables.
 
+Changes since release 1.2
+-------------------------
+
+Release 1.3 has the RTL, outline, pins, pin order, macro placement and
+power grid of release 1.2, so the abstract's pins and the block's function
+are unchanged. It adds 47 groups of spare cells (893 cells) for metal-only
+changes after tape-out (see "Spare cells"), and every standard cell around
+them is placed anew, so you must take every view again:
+
+- The netlist, the GDS and the SPEF hold the spare cells, and a new view,
+  ``dprx_spare_cells.tsv``, lists them with their sites and ties.
+- The clock trees are new. The link tree's latest register stands at
+  336.9 ps at SS against 330.7 ps in release 1.2, and the core and MAC
+  trees' at 314.0 ps and 209.9 ps against 313.5 ps and 208.0 ps (see
+  "Insertion delay").
+- The scan chains keep their ports, domains, lengths, heads, tails, lockup
+  latches and parity; the order of the flip-flops inside some chains
+  changed with the new trees. Generate test patterns again from the new
+  netlist. No spare flip-flop is on a chain.
+- The block draws 156.0 mW on the workload at SS against 155.8 mW, 18.8 mW
+  of it in the standard cells against 18.5 mW; the spares draw 0.02 mW.
+
 Changes since release 1.1
 -------------------------
 
@@ -67,6 +89,8 @@ document.
      - parasitics, which serve every corner because the PDK has one set of extraction rules
    * - ``dprx.gds``
      - layout, with the SRAM and register file macros as empty cells
+   * - ``dprx_spare_cells.tsv``
+     - every spare cell with its master, group, site and the net of each pin
 
 ``make views`` reads every view back before it ends: each Liberty file
 with the LEF around a small wrapper, timing one path per clock through the

@@ -13,11 +13,11 @@ Running sign-off
 
 Run ``make signoff`` from a clean checkout placed beside the project's
 checkout, where the sign-off command finds the locked limits. It rebuilds
-the layout of release 1.1 (and within it release 1.0) and compares it with
-its record, builds the layout of the present release with ``make gds``
-from release 1.1's pins, writes and reads back the views, runs the whole
-sign-off at the release bars into ``build/signoff/dprx``, and then runs the
-own checks and the job targets:
+the layouts of release 1.1 (and within it release 1.0) and release 1.2 and
+compares each with its record, builds the layout of the present release
+with ``make gds`` from release 1.1's pins, writes and reads back the views,
+runs the whole sign-off at the release bars into ``build/signoff/dprx``,
+and then runs the own checks and the job targets:
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +30,11 @@ own checks and the job targets:
      - the layout of commit ``7d36411``, rebuilt, has the final DEF that
        its sign-off recorded, and so has release 1.0 (commit ``5fd489b``),
        which that build rebuilds first
+   * - release 1.2
+     - ``release-1.2``
+     - the layout of commit ``56023b9``, rebuilt with release 1.1's final
+       DEF as its pin source, has the final DEF that its sign-off recorded
+       (``ea8ac568...``)
    * - layout
      - ``gds``
      - the flow reaches ``6_final.gds``
@@ -83,15 +88,24 @@ own checks and the job targets:
      - the sign-off run's ``power_mw`` less its ``macro_power_mw`` is at most
        19.0 mW; the power split by class is written beside it
        (``reports/power_split.txt``)
+   * - spare cells
+     - ``check-spares``
+     - every spare of the spare stage's table is in ``6_final.def`` and
+       ``6_final.v``, fixed at its site with its master, every input on its
+       group's tie net, every output open, and none on a scan chain
+   * - spare reach
+     - ``target-spare-reach``
+     - every placed standard cell (taps, fill and spares aside) has a whole
+       spare group within 40 um, and the spares are at most 2% of the
+       placed cells
 
-The sign-off configuration freezes the outside of release 1.1's layout
+The sign-off configuration freezes the outside of release 1.2's layout
 (``[frozen]``): its start is the rebuilt release's final DEF, and pins, pin
 order and outline must be unchanged. Placement and the clock trees are not
-kept, because release 1.2 reorders the scan chains from the trees, hangs
-the macro clock pins on taps of their own and repairs hold once on the
-routed layout, so every standard cell is placed anew. ``files.synth`` is
-the synthesized netlist of the present RTL, release 1.1's, so ``equiv``
-proves the new layout equal to it. ``-D layout=FOLDER`` has the sign-off
+kept, because the spare groups are placed before repair and the clock
+trees, so every standard cell is placed anew around them. ``files.synth``
+is the synthesized netlist of the present RTL, so ``equiv`` proves the new
+layout, spares included, equal to it. ``-D layout=FOLDER`` has the sign-off
 read a layout in another build folder, with ``--out`` to a folder of its
 own.
 
@@ -168,6 +182,21 @@ rather than by name, so the faults also hold for a rebuilt layout.
        (``tests/faults/switch_no_interlock.patch``)
      - ``switch-test``
      - a 46 ps pulse on the core clock, under the bound of 444 ps
+
+   * - ``spare_moved``
+     - the first spare gate of ``6_final.def`` is moved by a few sites
+     - ``check-spares``
+     - ``def_placement``
+   * - ``spare_output_used``
+     - the output of the first spare gate is put on a design net in
+       ``6_final.def``
+     - ``check-spares``
+     - ``def_outputs``
+   * - ``spare_scan_enable``
+     - the scan enable of the first spare scan flip-flop is moved from its
+       tie net to ``scan_en`` in ``6_final.def``
+     - ``check-scan``
+     - ``spare_flops``
 
 The layout faults call make with ``-o`` on the checked DEF, or on
 ``abstract`` for ``check-layout``, so that make takes the built files of
@@ -286,6 +315,12 @@ file (``dprx_r1_SS``), and its cell is ``dprx``.
      - ``shift``
      - SS, FF
      - timing of the scan chains, setup at SS and hold at FF
+   * - ``dprx_spare_cells.tsv``
+     - all
+     - all
+     - every spare cell with its master, group, site, row and the net of
+       each pin, for metal-only changes; read back against ``dprx.v`` and
+       the spare stage's table
 
 In the abstract, every layer up to M6 and M8 is obstructed where the block
 has metal, with the shapes merged. M7 is obstructed only by the exact shapes

@@ -30,6 +30,10 @@ UNITS = [
     ("u_clocking", "clocking", 0xBCBD22),
 ]
 OTHER = ("other", "top level and buffers", 0x8C8C8C)
+SPARE_COLOUR = 0x00E0E0
+# Draw a spare group as a box this much larger than its cells, so that a
+# group two rows tall can be seen
+SPARE_GROW = 1.5
 MACRO_COLOUR = 0xD8D8D8
 PIN_COLOUR = 0x000000
 DIE_COLOUR = 0x000000
@@ -169,6 +173,7 @@ def layer_for(key):
 
 unit_count = {}
 macros = 0
+spare_groups = {}
 for name, master, x, y, orientation in components:
     if master not in sizes:
         fail(f"no LEF size for {master} of {name}")
@@ -182,9 +187,19 @@ for name, master, x, y, orientation in components:
         top.shapes(layer_for("macro")).insert(box)
         macros += 1
         continue
+    group = re.match(r"spare_(g\d+)_", name)
+    if group:
+        spare_groups[group.group(1)] = spare_groups.get(group.group(1), pya.Box()) + box
+        continue
     key = unit_of.get(name, OTHER[0])
     unit_count[key] = unit_count.get(key, 0) + 1
     top.shapes(layer_for(key)).insert(box)
+
+# Draw the spare groups over the cells
+spare_grow = round(SPARE_GROW * dbu)
+for box in spare_groups.values():
+    top.shapes(layer_for("spare")).insert(box.enlarged(spare_grow, spare_grow))
+print(f"layout_picture: {len(spare_groups)} spare groups")
 
 # Draw the pins as ticks on their nearest edge
 pin_length = round(PIN_LENGTH * dbu)
@@ -212,7 +227,8 @@ top.shapes(outline).insert(pya.Box(die[0], die[3], die[2], die[3] + frame))
 
 # Draw the legend to the right of the die
 legend = [(prefix, label, colour) for prefix, label, colour in UNITS] + [OTHER]
-legend += [("macro", "SRAM and register files", MACRO_COLOUR), ("pin", "signal pins", PIN_COLOUR)]
+legend += [("macro", "SRAM and register files", MACRO_COLOUR), ("spare", "spare cell groups", SPARE_COLOUR),
+           ("pin", "signal pins", PIN_COLOUR)]
 text_layer = layer_for("text")
 step = round(9.0 * dbu)
 swatch = round(6.0 * dbu)
