@@ -600,12 +600,12 @@ analysis below did not feed them.
    :start-after: .. supply start
    :end-before: .. supply end
 
-The static drop comes from the sign-off of run 22, release 1.2 (run
-record "Release 1.2 sign-off"). At the slow corner (0.63 V) the block drew
-155.8 mW, of which 137.3 mW is in the macros (their Liberty power plus the
+The static drop comes from the sign-off of run 23, release 1.3 (run
+record "Release 1.3 sign-off"). At the slow corner (0.63 V) the block drew
+156.0 mW, of which 137.3 mW is in the macros (their Liberty power plus the
 3.0 mW stated for each SRAM and 0.8 mW for each register file). Each net
 was fed over its M8 pin straps, with every strap held at the supply along
-its whole length. The drop came to 2.22% (14.0 mV), against a limit of 3%.
+its whole length. The drop came to 2.21% (14.0 mV), against a limit of 3%.
 
 That figure holds only for a landing along the whole length of every M8
 strap. Your M9 grid must therefore cross the block with straps of both nets
@@ -613,7 +613,7 @@ that land on every M8 pin strap of their own net, with V8 vias at each
 crossing and at a pitch that keeps the drop along the M8 between two
 landings small. That drop, and the drop in your own grid, are not in the
 figure, so your analysis of the chip must include them. If the block's 3%
-limit is to hold with them included, they have 0.79% (about 5.0 mV) left.
+limit is to hold with them included, they have 0.79% (about 4.9 mV) left.
 
 Spare cells
 -----------

@@ -313,6 +313,27 @@ area including the macros, in um2.
      - 34,870
      - Release 1.2 sign-off
 
+   * - 23, ``signoff run --record``, release 1.3 with spare cells
+     - SIGNOFF PASS
+     - +46.8
+     - 0
+     - +46.8
+     - +5.0
+     - 1 edge
+     - 0
+     - 35,152
+     - Spare cells
+   * - 23, ``make signoff`` at the release bars, release 1.3
+     - SIGNOFF PASS
+     - +46.8
+     - 0
+     - +46.8
+     - +5.0
+     - 1 edge
+     - 0
+     - 35,152
+     - Release 1.3 sign-off
+
 From run 6 on, timing is taken with the clock trees propagated, over the
 modes ``r1``, ``r2`` and ``shift`` at the slow and the fast corner. WNS and
 TNS are the setup figures of ``r1`` at the slow corner, and hold is the
@@ -331,6 +352,12 @@ gated branches of their trees, which run 15 corrects ("Final layout"). In runs 2
 constraint question and not a long path. The RTL changed between runs 2 to 4 and run 5, so their figures differ by a few
 hundred cells. The grid is described in "Power grid through the M7
 reservation".
+
+Run 23 is release 1.3, the flow of release 1.2 with the spare stage
+added, built in the project's checkout at commit ``2eaba9f`` and recorded
+by the sign-off (first row, "Spare cells"), then built again on a clean
+clone of commit ``0dfc1d8`` to the same final DEF and signed off at the
+release bars (second row); its overflow is that of its last global route.
 
 Run 22 is release 1.2, the whole flow on release 1.1's RTL with release
 1.1's pins, built in the project's checkout at commit ``c7eb375`` and

@@ -11,10 +11,66 @@ as a hard macro, two copies per chip.
 
 ![Final layout: macros in grey, standard cells coloured by unit, pins in black](doc/layout.png)
 
-The picture shows the final layout of run 22, release 1.2 (`make doc-picture`): the
+The picture shows the final layout of run 23, release 1.3 (`make doc-picture`): the
 link logic in the west strip, the 16 SRAMs in three rows of facing column
-pairs, the register files and output stage in the east strip, and the
-south band with the register block and the pins.
+pairs, the register files and output stage in the east strip, the south
+band with the register block and the pins, and the 47 spare cell groups.
+
+## Release 1.3
+
+Release 1.3 is a new layout of the unchanged RTL with spare cells in its
+base layers, so that a logic fix after tape-out changes only metal and
+vias, with release 1.2's outline, pins and pin order. What changed:
+
+- A flow stage after scan stitching and before repair and the clock trees
+  places 47 groups of 19 spare cells (893 cells, 1.5% of the placed
+  cells): tie cells, inverters, buffers, NAND2, NOR2, AOI22, OAI22, NAND3,
+  XOR2, XNOR2, two scan flip-flops and a flip-flop with asynchronous reset.
+  Every standard cell has a whole group within 38.6 um (at most 40 um).
+  Every input is tied by a tie cell of its own group, every output is
+  open, the flip-flops' clocks are tied, and no spare is on a tree or a
+  chain. The specification ("Spare cells") gives the mix and the sizes.
+- No later stage moves, resizes, swaps or rewires a spare: the gates and
+  tie nets carry dont_touch, the flip-flops are held by name, and the
+  threshold recovery leaves them alone. The constraint check runs again
+  after the spare stage, and the scan check takes the spare flip-flops from
+  the spare table.
+- Own sign-off steps hold the final layout to the spare table
+  (`check-spares`) and measure the reach (`target-spare-reach`); the views
+  include `dprx_spare_cells.tsv`, read back against the netlist view; the
+  integration notes say where the spares are and how a metal-only change
+  reaches them.
+- `make release-1.2` rebuilds release 1.2 from its commit to its recorded
+  final DEF, the start of the sign-off's `frozen` check.
+
+Release 1.3 is commit `0dfc1d8`. `make signoff` on a clean clone of it,
+placed beside the project's checkout, rebuilt releases 1.0, 1.1 and 1.2 to
+their recorded final DEFs, built the new layout to the final DEF of the
+record run, wrote and read back the views (169 checks), and gave SIGNOFF
+PASS at the release bars with `lock`, `frozen`, `goals`, `faults` (12 of
+12) and `record` passing, and all 19 steps passing, the spare checks and
+the targets kept from release 1.2 among them. `tb/pending` does not exist,
+since nothing stands open. The commits after `0dfc1d8` change documents
+and run records only.
+
+The run records are "Spare cells" (the plan's figures, the reach and what
+the spares cost against release 1.2) and "Release 1.3 sign-off"
+(`runs/release_1_3.rst`, with the worst paths of each mode).
+
+The sign-off's `frozen` check holds pins, pin order and outline to release
+1.2's final layout. It does not hold placement and the clock trees, since
+the spares are placed before repair and the trees, so every standard cell
+is placed anew round them. The floorplan still reads its pins from release
+1.1's final DEF, whose pins release 1.2 kept, so CI rebuilds release 1.1
+and only `make signoff` rebuilds release 1.2.
+
+Open in release 1.3: a metal-only change that uses the spares was not
+tried. With the new trees 19 of the 32 macro clock pins see their clock
+after the earliest register that launches into them (by up to 92.5 ps on
+the estimated wires after the trees), and the hold buffers rose from 2,314
+to 2,616, 1,301 of them for the 9.0 ps sign-off margin alone; both stay
+under the targets kept from release 1.2. The link tree keeps 13.1 ps of
+margin to its 350 ps insertion target.
 
 ## Release 1.2
 
@@ -151,42 +207,44 @@ insertion delays, the power-up sequence and what the chip must meet.
 
 ## Targets and results
 
-Release 1.2's figures come from its record run, `signoff run --record` on
-the layout of commit `c7eb375` (run 22 in `runs/README.rst`), and from
-its release run ("Release 1.2 sign-off"), which rebuilt the same layout
-on a clean clone and confirmed them; release 1.1's are from its release
-run on commit `7d36411` (run 21). Timing, layout, deck, power and
-function figures are from `signoff run`; clock tree, SLVT, scan and M7
-figures from the own checks of `make signoff`; the hold buffers from the
-census and the power split from `make power-split` on the sign-off's power
-table; throughput from the testbench's workload run. Figures that depend
-on the SRAM and register-file views are estimates, because those views are
+Release 1.3's figures come from its record run, `signoff run --record` on
+the layout of commit `2eaba9f` (run 23 in `runs/README.rst`), and from its
+release run ("Release 1.3 sign-off"), which rebuilt the same layout on a
+clean clone and confirmed them; release 1.2's are from its release run on
+commit `56023b9` (run 22). Timing, layout, deck, power and function figures
+are from `signoff run`; clock tree, SLVT, scan, spare and M7 figures from
+the own checks of `make signoff`; the hold buffers from the census and the
+power split from `make power-split` on the sign-off's power table;
+throughput from the testbench's workload run. Figures that depend on the
+SRAM and register-file views are estimates, because those views are
 typical only (10% derate at every corner).
 
-| Target | Required | Release 1.2 | Release 1.1 |
+| Target | Required | Release 1.3 | Release 1.2 |
 |---|---|---|---|
-| hold buffers (job target) | at most 2,835 | 2,314: 1,582 on scan inputs, 4 on scan outputs, 728 functional; 1,073 needed by a mode, 1,241 by the 9.0 ps margin alone | 5,670 |
-| standard-cell power, workload at SS (job target) | at most 19.0 mW | 18.55 mW: clock 4.61, sequential 8.51, combinational 5.43 (hold buffers 0.19 of it) | 19.63 mW: 5.42, 8.62, 5.59 (0.49) |
-| `sys_hi` 1.125 GHz, R1, setup at SS | slack at least 0 | +37.5 ps | +110.8 ps |
-| R2 (`sys_lo`, `lclk_ro`) on the same trees | slack at least 0 | +269.8 ps | +388.6 ps |
-| scan shift, `scan_clk` 100 MHz | slack at least 0 | +4,578.7 ps; all 16 chains shift with layout delays at SS and FF | +4,571.8 ps; the same |
-| hold at SS, TT and FF, every mode | slack at least 0 | +4.7 ps (FF), +13.0 ps (TT), +19.5 ps (SS) | +8.6, +16.9, +27.5 ps |
-| clock skew per domain, R1 and R2, macros counted | at most 80 ps | core 45.7, link 40.2, MAC 33.6 ps at SS (38.1, 28.3, 22.3 at FF) | registers alone: 26.8, 34.4, 8.6 ps at SS (26.8, 24.2, 11.0 at FF) |
-| insertion from pin through mux, R1 and R2, macros counted | at most 350 ps | core 313.5, link 330.7, MAC 212.3 ps at SS (209.2, 216.7, 138.7 at FF) | registers alone: 304.8, 335.0, 184.9 ps at SS (209.8, 223.8, 122.7 at FF) |
-| SLVT share | at most 32% | 3.0% (1,686 of 56,850 cells) | 4.4% (2,620 of 60,139) |
-| outline, pins and pin order (`frozen` against release 1.1) | unchanged | 217.512 x 282.420 um, 871 pins, same shapes and order | fixed at RTL freeze |
-| starting utilization | 53% | 53.1% (57.3% routed, before fill) | 53.1% (57.8%) |
+| spare reach (job target) | a whole group within 40 um of every standard cell, spares at most 2% of placed cells | 38.6 um largest, 35.2 um at the 99th percentile; 893 spares in 47 groups, 1.52% | no spares |
+| spare integrity (job target) | every spare at its site and master, inputs tied in its group, outputs open, on no chain, clock tied | 893 of 893, 15 rules pass on the final DEF and netlist | no spares |
+| hold buffers (kept from release 1.2) | at most 2,835 | 2,616: 1,747 on scan inputs, 3 on scan outputs, 866 functional; 1,315 needed by a mode, 1,301 by the 9.0 ps margin alone | 2,314 |
+| standard-cell power, workload at SS (kept from release 1.2) | at most 19.0 mW | 18.76 mW: clock 4.59, sequential 8.55, combinational 5.62 (hold buffers 0.22 and spares 0.02 of it) | 18.55 mW: 4.61, 8.51, 5.43 (0.19) |
+| `sys_hi` 1.125 GHz, R1, setup at SS | slack at least 0 | +46.8 ps | +37.5 ps |
+| R2 (`sys_lo`, `lclk_ro`) on the same trees | slack at least 0 | +430.8 ps | +269.8 ps |
+| scan shift, `scan_clk` 100 MHz | slack at least 0 | +4,543.0 ps; all 16 chains shift with layout delays at SS and FF | +4,578.7 ps; the same |
+| hold at SS, TT and FF, every mode | slack at least 0 | +5.0 ps (FF), +16.0 ps (TT), +23.0 ps (SS) | +4.7, +13.0, +19.5 ps |
+| clock skew per domain, R1 and R2, macros counted | at most 80 ps | core 48.6, link 40.6, MAC 34.4 ps at SS (46.4, 35.4, 25.2 at FF) | 45.7, 40.2, 33.6 ps at SS (38.1, 28.3, 22.3 at FF) |
+| insertion from pin through mux, R1 and R2, macros counted | at most 350 ps | core 324.3, link 336.9, MAC 215.0 ps at SS (222.1, 228.9, 141.2 at FF) | 313.5, 330.7, 212.3 ps at SS (209.2, 216.7, 138.7 at FF) |
+| SLVT share | at most 32% | 3.3% (1,938 of 58,763 cells, 329 of them spares) | 3.0% (1,686 of 56,850) |
+| outline, pins and pin order (`frozen` against release 1.2) | unchanged | 217.512 x 282.420 um, 871 pins, same shapes and order | the same against release 1.1 |
+| starting utilization | 53% | 53.1% (57.7% routed, before fill) | 53.1% (57.3%) |
 | M7 reservation | one track in three free | 1,133 of 3,399 tracks, no block shape on them, open in the LEF | the same |
 | scan chains | 16, at most 1,300 flops, one domain each | 9 link, 6 core, 1 MAC; longest 1,205; all 16 shift | the same |
-| cells | about 50,000 | 46,684 synthesized (sign-off's count, macros aside), 56,850 placed | 46,684, 60,139 |
-| power-up from the functional resets alone | every output known from the release, packets as the model's, no mux pulse under half the faster period | 27 of 27 RTL runs, 10 of 10 netlist runs at SS and 10 of 10 at FF; shortest pulses 0.452/0.437 ns core, 0.807/0.793 ns link at SS | 27 of 27 RTL runs, 10 of 10 netlist runs (SS) |
+| cells | about 50,000 | 46,684 synthesized (sign-off's count, macros aside), 58,763 placed | 46,684, 56,850 |
+| power-up from the functional resets alone | every output known from the release, packets as the model's, no mux pulse under half the faster period | 27 of 27 RTL runs, 10 of 10 netlist runs at SS and 10 of 10 at FF; shortest pulses 0.452/0.437 ns core, 0.809/0.791 ns link at SS | 27 of 27 RTL runs, 10 of 10 netlist runs at SS and 10 of 10 at FF |
 | video delivered, workload | at least 100% | 100% | 100% |
 | egress beats per cycle, workload | at least 1.0 | 1.0 | 1.0 |
 | video rate at egress, workload | reported | 75.3 Gb/s | 75.3 Gb/s |
 | DRC, LVS, routing | no violation | 0 router violations; drc and lvs pass (macros as black boxes) | the same |
 | coverage (lines, branches) | at least 90% | 98.9%, 98.3% | 98.9%, 98.3% |
 | mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| static IR drop | under 3% per rail | 2.22% (14.0 mV) at 155.8 mW, fed over the 27 M8 pin straps; an estimate, since the macros' power comes from their Liberty and `power.macro_mw` | 2.22% at 156.9 mW |
+| static IR drop | under 3% per rail | 2.21% (14.0 mV) at 156.0 mW, fed over the 27 M8 pin straps; an estimate, since the macros' power comes from their Liberty and `power.macro_mw` | 2.22% at 155.8 mW |
 
 ## Status
 
@@ -230,21 +288,33 @@ Closed in release 1.2:
 - The layout check counts the macro clock pins in each tree's skew and
   insertion.
 
+Closed in release 1.3:
+
+- Spare cells in the base layers for metal-only changes, placed by a flow
+  stage, tied off and kept from every later stage, with their own sign-off
+  steps, view and integration notes (see "Release 1.3"); the plan review
+  P3-1 to P3-5 in the design review.
+- Release 1.2 rebuilds from its commit to its recorded final DEF
+  (`make release-1.2`).
+
 Open:
 
 - The power-up test on the final netlist runs from three random starting
   states besides the seven orders from unknown values, at each corner.
-- 13 of the 32 macro clock pins see their clock after the earliest
-  register of their tree that launches into them (by up to 49.3 ps on the
-  estimated wires after the trees); 1,241 of the 2,314 hold buffers serve
-  only the 9.0 ps sign-off margin, which the gap between the router's
-  timer and sign-off sets ("Hold and power recovery").
+- No metal-only change has been made with the spares, so whether the
+  router reaches every spare pin in metal alone is not known.
+- 19 of the 32 macro clock pins see their clock after the earliest
+  register of their tree that launches into them (by up to 92.5 ps on the
+  estimated wires after the trees; 13 and 49.3 ps in release 1.2); 1,301
+  of the 2,616 hold buffers serve only the 9.0 ps sign-off margin, which
+  the gap between the router's timer and sign-off sets ("Hold and power
+  recovery", "Spare cells").
 - Coverage of the sign-off's bench misses the clear of an unselected mux
   side while its clock runs (`rtl/dprx_clock_mux.v` lines 60 to 62); the
   clocking unit test covers it.
-- The link tree keeps 19.3 ps of margin to its 350 ps insertion target
-  (330.7 ps in `r2` at SS), and the core tree 36.5 ps; every skew keeps
-  34 ps or more. The run record "Fixed outline, pin order and clock cells"
+- The link tree keeps 13.1 ps of margin to its 350 ps insertion target
+  (336.9 ps in `r1` at SS), and the core tree 25.7 ps; every skew keeps
+  31 ps or more. The run record "Fixed outline, pin order and clock cells"
   says where the link tree's delay goes.
 - The drc check samples 128 of the die's 638 windows a run. With eight
   further seeds on the final layout, nine draws covered 327 windows
@@ -263,8 +333,8 @@ Open:
 
 RTL freeze: the RTL was frozen at commit `27e7854` for release 1.0. Release
 1.1 changed it once, in commit `3c419c1`, for design review C-9, with the
-failing power-up test named in its commit message. Release 1.2 keeps
-release 1.1's RTL. A later RTL change
+failing power-up test named in its commit message. Releases 1.2 and 1.3
+keep release 1.1's RTL. A later RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit message.
 
@@ -288,18 +358,19 @@ sign-off run is made in a checkout placed there.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the report scripts' tests, unit tests, the power-up test on the RTL, sign-off of the lock, design, bench, coverage and mutants, release 1.1 rebuilt for its pins, the flow through scan stitching with the floorplan and scan check, equivalence of that netlist with the RTL, and the early sign-off run on the placed DEF |
+| `make ci` | the test command: model tests, the report scripts' tests, unit tests, the power-up test on the RTL, sign-off of the lock, design, bench, coverage and mutants, release 1.1 rebuilt for its pins, the flow through the spare stage with the floorplan and scan check, equivalence of that netlist with the RTL, and the early sign-off run on the spare stage's DEF |
 | `make cases` | regenerates the test vectors in `tests/cases/` from the reference model |
 | `make unit`, `make bench`, `make switch-test` | the unit tests, the twelve testbench runs and the rate switch test in the simulator |
 | `make powerup-test`, `make powerup-test-netlist`, `make powerup-test-netlist-ff` | the power-up test on the RTL (27 runs) and on the final netlist with layout delays at SS and at FF (10 runs each) |
 | `make reset-check-netlist`, `make scan-shift-netlist` | the four-state reset check and the scan shift on the final netlist with layout delays |
-| `make release-1.0`, `make release-1.1` | release 1.0 or 1.1 rebuilt from its commit in `build/release-1.0` or `build/release-1.1`, its final DEF compared with its record |
-| `make gds` | the whole flow from synthesis to GDS, with release 1.1's pins: scan order after the clock trees, the routed hold repair, the hold buffer removal and the threshold recovery |
+| `make release-1.0`, `make release-1.1`, `make release-1.2` | release 1.0, 1.1 or 1.2 rebuilt from its commit in `build/release-1.0`, `build/release-1.1` or `build/release-1.2`, its final DEF compared with its record |
+| `make gds` | the whole flow from synthesis to GDS, with release 1.1's pins: spare cells after scan stitching, scan order after the clock trees, the routed hold repair, the hold buffer removal and the threshold recovery |
 | `make views` | the hand-off views, read back by `make check-views` |
-| `make signoff` | release 1.1 rebuilt, the flow, the views, the sign-off run at the release bars, the own checks and the two job targets; `RECORD=1` records `runs/signoff.csv` instead |
+| `make signoff` | releases 1.1 and 1.2 rebuilt, the flow, the views, the sign-off run at the release bars, the own checks and the job targets; `RECORD=1` records `runs/signoff.csv` instead |
 | `make pin-table`, `make clock-insertion`, `make hold-census` | the pin order and insertion tables of the integration notes, and the hold buffer census |
-| `make power-split`, `make target-hold-buffers`, `make target-cell-power` | the sign-off's power of the final layout by class, and the job targets of release 1.2 |
-| `make script-tests` | the power split and job target scripts on hand-written good and damaged inputs |
+| `make power-split`, `make target-hold-buffers`, `make target-cell-power` | the sign-off's power of the final layout by class, and the targets kept from release 1.2 |
+| `make check-spares`, `make target-spare-reach`, `make spare-groups` | the spares of the final layout against the spare table, their reach and share, and the group table of the integration notes |
+| `make script-tests` | the power split, job target and spare check scripts on hand-written good and damaged inputs |
 | `make reports`, `make picture`, `make doc-picture` | timing per mode and the layout pictures |
 
 `build/` holds every result; it is not committed.
@@ -314,7 +385,8 @@ sign-off run is made in a checkout placed there.
 | `doc/constraints.rst` | the three modes' constraints and every exception with its reason |
 | `doc/layout.rst` | the layout flow: stages, outline and pins, clock cells, trees, routing, ECO |
 | `doc/signoff.rst` | the sign-off run, the own checks, the faults and the hand-off views |
-| `doc/integration.rst` | integration notes for the chip: views, pin order, clocks, power-up, test, port timing, physical data |
+| `doc/integration.rst` | integration notes for the chip: views, pin order, clocks, power-up, test, port timing, physical data, spare cells |
+| `doc/spare_groups.rst` | the spare cell groups of the final layout, generated by `make spare-groups` |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `tb/README.rst` | the testbench runs and figures |
 | `runs/README.rst` | the table of runs and the records of the runs that decided something |
