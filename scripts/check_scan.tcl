@@ -87,6 +87,66 @@ if {[catch {
         set spare_flops {}
     }
 
+    # Read the change table of a metal-only change, if there is one
+    # The spare flops that it uses leave spare_flops for eco_flops, and stay
+    # out of coverage and scan_enable like the others.
+    set eco_flops {}
+    set eco_problems {}
+    set eco_file ""
+    if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
+        set eco_file $::env(ECO_CHANGES)
+        if {![file readable $eco_file]} {
+            lappend eco_problems "cannot read $eco_file"
+        } else {
+            set stream [open $eco_file]
+            set lines [split [read $stream] "\n"]
+            close $stream
+            set columns {instance master function pin old_net new_net note}
+            set header_seen 0
+            set changes 0
+            set number 0
+            foreach line $lines {
+                incr number
+                if {$line eq "" || [string index $line 0] eq "#"} {
+                    continue
+                }
+                set fields [split $line "\t"]
+                if {!$header_seen} {
+                    if {$fields ne $columns} {
+                        lappend eco_problems "line $number is not the header ([join $columns { }])"
+                        break
+                    }
+                    set header_seen 1
+                    continue
+                }
+                if {[llength $fields] != [llength $columns] || [lsearch -exact $fields ""] >= 0} {
+                    lappend eco_problems "line $number: cannot parse \"[string map [list \t " "] $line]\""
+                    continue
+                }
+                incr changes
+                lassign $fields name master function pin old_net new_net note
+                if {[dict exists $spare_flops $name]} {
+                    if {![dict exists $eco_flops $name]} {
+                        dict set eco_flops $name [concat [dict get $spare_flops $name] [list {}]]
+                    }
+                    lassign [dict get $eco_flops $name] table_master group notes
+                    if {$note ne "-" && $note ni $notes} {
+                        dict set eco_flops $name [list $table_master $group [linsert $notes end $note]]
+                    }
+                } elseif {[regexp {^spare_g\d\d_(sdfh|dffasr)(_\d+)?$} $name] && [llength $table_problems] == 0} {
+                    lappend eco_problems "line $number: $name is no spare flop of the table"
+                }
+            }
+            if {!$header_seen && [llength $eco_problems] == 0} {
+                lappend eco_problems "no header line"
+            } elseif {$header_seen && $changes == 0} {
+                lappend eco_problems "no changes"
+            }
+        }
+        set spare_flops [dict remove $spare_flops {*}[dict keys $eco_flops]]
+    }
+    set exempt_flops [dict merge $spare_flops $eco_flops]
+
     read_lef $tech_lef
     foreach vt $vt_flavours {
         read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -101,6 +161,29 @@ if {[catch {
 
     proc master_of {inst} {
         return [[$inst getMaster] getName]
+    }
+
+    # Name what is wrong with the low tie net of a spare group, if anything
+    proc low_tie_problem {group} {
+        set block [ord::get_db_block]
+        set tie_name spare_${group}_lo
+        set net [$block findNet $tie_name]
+        set drivers {}
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                lappend drivers [$bterm getName]
+            }
+        }
+        if {$drivers ne [list spare_${group}_tielo/L] ||
+            ![string match TIELO* [master_of [$block findInst spare_${group}_tielo]]]} {
+            return "$tie_name driven by {$drivers}"
+        }
+        return ""
     }
 
     proc driver_of {net} {
@@ -306,21 +389,9 @@ if {[catch {
         }
         set tie_name spare_${group}_lo
         if {![dict exists $tie_nets $tie_name]} {
-            set net [$block findNet $tie_name]
-            set drivers {}
-            if {$net ne "NULL"} {
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-                    }
-                }
-                foreach bterm [$net getBTerms] {
-                    lappend drivers [$bterm getName]
-                }
-            }
-            if {$drivers ne [list spare_${group}_tielo/L] ||
-                ![string match TIELO* [master_of [$block findInst spare_${group}_tielo]]]} {
-                lappend bad_ties "$tie_name driven by {$drivers}"
+            set problem [low_tie_problem $group]
+            if {$problem ne ""} {
+                lappend bad_ties $problem
             }
             dict set tie_nets $tie_name 1
         }
@@ -347,13 +418,68 @@ if {[catch {
             "[dict size $spare_flops] spare flops tied low by their group and on no chain; missing from the DEF [lrange $absent 0 4]; other master [lrange $other_master 0 4]; untied [lrange $untied 0 4]; tie nets [lrange $bad_ties 0 4]; on a chain [lrange $chained_spares 0 4]"
     }
 
+    # Check the spare flops that the change uses
+    # Clock and data come from the change, while the scan enable and scan
+    # input stay on the group's low tie net, which keeps the flop off the
+    # chains and out of scan shifts.
+    if {$eco_file ne ""} {
+        set absent {}
+        set other_master {}
+        set untied {}
+        set bad_ties {}
+        set chained_spares {}
+        dict for {name entry} $eco_flops {
+            lassign $entry master group notes
+            puts "INFO eco_flop $name: [expr {[llength $notes] ? [join $notes {; }] : {-}}]"
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend absent $name
+                continue
+            }
+            if {[master_of $inst] ne $master} {
+                lappend other_master "$name ([master_of $inst])"
+            }
+            set problem [low_tie_problem $group]
+            if {$problem ne "" && $problem ni $bad_ties} {
+                lappend bad_ties $problem
+            }
+            foreach pin {SE SI} {
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL"} {
+                    if {[string match SDFH* $master]} {
+                        lappend untied "$name has no pin $pin"
+                    }
+                    continue
+                }
+                set net [$iterm getNet]
+                set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+                if {$net_name ne "spare_${group}_lo"} {
+                    lappend untied "$name/$pin on $net_name"
+                }
+            }
+            if {[dict exists $on_chain $name]} {
+                lappend chained_spares $name
+            }
+        }
+        if {[llength $table_problems] > 0} {
+            result 0 eco_flops "not judged without a readable spare table"
+        } elseif {[llength $eco_problems] > 0} {
+            result 0 eco_flops "not judged, $eco_file: [lrange $eco_problems 0 4]"
+        } else {
+            result [expr {[llength $absent] == 0 && [llength $other_master] == 0 && [llength $untied] == 0 &&
+                          [llength $bad_ties] == 0 && [llength $chained_spares] == 0}] eco_flops \
+                "[dict size $eco_flops] spare flops used by the change in $eco_file, scan enable and scan input tied low by their group, on no chain; missing from the DEF [lrange $absent 0 4]; other master [lrange $other_master 0 4]; untied [lrange $untied 0 4]; tie nets [lrange $bad_ties 0 4]; on a chain [lrange $chained_spares 0 4]"
+        }
+    }
+
     # Check that every scan flop is on exactly one chain
-    # The spare scan flops of the table are left out here and in the scan
-    # enable check.
+    # The spare scan flops of the table, used by the change or not, are left
+    # out here and in the scan enable check.
     set missing {}
     set twice {}
     set scan_flops 0
     set exempt 0
+    set eco_exempt 0
     foreach inst [$block getInsts] {
         if {![string match SDFH* [master_of $inst]]} {
             continue
@@ -363,6 +489,10 @@ if {[catch {
             incr exempt
             continue
         }
+        if {[dict exists $eco_flops $name]} {
+            incr eco_exempt
+            continue
+        }
         incr scan_flops
         if {![dict exists $on_chain $name]} {
             lappend missing $name
@@ -370,8 +500,11 @@ if {[catch {
             lappend twice $name
         }
     }
-    set on_chain [dict remove $on_chain {*}[dict keys $spare_flops]]
+    set on_chain [dict remove $on_chain {*}[dict keys $exempt_flops]]
     puts "INFO spare flops: $exempt scan flops exempt from coverage and scan_enable, tied off, on no chain until a metal-only change connects them"
+    if {$eco_file ne ""} {
+        puts "INFO eco flops: $eco_exempt scan flops used by the change exempt from coverage and scan_enable, on no chain"
+    }
     result [expr {[llength $breaks] == 0}] continuity "each chain runs from its scan_in to its scan_out: [lrange $breaks 0 4]"
     result [expr {[llength $missing] == 0 && [llength $twice] == 0 && [dict size $on_chain] == $scan_flops}] coverage \
         "[dict size $on_chain] of $scan_flops scan flops on the chains; missing [lrange $missing 0 4]; twice [lrange $twice 0 4]"
@@ -427,7 +560,7 @@ if {[catch {
     foreach inst [$block getInsts] {
         set master [master_of $inst]
         if {[string match SDFH* $master] || ([string match ICG* $master] && ![string match u_clocking.* [$inst getName]])} {
-            if {![dict exists $enabled [$inst getName]] && ![dict exists $spare_flops [$inst getName]]} {
+            if {![dict exists $enabled [$inst getName]] && ![dict exists $exempt_flops [$inst getName]]} {
                 lappend unreached [$inst getName]
             }
         }

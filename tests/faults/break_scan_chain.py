@@ -3,8 +3,8 @@
 import re
 import sys
 
-netlist = "build/dprx/6_final.v"
-report = "build/dprx/reports/scan_chains.txt"
+netlist = sys.argv[1] if len(sys.argv) > 1 else "build/dprx/6_final.v"
+report = sys.argv[2] if len(sys.argv) > 2 else "build/dprx/reports/scan_chains.txt"
 
 
 def fail(message):

@@ -41,6 +41,7 @@ row_pattern = re.compile(r"^ROW \S+ \S+ -?\d+ -?\d+ \S+ DO \d+ BY \d+ STEP (\d+)
 net_pattern = re.compile(r"^(\s*- \S+)(.*)$", re.S)
 spare_gate_pattern = re.compile(r"spare_g\d\d_(?!tielo|tiehi|sdfh|dffasr)")
 spare_scan_pattern = re.compile(r"spare_g\d\d_sdfh")
+spare_input_a_pattern = re.compile(r"spare_g\d\d_(inv|buf|dly|nand2|nor2|nand3|xor2|xnor2)(_\d+)?$")
 state = {"section": None, "die": None, "tracks": None, "pin": None, "pin_left": None, "net": None, "site": None,
          "spare": None, "added": False, "removed": None}
 
@@ -162,13 +163,62 @@ def spare_scan_enable(line):
     return line, None
 
 
+# Names of the cells and nets of a change table
+def change_table(path):
+    cells, nets = set(), set()
+    try:
+        with open(path) as stream:
+            for line in stream:
+                fields = line.rstrip("\n").split("\t")
+                if line.startswith("#") or fields[0] == "instance" or not line.strip():
+                    continue
+                if len(fields) != 7:
+                    fail(f"cannot parse {path}: {line.strip()[:80]}")
+                cells.add(fields[0])
+                nets.update(fields[4:6])
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not cells:
+        fail(f"no changes in {path}")
+    return cells, nets
+
+
+# Move input A of the first spare gate outside the change table off its tie
+# net onto the first design net that the table does not name
+def eco_free_spare(line):
+    match = component_pattern.match(line)
+    if state["section"] == "COMPONENTS" and state["spare"] is None and match \
+            and spare_input_a_pattern.match(match.group(2)) and match.group(2) not in eco_cells:
+        state["spare"] = match.group(2)
+    if state["section"] != "NETS" or state["spare"] is None or state["net"] is None:
+        return None
+    connection = f"( {state['spare']} A )"
+    if not state["added"] and line.lstrip().startswith("- ") and not state["net"].startswith("spare_") \
+            and state["net"] not in eco_nets:
+        match = net_pattern.match(line)
+        line = f"{match.group(1)} {connection}{match.group(2)}"
+        state["added"] = state["net"]
+    elif state["net"].startswith("spare_") and connection in line and state["removed"] is None:
+        line = line.replace(f" {connection}", "", 1)
+        line = line if line.strip() else ""
+        state["removed"] = state["net"]
+    else:
+        return None
+    if state["added"] and state["removed"]:
+        return line, f"input A of free spare {state['spare']} moved from {state['removed']} to net {state['added']}"
+    return line, None
+
+
 FAULTS = {"moved_macro": moved_macro, "pin_side": pin_side, "reserved_track": reserved_track, "wire_on_m8": wire_on_m8,
           "slow_macro_tap": slow_macro_tap, "spare_moved": spare_moved, "spare_output_used": spare_output_used,
-          "spare_scan_enable": spare_scan_enable}
-if len(sys.argv) != 3 or sys.argv[1] not in FAULTS:
-    fail(f"usage: edit_def.py {'|'.join(FAULTS)} DEF")
-fault, def_file = sys.argv[1:]
+          "spare_scan_enable": spare_scan_enable, "eco_free_spare": eco_free_spare}
+arguments = 4 if sys.argv[1:2] == ["eco_free_spare"] else 3
+if len(sys.argv) != arguments or sys.argv[1] not in FAULTS:
+    fail(f"usage: edit_def.py {'|'.join(FAULTS)} DEF, or edit_def.py eco_free_spare DEF CHANGES")
+fault, def_file = sys.argv[1:3]
 edit = FAULTS[fault]
+if fault == "eco_free_spare":
+    eco_cells, eco_nets = change_table(sys.argv[3])
 
 # Copy the DEF line by line, changing the first object that fits
 temporary = def_file + ".edit"
