@@ -20,6 +20,12 @@ SYNTH_DONT_USE_CELLS ?= $(DONT_USE_CELLS) SDF*
 GDS_EMPTY_CELLS ?= fakeram_256x128 fakeregfile_64x64
 
 RTL_FILES := $(sort $(wildcard rtl/*.v))
+
+# The final layout that the views and the own checks read: the flow's last
+# stage, or a metal-only change written under its own stage name
+FINAL_STAGE ?= 6_final
+FINAL = $(BUILD)/$(FINAL_STAGE)
+export FINAL_STAGE
 MODE ?= r1
 SDC_FILE ?= constraints/$(MODE).sdc
 SDC_INPUTS = $(sort $(wildcard $(dir $(SDC_FILE))*.sdc $(dir $(SDC_FILE))*.tcl))
@@ -247,11 +253,13 @@ check-floorplan: $(CHECK_DEF)
 		| tee $(LOGS)/check_$(notdir $(basename $(CHECK_DEF))).log | grep -E '^(PASS|FAIL|INFO |Checking|check_floorplan|Error)'
 
 # Trace the scan chains in a DEF and hold them to the chain report
-SCAN_DEF ?= $(BUILD)/6_final.def
+SCAN_DEF ?= $(FINAL).def
 check-scan: $(SCAN_DEF)
 	@echo "check_scan: $(SCAN_DEF)"
+	@mkdir -p $(LOGS)
 	@CHECK_DEF=$(abspath $(SCAN_DEF)) CHAIN_REPORT=$(abspath $(BUILD))/reports/scan_chains.txt \
-		SPARE_TABLE=$(abspath $(BUILD))/reports/spare_cells.tsv $(VIEWER_RUN) scripts/check_scan.tcl 2>&1 | tee $(LOGS)/check_scan.log | grep -E '^(PASS|FAIL|INFO |Checking|check_scan)'
+		SPARE_TABLE=$(abspath $(BUILD))/reports/spare_cells.tsv ECO_CHANGES=$(if $(ECO_CHANGES),$(abspath $(ECO_CHANGES))) \
+		$(VIEWER_RUN) scripts/check_scan.tcl 2>&1 | tee $(LOGS)/check_scan.log | grep -E '^(PASS|FAIL|INFO |Checking|check_scan)'
 
 ci-flow: spares
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/2_1_floorplan.def
@@ -271,25 +279,26 @@ reports: $(BUILD)/$(REPORT_STAGE).odb
 # Hold buffers of the final layout by path class and mode
 .PHONY: hold-census
 hold-census:
-	@test -s $(BUILD)/6_final.def && test -s $(BUILD)/6_final.spef \
-		|| { echo "hold-census: cannot run without $(BUILD)/6_final.def and $(BUILD)/6_final.spef"; exit 1; }
+	@test -s $(FINAL).def && test -s $(FINAL).spef \
+		|| { echo "hold-census: cannot run without $(FINAL).def and $(FINAL).spef"; exit 1; }
 	@mkdir -p $(LOGS) $(BUILD)/reports
-	@echo "hold-census: $(BUILD)/6_final.def, log in $(LOGS)/hold_census.log"
-	@CENSUS_DEF=$(abspath $(BUILD))/6_final.def CENSUS_SPEF=$(abspath $(BUILD))/6_final.spef \
+	@echo "hold-census: $(FINAL).def, log in $(LOGS)/hold_census.log"
+	@CENSUS_DEF=$(abspath $(FINAL)).def CENSUS_SPEF=$(abspath $(FINAL)).spef \
 		CENSUS_TABLE=$(abspath $(BUILD))/reports/hold_buffers.txt CENSUS_LIST=$(abspath $(BUILD))/reports/hold_buffers.csv \
 		$(PNR_RUN) scripts/hold_buffers.tcl > $(LOGS)/hold_census.log 2>&1 || { tail -n 20 $(LOGS)/hold_census.log; exit 1; }
 	@cat $(BUILD)/reports/hold_buffers.txt
 
 # Power of the final layout by class, from the sign-off's power run on the
 # workload, with the hold buffers by census class
-POWER_INSTANCES ?= $(SIGNOFF_OUT)/$(DESIGN)/power/instances.tsv
+SIGNOFF_NAME ?= $(DESIGN)
+POWER_INSTANCES ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/power/instances.tsv
 POWER_LABEL ?= $(DESIGN) final layout
 .PHONY: power-split
 power-split:
-	@for input in $(POWER_INSTANCES) $(BUILD)/6_final.v $(BUILD)/reports/hold_buffers.csv; do \
+	@for input in $(POWER_INSTANCES) $(FINAL).v $(BUILD)/reports/hold_buffers.csv; do \
 		test -s $$input || { echo "power-split: cannot run without $$input"; exit 1; }; \
 	done
-	@python3 scripts/power_split.py --instances $(POWER_INSTANCES) --netlist $(BUILD)/6_final.v \
+	@python3 scripts/power_split.py --instances $(POWER_INSTANCES) --netlist $(FINAL).v \
 		--hold-list $(BUILD)/reports/hold_buffers.csv --out $(BUILD)/reports/power_split.tsv --label "$(POWER_LABEL)" \
 		| tee $(BUILD)/reports/power_split.txt
 
@@ -297,7 +306,7 @@ power-split:
 # standard cells' power in the sign-off run
 MAX_HOLD_BUFFERS := 2835
 MAX_CELL_POWER_MW := 19.0
-SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(DESIGN)/report.json
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/report.json
 .PHONY: target-hold-buffers target-cell-power
 target-hold-buffers:
 	@$(MAKE) --no-print-directory hold-census
@@ -311,22 +320,38 @@ target-cell-power:
 SPARE_TABLE ?= $(BUILD)/reports/spare_cells.tsv
 .PHONY: check-spares target-spare-reach
 check-spares:
-	@for input in $(BUILD)/6_final.def $(BUILD)/6_final.v $(SPARE_TABLE) $(BUILD)/reports/scan_chains.txt; do \
+	@for input in $(FINAL).def $(FINAL).v $(SPARE_TABLE) $(BUILD)/reports/scan_chains.txt; do \
 		test -s $$input || { echo "check-spares: cannot run without $$input"; exit 1; }; \
 	done
 	@mkdir -p $(LOGS)
-	@python3 scripts/check_spares.py integrity --table $(SPARE_TABLE) --def $(BUILD)/6_final.def \
-		--netlist $(BUILD)/6_final.v --chains $(BUILD)/reports/scan_chains.txt | tee $(LOGS)/check_spares.log
+	@python3 scripts/check_spares.py integrity --table $(SPARE_TABLE) --def $(FINAL).def \
+		--netlist $(FINAL).v --chains $(BUILD)/reports/scan_chains.txt | tee $(LOGS)/check_spares.log
+
+# Spare cells of a layout changed in metal against release 1.3's table and
+# the change table, with the reach of the spares left free as figures
+ECO_CHANGES ?=
+SPARE_SAMPLE_STEP := $(shell sed -n 's/^set spare_sample_step \([0-9.]*\)$$/\1/p' flow/settings.tcl)
+SPARE_SAMPLE_ROWS := $(shell sed -n 's/^set spare_sample_rows \([0-9.]*\)$$/\1/p' flow/settings.tcl)
+.PHONY: check-spares-eco
+check-spares-eco:
+	@for input in $(FINAL).def $(FINAL).v $(SPARE_TABLE) $(ECO_CHANGES) $(BUILD)/reports/scan_chains.txt; do \
+		test -s $$input || { echo "check-spares-eco: cannot run without $$input"; exit 1; }; \
+	done
+	@mkdir -p $(LOGS)
+	@python3 scripts/check_spares.py eco --table $(SPARE_TABLE) --changes $(ECO_CHANGES) --def $(FINAL).def \
+		--netlist $(FINAL).v --chains $(BUILD)/reports/scan_chains.txt \
+		--lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		--sample-step $(SPARE_SAMPLE_STEP) --sample-rows $(SPARE_SAMPLE_ROWS) | tee $(LOGS)/check_spares_eco.log
 
 # Job target of release 1.3: the reach and share of the spares, with the
 # bounds of the flow settings
 MAX_SPARE_DISTANCE := $(shell sed -n 's/^set spare_reach \([0-9.]*\)$$/\1/p' flow/settings.tcl)
 MAX_SPARE_SHARE := $(shell sed -n 's/^set spare_max_share \([0-9.]*\)$$/\1/p' flow/settings.tcl)
 target-spare-reach:
-	@for input in $(BUILD)/6_final.def $(SPARE_TABLE); do \
+	@for input in $(FINAL).def $(SPARE_TABLE); do \
 		test -s $$input || { echo "target-spare-reach: cannot run without $$input"; exit 1; }; \
 	done
-	@python3 scripts/check_spares.py reach --table $(SPARE_TABLE) --def $(BUILD)/6_final.def \
+	@python3 scripts/check_spares.py reach --table $(SPARE_TABLE) --def $(FINAL).def \
 		--lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		--max-distance $(MAX_SPARE_DISTANCE) --max-share $(MAX_SPARE_SHARE)
 
@@ -334,7 +359,8 @@ target-spare-reach:
 .PHONY: script-tests
 script-tests:
 	@failed=0; \
-	for runner in tests/cases/power_split/run.sh tests/cases/job_targets/run.sh tests/cases/spare_cells/run.sh; do \
+	for runner in tests/cases/power_split/run.sh tests/cases/job_targets/run.sh tests/cases/spare_cells/run.sh \
+		tests/cases/spare_eco/run.sh; do \
 		echo "script-tests: $$runner"; bash $$runner || failed=1; \
 	done; \
 	[ $$failed -eq 0 ] && echo "script-tests: all passed"
@@ -366,10 +392,10 @@ $(BUILD)/layout.png: $(PICTURE_DEF) scripts/layout_picture.py
 # The README's picture, from the final layout as it stands
 .PHONY: doc-picture
 doc-picture:
-	@test -s $(BUILD)/6_final.def || { echo "doc-picture: cannot run without $(BUILD)/6_final.def"; exit 1; }
+	@test -s $(FINAL).def || { echo "doc-picture: cannot run without $(FINAL).def"; exit 1; }
 	@mkdir -p $(LOGS)
-	@echo "picture: $(BUILD)/6_final.def"
-	@$(STREAM_RUN) scripts/layout_picture.py -rd def_file=$(abspath $(BUILD))/6_final.def -rd png_file=$(abspath doc/layout.png) -rd width=720 \
+	@echo "picture: $(FINAL).def"
+	@$(STREAM_RUN) scripts/layout_picture.py -rd def_file=$(abspath $(FINAL)).def -rd png_file=$(abspath doc/layout.png) -rd width=720 \
 		$(PICTURE_OPTIONS) > $(LOGS)/doc_picture.log 2>&1 || { tail -n 20 $(LOGS)/doc_picture.log; exit 1; }
 	@test -s doc/layout.png && echo "picture: wrote doc/layout.png"
 
@@ -378,10 +404,10 @@ doc-picture:
 LAYOUT_RUN ?=
 PIN_DOC ?= doc/pin_order.rst
 pin-table:
-	@for input in $(BUILD)/6_final.def $(BUILD)/reports/scan_chains.txt $(BUILD)/reports/m7_reservation.txt; do \
+	@for input in $(FINAL).def $(BUILD)/reports/scan_chains.txt $(BUILD)/reports/m7_reservation.txt; do \
 		test -s $$input || { echo "pin-table: cannot run without $$input"; exit 1; }; \
 	done
-	@python3 scripts/pin_table.py --def $(BUILD)/6_final.def --chains $(BUILD)/reports/scan_chains.txt \
+	@python3 scripts/pin_table.py --def $(FINAL).def --chains $(BUILD)/reports/scan_chains.txt \
 		--m7 $(BUILD)/reports/m7_reservation.txt --out $(PIN_DOC) --run "$(LAYOUT_RUN)"
 
 # Clock insertion delay of the final layout, one session a corner. The last
@@ -390,7 +416,7 @@ CLOCK_CORNERS := SS TT FF
 CLOCK_TABLE := $(BUILD)/reports/clock_insertion.txt
 CLOCK_DOC ?= doc/clock_insertion.rst
 clock-insertion:
-	@for input in $(BUILD)/6_final.def $(BUILD)/6_final.spef; do \
+	@for input in $(FINAL).def $(FINAL).spef; do \
 		test -s $$input || { echo "clock-insertion: cannot run without $$input"; exit 1; }; \
 	done
 	@mkdir -p $(LOGS) $(dir $(CLOCK_TABLE))
@@ -398,7 +424,7 @@ clock-insertion:
 	@for corner in $(CLOCK_CORNERS); do \
 		log=$(LOGS)/clock_insertion_$$corner.log; \
 		echo "clock-insertion: $$corner, log in $$log"; \
-		CHECK_DEF=$(abspath $(BUILD))/6_final.def CHECK_SPEF=$(abspath $(BUILD))/6_final.spef \
+		CHECK_DEF=$(abspath $(FINAL)).def CHECK_SPEF=$(abspath $(FINAL)).spef \
 		CLOCK_CORNER=$$corner CLOCK_CORNERS="$(CLOCK_CORNERS)" CLOCK_TABLE=$(abspath $(CLOCK_TABLE)) \
 		CLOCK_DOC=$(abspath $(CLOCK_DOC)) LAYOUT_RUN="$(LAYOUT_RUN)" \
 			$(PNR_RUN) scripts/clock_insertion.tcl > $$log 2>&1; status=$$?; \
@@ -494,12 +520,12 @@ switch-test:
 # a random value instead, and SWITCH_PLUSARGS changes the sequence
 # (+no_test_reset leaves out the test mode reset, +mac_lag=N sets the MAC
 # reset's lag in sys_hi cycles).
-SWITCH_NETLIST ?= $(BUILD)/6_final.v
+SWITCH_NETLIST ?= $(FINAL).v
 SWITCH_CORNER ?= SS
 SWITCH_SEED ?=
 SWITCH_PLUSARGS ?=
 SWITCH_DIR := $(BUILD)/switch
-SWITCH_SDF := $(SWITCH_DIR)/6_final_$(SWITCH_CORNER).sdf
+SWITCH_SDF := $(SWITCH_DIR)/$(FINAL_STAGE)_$(SWITCH_CORNER).sdf
 SWITCH_MODELS := $(SWITCH_DIR)/models/asap7sc7p5t_primitives.v \
 	$(foreach vt,$(VT_FLAVOURS),$(foreach family,AO INVBUF OA SEQ SIMPLE,$(SWITCH_DIR)/models/asap7sc7p5t_$(family)_$(vt).v))
 SWITCH_OPTIONS = $(call SIM_SDF,dprx_switch_tb.dut,$(SWITCH_SDF),$(basename $(notdir $(MACRO_MODELS)))) \
@@ -510,7 +536,7 @@ SWITCH_OPTIONS = $(call SIM_SDF,dprx_switch_tb.dut,$(SWITCH_SDF),$(basename $(no
 # $(call netlist_delays,TARGET,NETLIST,FOLDER,SDF,CORNER).
 define netlist_delays
 	@mkdir -p $(SIM_LOGS) $(3)
-	@for file in $(2) $(BUILD)/6_final.odb $(BUILD)/6_final.spef; do \
+	@for file in $(2) $(FINAL).odb $(FINAL).spef; do \
 		test -s $$file || { echo "$(1): cannot run without $$file"; exit 1; }; \
 	done
 	@echo "$(1): writing $(4), log in $(LOGS)/write_sdf.log"
@@ -577,11 +603,11 @@ powerup-test:
 # On the final netlist with delays from the layout, as the netlist switch
 # test runs it: orders 0 to 6 from unknown flops, then each seed from random
 # flops with order seed mod 7
-POWERUP_NETLIST ?= $(BUILD)/6_final.v
+POWERUP_NETLIST ?= $(FINAL).v
 POWERUP_CORNER ?= SS
 POWERUP_NETLIST_SEEDS ?= 1 2 3
 POWERUP_DIR ?= $(BUILD)/powerup
-POWERUP_SDF = $(POWERUP_DIR)/6_final_$(POWERUP_CORNER).sdf
+POWERUP_SDF = $(POWERUP_DIR)/$(FINAL_STAGE)_$(POWERUP_CORNER).sdf
 POWERUP_MODELS = $(patsubst $(SWITCH_DIR)/%,$(POWERUP_DIR)/%,$(SWITCH_MODELS))
 POWERUP_NETLIST_SOURCES = $(call SIM_DEFINE,POWERUP_NETLIST) $(POWERUP_SOURCES) $(POWERUP_NETLIST)
 POWERUP_OPTIONS = $(call SIM_SDF,dprx_powerup_tb.dut,$(POWERUP_SDF),$(basename $(notdir $(MACRO_MODELS))))
@@ -637,7 +663,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(dir $(BUILD))signoff
 CI_STAGE := 3_3_spare_cells
-.PHONY: ci ci-signoff ci-early
+.PHONY: ci ci-signoff ci-early ci-revision
 ci:
 	@$(MAKE) --no-print-directory test-model
 	@$(MAKE) --no-print-directory script-tests
@@ -647,18 +673,28 @@ ci:
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(CI_STAGE)
 	@$(MAKE) --no-print-directory ci-early
+	@$(MAKE) --no-print-directory ci-revision
 	@echo "ci: all checks passed"
 
 ci-signoff:
 	@echo "signoff: lock, design, bench, coverage and mutants"
 	$(SIGNOFF) run signoff/dprx.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci
 
+# The REVISION change's sources: patches, unit tests and register tests on
+# the patched copy, and its configuration on the patched design and bench
+ci-revision:
+	@$(MAKE) --no-print-directory revision-unit
+	@$(MAKE) --no-print-directory revision-cross
+	@echo "signoff: validate $(REVISION_SIGNOFF), then lock, design and bench of the patched copy"
+	$(SIGNOFF) validate $(REVISION_SIGNOFF)
+	$(SIGNOFF) run $(REVISION_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_revision
+
 ci-early: $(BUILD)/$(CI_STAGE).odb
 	@echo "signoff: early run on $(CI_STAGE).def"
 	$(SIGNOFF) run signoff/dprx.toml --early $(BUILD)/$(CI_STAGE).def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # Scan shift through every chain of the final netlist
-SCAN_NETLIST ?= $(BUILD)/6_final.v
+SCAN_NETLIST ?= $(FINAL).v
 SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
 SCAN_DIR := $(BUILD)/scan
 NETLIST_MODELS := $(SCAN_DIR)/models/asap7sc7p5t_primitives.v \
@@ -682,10 +718,10 @@ reset-check:
 # The same check on the final netlist with delays from the layout. Every flop
 # starts unknown, each functional clock starts on its first falling edge,
 # scan_clk stays low, and the three resets are released together.
-RESET_NETLIST ?= $(BUILD)/6_final.v
+RESET_NETLIST ?= $(FINAL).v
 RESET_CORNER ?= SS
 RESET_DIR := $(BUILD)/reset_netlist
-RESET_SDF = $(RESET_DIR)/6_final_$(RESET_CORNER).sdf
+RESET_SDF = $(RESET_DIR)/$(FINAL_STAGE)_$(RESET_CORNER).sdf
 RESET_MODELS = $(patsubst $(SWITCH_DIR)/%,$(RESET_DIR)/%,$(SWITCH_MODELS))
 RESET_OPTIONS = $(call SIM_SDF,dprx_reset_tb.dut,$(RESET_SDF),$(basename $(notdir $(MACRO_MODELS)))) \
 	$(call SIM_TIMING_CHECKS,$(RESET_DIR)/timing_checks.txt)
@@ -701,11 +737,11 @@ reset-check-netlist:
 SCAN_TIMED_DIR := $(BUILD)/scan_netlist
 SCAN_TIMED_MODELS = $(patsubst $(SWITCH_DIR)/%,$(SCAN_TIMED_DIR)/%,$(SWITCH_MODELS))
 SCAN_TIMED_OPTIONS = +chains=$(SCAN_TIMED_DIR)/chains.txt \
-	$(call SIM_SDF,dprx_scan_tb.dut,$(SCAN_TIMED_DIR)/6_final_$$corner.sdf,$(basename $(notdir $(MACRO_MODELS)))) \
+	$(call SIM_SDF,dprx_scan_tb.dut,$(SCAN_TIMED_DIR)/$(FINAL_STAGE)_$$corner.sdf,$(basename $(notdir $(MACRO_MODELS)))) \
 	$(call SIM_TIMING_CHECKS,$(SCAN_TIMED_DIR)/timing_checks_$$corner.txt)
 scan-shift-netlist:
-	$(call netlist_delays,scan-shift-netlist,$(SCAN_NETLIST),$(SCAN_TIMED_DIR),$(SCAN_TIMED_DIR)/6_final_SS.sdf,SS)
-	$(call netlist_delays,scan-shift-netlist,$(SCAN_NETLIST),$(SCAN_TIMED_DIR),$(SCAN_TIMED_DIR)/6_final_FF.sdf,FF)
+	$(call netlist_delays,scan-shift-netlist,$(SCAN_NETLIST),$(SCAN_TIMED_DIR),$(SCAN_TIMED_DIR)/$(FINAL_STAGE)_SS.sdf,SS)
+	$(call netlist_delays,scan-shift-netlist,$(SCAN_NETLIST),$(SCAN_TIMED_DIR),$(SCAN_TIMED_DIR)/$(FINAL_STAGE)_FF.sdf,FF)
 	@python3 scripts/scan_chains.py $(SCAN_REPORT) $(SCAN_TIMED_DIR)/chains.txt
 	@start=$$(date +%s); passed=0; failed=0; \
 	for corner in SS FF; do \
@@ -734,7 +770,7 @@ VIEW_MODES := r1 r2 shift
 # Timing views by mode and corner. Scan shift needs no typical view, because
 # the tester's clock is slow and only setup at SS and hold at FF are at stake.
 VIEW_TIMING := r1:SS r1:TT r1:FF r2:SS r2:TT r2:FF shift:SS shift:FF
-VIEW_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SETTINGS) $(SDC_INPUTS)
+VIEW_INPUTS = $(FINAL).odb $(FINAL).spef $(SETTINGS) $(SDC_INPUTS)
 VIEW_ENV = VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_WORK_DIR=$(abspath $(VIEW_WORK_DIR))
 VIEW_FILES = $(DESIGN).lef $(DESIGN).gds $(DESIGN).v $(DESIGN).spef $(VIEW_MODES:%=$(DESIGN)_%.sdc) \
 	$(foreach view,$(VIEW_TIMING),$(DESIGN)_$(subst :,_,$(view)).lib) $(DESIGN)_spare_cells.tsv
@@ -782,11 +818,11 @@ views: abstract
 			SDC_FILE=$(dir $(SDC_FILE))$$mode.sdc VIEW_CORNER=$$corner || exit 1; \
 	done; \
 	write_view spare_cells $(DESIGN)_spare_cells.tsv scripts/write_spare_view.tcl || exit 1
-	@test $(BUILD)/6_final.gds -nt $(BUILD)/6_final.def \
-		|| { echo "views: $(BUILD)/6_final.gds is missing or older than the final DEF"; exit 1; }
-	@cp $(BUILD)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
-	@cp $(BUILD)/6_final.v $(VIEW_DIR)/$(DESIGN).v
-	@cp $(BUILD)/6_final.spef $(VIEW_DIR)/$(DESIGN).spef
+	@test $(FINAL).gds -nt $(FINAL).def \
+		|| { echo "views: $(FINAL).gds is missing or older than the final DEF"; exit 1; }
+	@cp $(FINAL).gds $(VIEW_DIR)/$(DESIGN).gds
+	@cp $(FINAL).v $(VIEW_DIR)/$(DESIGN).v
+	@cp $(FINAL).spef $(VIEW_DIR)/$(DESIGN).spef
 	@echo "views: copied the GDS, the netlist and the SPEF"
 	@for file in $$(ls $(VIEW_DIR)); do \
 		case " $(VIEW_FILES) " in \
@@ -840,8 +876,8 @@ check-views:
 
 # Floorplan targets on the floorplan and the final DEF, then the final layout
 FLOORPLAN_DEF ?= $(BUILD)/2_1_floorplan.def
-LAYOUT_DEF ?= $(BUILD)/6_final.def
-LAYOUT_SPEF ?= $(BUILD)/6_final.spef
+LAYOUT_DEF ?= $(FINAL).def
+LAYOUT_SPEF ?= $(FINAL).spef
 LAYOUT_LEF ?= $(VIEW_DIR)/$(DESIGN).lef
 check-layout: abstract
 	@failed=""; \
@@ -858,18 +894,23 @@ check-layout: abstract
 	if [ -n "$$failed" ]; then echo "check-layout: FAIL in $${failed#, }"; exit 1; fi; \
 	echo "check-layout: all checks passed"
 
-# The release 1.1 layout rebuilt and compared with its record, the flow to
-# GDS (with release 1.1's pins), the views, the sign-off run at the release
-# bars, the own checks and the job targets, with a summary. Every step runs
-# even when one before it fails, but
-# none runs on a layout that the flow could not finish, since the build
-# folder may hold an older one. The views come before the sign-off run,
-# whose faults damage copies of them. A release run compares its figures
-# with runs/signoff.csv, which only a run without the release bars can
-# write: RECORD=1 makes that run. SIGNOFF_FLAGS adds options to the run.
-SIGNOFF_OWN_STEPS := scan-shift scan-shift-netlist check-layout reset-check reset-check-netlist switch-test switch-test-netlist \
-	powerup-test powerup-test-netlist powerup-test-netlist-ff target-hold-buffers target-cell-power \
-	check-spares target-spare-reach
+# Release 1.4: release 1.1 rebuilt for the pins, the base layout held to
+# release 1.3's final DEF, the patched sources and their unit tests, the
+# metal-only change, its views, the change's sign-off run at the release
+# bars, and the own checks on the changed layout, with a summary. Release
+# 1.3's own configuration is not run again, because the base layout is
+# byte-equal to the one that its release run signed off. Every step runs
+# even when one before it fails, but none runs on a layout that the flow
+# could not finish, since the build folder may hold an older one. The views
+# come before the sign-off run, whose faults damage copies of them. The base
+# configuration's sign-off folder is emptied first, so that no step can
+# read release 1.3's figures in place of the change's. A release run
+# compares its figures with runs/signoff.csv, which only a run without the
+# release bars can write: RECORD=1 makes that run. SIGNOFF_FLAGS adds
+# options to the run.
+SIGNOFF_OWN_STEPS := scan-shift scan-shift-netlist check-layout check-scan reset-check reset-check-netlist switch-test \
+	switch-test-netlist powerup-test powerup-test-netlist powerup-test-netlist-ff target-hold-buffers target-cell-power \
+	check-spares-eco revision-read-netlist
 # The own steps run after the sign-off run, so the power-up runs may use
 # eight cores.
 SIGNOFF_STEP_FLAGS := POWERUP_JOBS=8
@@ -887,25 +928,34 @@ signoff:
 		rows+=("$$name|$$result|$$(( $$(date +%s) - begin ))|$$(grep -v -E '^\s*$$|^make(\[[0-9]+\])?: ' $(LOGS)/signoff_$$name.log | tail -n 1 | cut -c 1-60)"); \
 	}; \
 	run_step release-1.1 $(MAKE) --no-print-directory release-1.1; \
-	run_step release-1.2 $(MAKE) --no-print-directory release-1.2; \
 	run_step gds $(MAKE) --no-print-directory gds; \
+	run_step revision-base $(MAKE) --no-print-directory revision-base; \
+	run_step revision-unit $(MAKE) --no-print-directory revision-unit; \
+	run_step revision-cross $(MAKE) --no-print-directory revision-cross; \
 	if [ $$failed -eq 0 ]; then \
-		run_step views $(MAKE) --no-print-directory views; \
-		run_step signoff-run $(SIGNOFF) run signoff/dprx.toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+		run_step revision-synth $(MAKE) --no-print-directory revision-synth; \
+		run_step revision-eco $(MAKE) --no-print-directory revision-gds; \
+	fi; \
+	if [ $$failed -eq 0 ]; then \
+		rm -rf $(SIGNOFF_OUT)/$(DESIGN); \
+		echo "signoff: emptied $(SIGNOFF_OUT)/$(DESIGN)"; \
+		run_step views $(MAKE) --no-print-directory revision-views; \
+		run_step lef-pins $(MAKE) --no-print-directory revision-lef-pins; \
+		run_step signoff-run $(SIGNOFF) run $(REVISION_SIGNOFF) $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 		for step in $(SIGNOFF_OWN_STEPS); do \
-			run_step $$step $(MAKE) --no-print-directory $$step $(SIGNOFF_STEP_FLAGS); \
+			run_step $$step $(REVISION_MAKE) $$step $(SIGNOFF_STEP_FLAGS); \
 		done; \
 	else \
-		for step in views signoff-run $(SIGNOFF_OWN_STEPS); do \
-			rows+=("$$step|NOT RUN|0|no final layout"); \
+		for step in views lef-pins signoff-run $(SIGNOFF_OWN_STEPS); do \
+			rows+=("$$step|NOT RUN|0|no changed layout"); \
 			failed=$$((failed + 1)); \
 		done; \
 	fi; \
 	echo; \
-	printf '%-14s %-8s %8s  %s\n' step result seconds "last line"; \
+	printf '%-22s %-8s %8s  %s\n' step result seconds "last line"; \
 	for row in "$${rows[@]}"; do \
 		IFS='|' read -r name result seconds detail <<< "$$row"; \
-		printf '%-14s %-8s %8s  %s\n' "$$name" "$$result" "$$seconds" "$$detail"; \
+		printf '%-22s %-8s %8s  %s\n' "$$name" "$$result" "$$seconds" "$$detail"; \
 	done; \
 	echo "Flat timing across a hierarchy does not apply, because the block is flat."; \
 	echo "signoff: $$passed passed, $$failed failed"; \
@@ -928,3 +978,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include eco/revision/sources.mk eco/revision/read.mk eco/revision/eco.mk

@@ -1,11 +1,12 @@
 # Abstract view of the final layout
 source [file join [file dirname [info script]] .. flow settings.tcl]
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "6_final"}]
 
 set view_dir $::env(VIEW_DIR)
 set work_dir $::env(VIEW_WORK_DIR)
 file mkdir $view_dir $work_dir
 
-load_stage 6_final
+load_stage $final_stage
 
 # Open the reserved tracks
 # The reservation obstructions only keep the block's own router off the

@@ -1,13 +1,14 @@
 # Constraints view of the final layout in one mode
 source [file join [file dirname [info script]] .. flow settings.tcl]
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "6_final"}]
 
 set view_dir $::env(VIEW_DIR)
 set mode [main_mode]
 file mkdir $view_dir
 
-load_stage 6_final
+load_stage $final_stage
 set_layer_parasitics
-read_spef $build_dir/6_final.spef
+read_spef $build_dir/$final_stage.spef
 
 # Read the mode as the timer holds it on the built trees
 # The port budgets come out as numbers against a register's clock pin, so

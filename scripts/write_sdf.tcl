@@ -1,14 +1,15 @@
 # Delays of the final layout for netlist simulation
 source [file join [file dirname [info script]] .. flow settings.tcl]
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "6_final"}]
 
 set sdf_file $::env(SDF_FILE)
 set tag $::env(SDF_CORNER)
 set corner [string tolower $tag]
 
 # Load one corner with the extracted wires
-load_stage 6_final [list $corner $tag]
+load_stage $final_stage [list $corner $tag]
 set_layer_parasitics
-read_spef $build_dir/6_final.spef
+read_spef $build_dir/$final_stage.spef
 
 # Drive and load the ports as the constraints do, but read no mode.
 # Case analysis and the disabled idle gate arcs of a mode would leave out

@@ -1,14 +1,15 @@
 # Spare cell view of the final layout
 source [file join [file dirname [info script]] .. flow settings.tcl]
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "6_final"}]
 
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 set view_file $view_dir/${design_top}_spare_cells.tsv
 
-load_stage 6_final
+load_stage $final_stage
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set layout_file $build_dir/6_final.odb
+set layout_file $build_dir/$final_stage.odb
 set digest [string range [lindex [exec sha256sum $layout_file] 0] 0 11]
 
 # Index the row segments by height

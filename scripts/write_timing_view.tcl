@@ -1,5 +1,6 @@
 # Timing view of the final layout in one mode at one corner
 source [file join [file dirname [info script]] .. flow settings.tcl]
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "6_final"}]
 
 set view_dir $::env(VIEW_DIR)
 set work_dir $::env(VIEW_WORK_DIR)
@@ -11,9 +12,9 @@ file mkdir $view_dir $work_dir
 # With several corners in the session every view would take the slow
 # clock-to-output, which hides hold at the top.
 set corner [string tolower $tag]
-load_stage 6_final [list $corner $tag]
+load_stage $final_stage [list $corner $tag]
 set_layer_parasitics
-read_spef $build_dir/6_final.spef
+read_spef $build_dir/$final_stage.spef
 
 # Copy the constraints without the input drivers
 # A driver on the clock ports would be counted into every arc of the view.
