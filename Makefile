@@ -869,7 +869,8 @@ check-views:
 		run_check $${mode}_$$corner scripts/check_views.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner; \
 	done; \
 	echo "check_views: $(DESIGN)_spare_cells.tsv on $(DESIGN).v and the spare stage's table"; \
-	run_check spare_cells scripts/check_spare_view.py SPARE_TABLE=$(abspath $(BUILD))/reports/spare_cells.tsv; \
+	run_check spare_cells scripts/check_spare_view.py SPARE_TABLE=$(abspath $(BUILD))/reports/spare_cells.tsv \
+		ECO_CHANGES=$(if $(ECO_CHANGES),$(abspath $(ECO_CHANGES))); \
 	echo "check-views: done in $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
@@ -972,7 +973,7 @@ spare-groups:
 	write_view spare_cells $(DESIGN)_spare_cells.tsv scripts/write_spare_view.tcl
 	@python3 scripts/spare_groups.py --table $(VIEW_DIR)/$(DESIGN)_spare_cells.tsv \
 		--lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-		--out $(SPARE_DOC) --run "$(LAYOUT_RUN)"
+		--out $(SPARE_DOC) --run "$(LAYOUT_RUN)" $(if $(ECO_CHANGES),--changes $(ECO_CHANGES))
 
 clean:
 	rm -rf $(BUILD)

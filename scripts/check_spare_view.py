@@ -360,7 +360,15 @@ def main():
                      "spare_tie_nets", "spare_rows"):
             not_run(name, reason)
     else:
-        check_netlist(view, instances, ports, assigned, masters)
+        try:
+            used = read_changes(os.environ.get("ECO_CHANGES"))
+        except (OSError, ValueError) as error:
+            result(False, "spare_changes_read", f"cannot read the change table: {error}")
+            used = None
+        if used is not None:
+            if used:
+                result(True, "spare_changes_read", f"{len(used)} spares used by the change table")
+            check_netlist(view, instances, ports, assigned, masters, used)
 
     # Hold the view to the spare stage's table
     say(f"reading {args.stage_table}")
@@ -379,7 +387,24 @@ def main():
     return 1 if failures else 0
 
 
-def check_netlist(view, instances, ports, assigned, masters):
+def read_changes(path):
+    """Pins of the spares that a metal-only change uses, with their nets."""
+    used = {}
+    if not path:
+        return used
+    with open(path) as stream:
+        rows = [line.rstrip("\n").split("\t") for line in stream if line.strip()]
+    if not rows or rows[0][:6] != ["instance", "master", "function", "pin", "old_net", "new_net"]:
+        raise ValueError(f"{path} is not a change table")
+    for row in rows[1:]:
+        if len(row) < 6:
+            raise ValueError(f"{path}: short line {' '.join(row)}")
+        if row[0].startswith("spare_"):
+            used.setdefault(row[0], {})[(row[0], row[3])] = row[5]
+    return used
+
+
+def check_netlist(view, instances, ports, assigned, masters, used):
     # Every spare of the view is in the netlist, and every spare of the netlist in the view
     absent = sorted(name for name in view if name not in instances)
     findings("spare_in_netlist", [f"{name} is not an instance of the netlist" for name in absent],
@@ -434,6 +459,14 @@ def check_netlist(view, instances, ports, assigned, masters):
                 if connected.get(pin) != want:
                     problems.append(f"{name}/{pin} is on {connected.get(pin) or 'no net'}, not {want or 'no net'}")
             continue
+        if name in used:
+            for pin, direction in sorted(signals.items()):
+                if (name, pin) not in used[name]:
+                    problems.append(f"used spare {name}/{pin} is not in the change table")
+                elif connected.get(pin) != used[name][(name, pin)]:
+                    problems.append(f"used spare {name}/{pin} is on {connected.get(pin) or 'no net'}, the change "
+                                    f"table gives {used[name][(name, pin)]}")
+            continue
         for pin, direction in sorted(signals.items()):
             net = connected.get(pin)
             if direction == "INPUT":
@@ -447,8 +480,9 @@ def check_netlist(view, instances, ports, assigned, masters):
         for level in ("lo", "hi"):
             if (group, level) not in ties:
                 problems.append(f"{group} has no tie{level} cell")
-    findings("spare_ties", problems, f"inputs of {len(matched)} spare cells in {len(groups)} groups on their "
-                                     "group's tie nets, outputs open", len(matched))
+    findings("spare_ties", problems, f"inputs of {len(matched) - len(used)} free spare cells in {len(groups)} groups "
+                                     f"on their group's tie nets, outputs open; {len(used)} used spares as the "
+                                     "change table gives", len(matched))
 
     # Each tie net joins its tie cell and spare inputs of its own group alone
     members = {}
