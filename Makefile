@@ -396,7 +396,8 @@ doc-picture:
 	@mkdir -p $(LOGS)
 	@echo "picture: $(FINAL).def"
 	@$(STREAM_RUN) scripts/layout_picture.py -rd def_file=$(abspath $(FINAL)).def -rd png_file=$(abspath doc/layout.png) -rd width=720 \
-		$(PICTURE_OPTIONS) > $(LOGS)/doc_picture.log 2>&1 || { tail -n 20 $(LOGS)/doc_picture.log; exit 1; }
+		$(PICTURE_OPTIONS) $(if $(ECO_CHANGES),-rd eco_changes=$(abspath $(ECO_CHANGES)) \
+		-rd eco_wires=$(abspath $(BUILD))/reports/$(FINAL_STAGE)_segments.txt) > $(LOGS)/doc_picture.log 2>&1 || { tail -n 20 $(LOGS)/doc_picture.log; exit 1; }
 	@test -s doc/layout.png && echo "picture: wrote doc/layout.png"
 
 # Pin order, supply pins, M7 reservation and scan chains of the final layout,

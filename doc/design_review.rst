@@ -251,6 +251,54 @@ outline, pins and pin order. The plan was read once more before the work
      - The release run may end SIGNOFF OPEN on such a row alone, without the release bars, and the README then says at what release 1.3 is not signed off.
      - release record "Release 1.3 sign-off"
 
+Revision register review
+------------------------
+
+Releases 1.0 to 1.3 hold no register that tells them apart (V-1). Release
+1.4 adds one as a metal-only change on release 1.3's routed layout, which
+keeps that layout's cells, fill, pins and outline. The plan was read once
+more before the work (P4-1 to P4-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - A driver cannot tell the releases apart, although the power-up sequence changed in release 1.1 (C-9). A read of ``0x0048`` returns 0 on releases 1.0 to 1.3, as at every address that is not listed.
+     - medium
+     - Closed in release 1.4: the read-only register ``REVISION`` at ``0x0048`` holds the major release in bits 15 to 8 and the minor in bits 7 to 0, and reads ``0x00000104``. A read of 0 means release 1.3 or earlier.
+     - register unit test and bench run ``regs`` on the patched sources (``make revision-unit``, ``make revision-bench``), ``make revision-cross``; ``make revision-read-netlist`` on the changed netlist at SS and FF
+   * - P4-1
+     - Clock nets are routed on M4 to M7, with their trunks on M5. A clock leaf routed again from scratch to reach a spare flip-flop gains M5 wires, and ``frozen`` fails.
+     - high
+     - A changed net keeps its wiring and gains only branches on M4 and below. The spare flip-flop is chosen by whether such a branch reaches it. ``frozen`` runs alone on the first changed DEF. A clock branch that needed M5 would hold M6 and above and list its M5 shapes.
+     - ``frozen`` layer items and ``nets_rerouted``: the first ``frozen`` run on the changed DEF passed 18 of 18 items, with 0 cells added, removed, resized or moved and 23 nets rerouted. ``clknet_leaf_28__020308_`` kept its 132 wire items and gained 8 on M1 to M4, so M5 was not needed.
+   * - P4-2
+     - The lock held only ``dprx.limits.toml``, so the change's sign-off configuration could never pass ``lock``.
+     - high
+     - The block's limits are copied to ``signoff/dprx_revision.limits.toml``, which is locked before any other file of the change.
+     - ``lock`` in CI
+   * - P4-3
+     - The register unit test expects 0 at ``0x0048`` and fails on the patched RTL, and no step ran the unit tests on the patched copy.
+     - medium
+     - The test patch updates the unit test, and the unit tests run on the patched copy in CI and in ``make signoff``.
+     - ``make revision-unit``, ``make revision-cross``
+   * - P4-4
+     - The hold census and the power split read the base layout and ``build/signoff/dprx/``, so they would report release 1.3's figures for the change.
+     - medium
+     - Every own step reads the changed layout's DEF, SPEF and netlist and ``build/signoff/dprx_revision/``. ``build/signoff/dprx/`` is emptied before the release run.
+     - the release run's own steps
+   * - P4-5
+     - A sign-off configuration has no key for a netlist or for parasitics, so the changed layout's netlist and SPEF cannot be given to it.
+     - medium
+     - ``files.def`` and ``files.gds`` are the changed layout's, and ``files.synth`` is the patched RTL's synthesis. The changed netlist and SPEF go to the own steps only.
+     - sign-off ``validate`` in CI, ``equiv`` and ``rtl``
+
 Mutants that no test catches
 ----------------------------
 

@@ -15,6 +15,35 @@ the layout that it was measured on by the SHA-256 digest of its final DEF.
 After a new layout you must run both targets again before you use these
 tables.
 
+Changes since release 1.3
+-------------------------
+
+Release 1.4 adds the read-only register ``REVISION`` at ``0x0048``, which
+reads ``0x00000104`` (major 1, minor 4). Releases 1.0 to 1.3 read 0 there,
+as at any address not listed. The register is made in metal alone on
+release 1.3's routed layout:
+
+- 11 spare cells of groups g11 and g16 are used, and two OR gates of the
+  read data take one new input each (see "Used spares"). No cell was
+  added, removed, moved or resized, and the fill is unchanged.
+- Wires changed only on M1 to M4 and vias only on V1 to V3. Every layer
+  from V4 up is as in release 1.3.
+- The added register is a spare scan flip-flop on no chain. No scan net is
+  in the change, so the chains are those of release 1.3. The capture logic
+  of read data bits 2 and 8 changed, so generate test patterns again from
+  the new netlist.
+- Pins, pin order, outline, macro placement, power grid and the abstract's
+  pins are unchanged. The timing views change slightly, because the change
+  loads a leaf of the core tree, the address nets that the decode taps and
+  read data bits 2 and 8. Take the netlist, the SPEF, the timing views, the
+  GDS and the spare cell view again.
+
+The added flip-flop is one more sink of the core tree (6,121 with the
+macros). The latest register of that tree is still reached at 314.0 ps at
+SS, and skew and insertion of every tree are those of release 1.3. The
+block drew 156.0 mW on the workload at SS, as in release 1.3 (run 24,
+"Metal-only ECO: REVISION register").
+
 Changes since release 1.2
 -------------------------
 
@@ -600,8 +629,9 @@ analysis below did not feed them.
    :start-after: .. supply start
    :end-before: .. supply end
 
-The static drop comes from the sign-off of run 23, release 1.3 (run
-record "Release 1.3 sign-off"). At the slow corner (0.63 V) the block drew
+The static drop comes from the sign-off of run 24, release 1.4 (run
+record "Metal-only ECO: REVISION register"), the same as that of run 23,
+release 1.3. At the slow corner (0.63 V) the block drew
 156.0 mW, of which 137.3 mW is in the macros (their Liberty power plus the
 3.0 mW stated for each SRAM and 0.8 mW for each register file). Each net
 was fed over its M8 pin straps, with every strap held at the supply along
@@ -721,20 +751,22 @@ is left open, with no net. All inputs are tied low, except ``SETN`` of the
 ``dffasr`` cell, which is tied high, so that this flip-flop is held cleared
 by its ``RESETN`` at 0. Each tie net reaches only the spares of its own
 group, so you can free a spare input by cutting its tie wire without
-affecting another group.
+affecting another group. The 11 spares that release 1.4 uses are the
+exception (see "Used spares").
 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
 
 The spare flip-flops have their clock pins tied low. They are on no clock
 tree and in no scan chain, and the chain lengths under "Scan chains" do not
-count them. A change that uses a spare flip-flop connects its ``CLK`` to
-the nearest leaf buffer net of its clock domain (the nets named
-``clknet_leaf_*`` in the netlist), and its ``D``, ``SI`` and ``SE`` to
-what the change needs. A flip-flop that joins a scan chain must keep the
-chain rules: a chain holds the flip-flops of one clock domain only, and no
-chain may exceed 1,300 flip-flops. Test patterns must then be generated
-again from the changed netlist.
+count them. In release 1.4 one of them, ``spare_g16_sdfh_1``, is clocked
+from the core tree, and it too is on no chain. A change that uses a spare
+flip-flop connects its ``CLK`` to the nearest leaf buffer net of its clock
+domain (the nets named ``clknet_leaf_*`` in the netlist), and its ``D``,
+``SI`` and ``SE`` to what the change needs. A flip-flop that joins a scan
+chain must keep the chain rules: a chain holds the flip-flops of one clock
+domain only, and no chain may exceed 1,300 flip-flops. Test patterns must
+then be generated again from the changed netlist.
 
 Spare cell view
 ~~~~~~~~~~~~~~~
@@ -774,6 +806,84 @@ timing of the block. After such a change the views must be written again
 from the changed layout, and you must run the chip's timing again with the
 new views.
 
+Used spares
+~~~~~~~~~~~
+
+Release 1.4 uses 11 spares for ``REVISION``, six in group g11 and five in
+g16. The Used column of "Spare cell groups" counts them by group, and the
+table after it names each with its function. Their inputs are on the nets
+of the change, or on their group's low tie net where the change leaves an
+input unused, and their outputs drive the new nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - Function
+   * - ``spare_g11_nand3``, ``spare_g11_nor2_1``, ``spare_g11_nand2_1``, ``spare_g11_inv_1``, ``spare_g11_nand2_2``, ``spare_g11_nor2_2``
+     - decode of word ``0x12`` of the register map, on ``revision_select_d``
+   * - ``spare_g16_sdfh_1``
+     - ``select_revision``, clocked from ``clknet_leaf_28__020308_``, with its QN on ``revision_select_n``
+   * - ``spare_g16_inv_1``, ``spare_g16_nand2_1``
+     - read data bit 2 ORed with ``select_revision``, into pin E of ``_051968_``
+   * - ``spare_g16_inv_2``, ``spare_g16_nand2_2``
+     - read data bit 8 ORed with ``select_revision``, into pin D of ``_052090_``
+
+The flip-flop keeps SE and SI on the tie net, so it loads D on every edge
+and is on no chain. Take the spares of a later change from the free ones.
+
+Raising REVISION
+~~~~~~~~~~~~~~~~
+
+A later release made in metal can raise ``REVISION`` on the same select
+flip-flop. Every read data bit that is 1 in the value carries
+``| select_revision`` on one input of the OR gate that collects the bit.
+Against release 1.4, bits change as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bits at 1
+     - Bits that turn on
+     - Bits that turn off
+   * - ``0x0104`` (release 1.4)
+     - 8, 2
+     - none
+     - none
+   * - ``0x0105``
+     - 8, 2, 0
+     - 0
+     - none
+   * - ``0x0106``
+     - 8, 2, 1
+     - 1
+     - none
+   * - ``0x0200``
+     - 9
+     - 9
+     - 8, 2
+
+Each bit that turns on takes the term as bits 2 and 8 did. One INV spare
+inverts the net on the chosen OR input, and one NAND2 spare takes the INV's
+output and ``revision_select_n`` and drives that input. Where the inverted
+net already exists and is routed on M4 and below, the NAND2 alone is
+enough. Take both from the nearest free spares. ``revision_select_n`` is
+routed on M4 and below, so it can take a branch to every new NAND2. The net
+that leaves the OR input is routed again in full, which needs all its wires
+on M4 and below, so choose an input of the OR gate whose net meets this.
+
+Each bit that turns off needs a change too. Move the input of its NAND2
+from ``revision_select_n`` to the group's high tie net, so that the NAND2
+passes the old term. Note that the low tie net would hold the bit at 1.
+Moving the OR input back to its old net removes the term as well, but it
+leaves the outputs of the two spares with a single pin each, which the
+metal-only stage does not accept as it stands.
+
+The spares of every change are marked in "Spare cell groups".
+``scripts/spare_groups.py`` takes each change table with ``--changes``, and
+it fails if the spare cell view does not show the change.
+
 Estimates and what was not run
 ------------------------------
 
@@ -802,3 +912,6 @@ Estimates and what was not run
 - The clock mux interlock and the reset gating of ``m_axis_tvalid`` and
   ``reg_ack`` are accepted by sign-off on their written reason, and are
   covered by the clocking unit test and the switch test.
+- The select flip-flop of ``REVISION`` is on no scan chain, so shift
+  neither loads nor unloads it. Scan tests reach it only through capture
+  cycles, from the address register and through read data bits 2 and 8.

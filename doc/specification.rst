@@ -519,6 +519,149 @@ clears the taps) gives 47 groups: 11 in the west strip, 21 in the channels
 of the macro block, 11 in the east strip and 4 in the south band. Their 893
 cells are 1.7% of the placed cells at that stage, under the ceiling of 2%.
 
+Metal-only changes
+------------------
+
+A logic change after tape-out is made on the routed layout of the release
+that it changes, in the metal and via layers alone. It connects spare cells
+and moves pins of existing cells, and the base layers stay as they are.
+Release 1.4 is the first such change (see "Release 1.4" below).
+
+Patches
+~~~~~~~
+
+You write the RTL change and the matching test changes as patches in a
+folder of their own, ``eco/<name>/`` (``rtl.patch`` and ``tb.patch``). make
+copies the tracked files to ``build/<name>`` and applies the patches to the
+copy, never to the checkout. If a patch does not apply cleanly, make fails
+and removes the copy. The unit tests and the testbench run on the copy
+(``make revision-unit`` and ``make revision-bench`` for ``eco/revision``).
+``make revision-cross`` runs the register tests of each side on the RTL of
+the other as well. The new tests must fail on the old RTL and the old tests
+on the new RTL, each error at the changed address, which shows that the
+tests see the change.
+
+Reference netlist
+~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the base flow's settings (``make
+revision-synth``). That netlist is the reference. The sign-off proves it
+equivalent to the patched RTL, and the changed layout's netlist equivalent
+to it.
+
+Change table
+~~~~~~~~~~~~
+
+You derive the gate-level change from the patch by hand and write it as
+the change table ``eco/<name>/changes.tsv``. It is tab-separated with a header
+line and one line per pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``instance``, ``master``
+     - the cell and its master
+   * - ``function``
+     - what a used spare computes, or ``-`` for an existing cell
+   * - ``pin``
+     - the pin
+   * - ``old_net``, ``new_net``
+     - the pin's net before and after the change, with ``-`` for a spare output that had none
+   * - ``note``
+     - a remark, or ``-``
+
+A used spare lists every signal pin. An input that the change does not use
+stays on the tie net, with that net as old and new net. An existing cell
+lists only the pins that move. Take the nearest free spare of each
+function. No cell may be added, removed, moved, resized or swapped, and the
+fill stays.
+
+Routing
+~~~~~~~
+
+``make revision-eco`` applies the table to the base layout and writes the
+result as the stage ``7_revision`` in ``build/dprx_revision``. First
+``scripts/eco_def.py connect`` checks the SHA-256 digest of the base DEF
+against the one recorded for that release, and moves the pins of the table
+in the DEF. A net
+that loses a pin loses its wires too, which is allowed only when all of
+them are on M4 and below.
+
+``scripts/eco_def.py route`` then routes the changed nets with
+``flow/metal_eco_route.tcl``, in a scratch session read from that DEF.
+There every other net is made special, with its wires as special wires, so
+the router neither moves nor reroutes it. A net that gains a pin keeps
+every wire and takes a branch to the new pin. The router may move a
+regular wire to make way, so these nets are routed one at a time, each
+while all else is held. A result that drops an old wire is refused, and the
+next seed of the router is tried. The new nets and the nets that lost a pin
+are then routed together. Routing uses M2 to M4 alone, so M5 and above and
+their vias stay as they were.
+
+A net that gains a pin but has wires above M4 cannot take a branch this
+way, because the router would route it anew. Choose another net of the
+same function for such a pin. For that reason the ``REVISION`` decode takes
+``in_map`` before its buffer, and the address bits from nets routed on M4
+and below. Clock nets may be routed on M4 to M7, so a spare flip-flop is
+chosen by whether a branch on M4 and below from a leaf of its domain
+reaches it.
+
+The routed nets are joined to the DEF with their old wires first.
+``flow/metal_eco.tcl`` checks the joined layout for routing and antenna
+violations, extracts it, times it at every corner and reports the worst
+paths through the used spares. The sign-off configuration of the change
+(``signoff/dprx_revision.toml``) takes the changed DEF and GDS and the
+patched RTL's synthesis. Its ``frozen`` check compares the result with the
+base layout. Cells, fill, pins, pin order, outline, every layer from V4 up
+and the netlist, except the instances that the table lists, must be
+unchanged. ``make signoff`` runs these steps in turn, then the change's
+sign-off and the own checks on the changed layout.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 adds the read-only ``REVISION`` register at ``0x0048`` on
+release 1.3's routed layout. The RTL patch adds a select flip-flop,
+``select_revision``, set for word ``0x12`` of the map, and one term of the
+read data, ``0x00000104`` while the flip-flop is set. Only read data bits 8
+and 2 take the term. The change uses 11 spares of groups g11 and g16 and
+moves one input of two existing OR gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Group
+     - Function
+   * - NAND3, two NOR2, two NAND2, INV
+     - g11
+     - decode of word ``0x12`` from ``in_map`` and address bits 7 to 2
+   * - SDFH
+     - g16
+     - ``select_revision``, with its QN on ``revision_select_n``
+   * - two INV, two NAND2
+     - g16
+     - read data bits 2 and 8, each ORed with ``select_revision``
+   * - ``_051968_`` (OR5, pin E), ``_052090_`` (OR4, pin D)
+     - not spares
+     - the OR gates that collect read data bits 2 and 8, which take the new terms
+
+The flip-flop is clocked from ``clknet_leaf_28__020308_``, a leaf of the
+core tree that also clocks select flip-flops of the register block. Its SE
+and SI stay on the tie net, so it loads D on every edge and is on no scan
+chain. In capture its QN reaches only read data bits 2 and 8, through the
+two NAND2 spares. On each of these bits, one input of the OR gate now
+comes from a NAND2, which takes the inverted old term from the INV and
+``revision_select_n``, and so gives the old term ORed with
+``select_revision``.
+
+The change is run 24. Its stage left no routing and no antenna violation,
+and the worst paths through the used spares keep +295.7 ps of setup slack
+and +165.4 ps of hold slack at SS, and +77.7 ps of hold slack at FF
+(run record "Metal-only ECO: REVISION register").
+
 Power grid
 ----------
 

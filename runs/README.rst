@@ -333,6 +333,16 @@ area including the macros, in um2.
      - 0
      - 35,152
      - Release 1.3 sign-off
+   * - 24, metal-only ECO of run 23 for release 1.4, ``signoff run --record``
+     - SIGNOFF PASS
+     - +46.8
+     - 0
+     - +46.8
+     - +5.0
+     - 1 edge
+     - 0
+     - 35,152
+     - Metal-only ECO: REVISION register
 
 From run 6 on, timing is taken with the clock trees propagated, over the
 modes ``r1``, ``r2`` and ``shift`` at the slow and the fast corner. WNS and
@@ -352,6 +362,12 @@ gated branches of their trees, which run 15 corrects ("Final layout"). In runs 2
 constraint question and not a long path. The RTL changed between runs 2 to 4 and run 5, so their figures differ by a few
 hundred cells. The grid is described in "Power grid through the M7
 reservation".
+
+Run 24 is release 1.4, the layout of run 23 with the ``REVISION``
+register added in metal and vias alone by the stage ``7_revision`` in the
+project's checkout at commit ``71a263f`` ("Metal-only ECO: REVISION
+register"). No cell of run 23 moved, so its global route's overflow and
+its area stand; its timing is the sign-off's.
 
 Run 23 is release 1.3, the flow of release 1.2 with the spare stage
 added, built in the project's checkout at commit ``2eaba9f`` and recorded

@@ -15,6 +15,7 @@ def main():
     parser.add_argument('--routes', required=True, help='route table of the ECO stage')
     parser.add_argument('--base', required=True, help='base DEF')
     parser.add_argument('--def', dest='def_file', required=True, help='changed DEF')
+    parser.add_argument('--segments', help='file for the added segments, for pictures')
     arguments = parser.parse_args()
     try:
         changes = read_changes(arguments.changes)
@@ -52,6 +53,7 @@ def main():
 
     # Nets whose wiring changed, by kind, with the layers of the old and added wires
     print('\nnet\tkind\told_layers\tadded_layers\tadded_items\twire_um')
+    segments = []
     for route in routes:
         name = route['net']
         old = wire_items(split_net(base.nets[name])[2]) if name in base.nets else []
@@ -61,6 +63,10 @@ def main():
                         {f'M{level}' for item in added for pair in re.findall(r'VIA(\d)(\d)', item) for level in pair})
         length = 0
         for item in added:
+            segment_of = re.match(r'(\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)$', item)
+            if segment_of and arguments.segments:
+                layer, x1, y1, x2, y2 = segment_of.groups()
+                segments.append(f'{name} {layer} {x1} {y1} {x1 if x2 == "*" else x2} {y1 if y2 == "*" else y2}')
             match = re.match(r'\w+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)$', item)
             if match:
                 x1, y1, x2, y2 = match.groups()
@@ -68,6 +74,10 @@ def main():
                 y2 = y1 if y2 == '*' else y2
                 length += abs(int(x2) - int(x1)) + abs(int(y2) - int(y1))
         print(f'{name}\t{route["kind"]}\t{route["old_layers"]}\t{" ".join(layers)}\t{len(added)}\t{length / units:.1f}')
+    if arguments.segments:
+        with open(arguments.segments, 'w') as stream:
+            stream.write('\n'.join(segments) + '\n')
+        print(f'\neco_report: wrote {len(segments)} added segments to {arguments.segments}')
     return 0
 
 

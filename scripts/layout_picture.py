@@ -31,6 +31,10 @@ UNITS = [
 ]
 OTHER = ("other", "top level and buffers", 0x8C8C8C)
 SPARE_COLOUR = 0x00E0E0
+USED_COLOUR = 0x8B4513
+WIRE_COLOUR = 0xFF00FF
+# Draw the wires of a metal-only change this wide, so that they can be seen
+WIRE_WIDTH = 0.8
 # Draw a spare group as a box this much larger than its cells, so that a
 # group two rows tall can be seen
 SPARE_GROW = 1.5
@@ -201,6 +205,43 @@ for box in spare_groups.values():
     top.shapes(layer_for("spare")).insert(box.enlarged(spare_grow, spare_grow))
 print(f"layout_picture: {len(spare_groups)} spare groups")
 
+# Mark the spares and wires of a metal-only change, from its table and
+# the added segments that scripts/eco_report.py lists
+eco_legend = []
+if globals().get("eco_changes"):
+    used = set()
+    with open(eco_changes) as stream:
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) >= 6 and fields[0].startswith("spare_") and fields[4] != fields[5]:
+                used.add(fields[0])
+    placed = {name: (master, x, y, orientation) for name, master, x, y, orientation in components}
+    for name in sorted(used):
+        if name not in placed:
+            fail(f"used spare {name} is not in {def_file}")
+        master, x, y, orientation = placed[name]
+        cell_width, cell_height = sizes[master]
+        box = pya.Box(x, y, x + round(cell_width * dbu), y + round(cell_height * dbu))
+        top.shapes(layer_for("used")).insert(box.enlarged(round(2.5 * dbu), round(2.5 * dbu)))
+    eco_legend.append(("used", "spares used by the change", USED_COLOUR))
+    print(f"layout_picture: {len(used)} used spares")
+if globals().get("eco_wires"):
+    half = round(WIRE_WIDTH * dbu / 2)
+    count = 0
+    with open(eco_wires) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) != 6:
+                continue
+            x1, y1, x2, y2 = (int(word) for word in words[2:])
+            box = pya.Box(min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
+            top.shapes(layer_for("wire")).insert(box)
+            count += 1
+    if count == 0:
+        fail(f"no segment in {eco_wires}")
+    eco_legend.append(("wire", "wires added by the change", WIRE_COLOUR))
+    print(f"layout_picture: {count} segments of the change")
+
 # Draw the pins as ticks on their nearest edge
 pin_length = round(PIN_LENGTH * dbu)
 pin_half = round(PIN_WIDTH * dbu / 2)
@@ -227,8 +268,8 @@ top.shapes(outline).insert(pya.Box(die[0], die[3], die[2], die[3] + frame))
 
 # Draw the legend to the right of the die
 legend = [(prefix, label, colour) for prefix, label, colour in UNITS] + [OTHER]
-legend += [("macro", "SRAM and register files", MACRO_COLOUR), ("spare", "spare cell groups", SPARE_COLOUR),
-           ("pin", "signal pins", PIN_COLOUR)]
+legend += [("macro", "SRAM and register files", MACRO_COLOUR), ("spare", "spare cell groups", SPARE_COLOUR)]
+legend += eco_legend + [("pin", "signal pins", PIN_COLOUR)]
 text_layer = layer_for("text")
 step = round(9.0 * dbu)
 swatch = round(6.0 * dbu)

@@ -70,6 +70,9 @@ $(REVISION_FINAL).odb: $(REVISION_FINAL).stamp
 		cp $(REVISION_BASE)/reports/$$report $(REVISION_BUILD)/reports/$$report || exit 1; \
 	done
 	@cp $(REVISION_BASE)/2_1_floorplan.def $(REVISION_BUILD)/2_1_floorplan.def
+	@python3 scripts/eco_report.py --changes $(REVISION_CHANGES) --routes $(REVISION_BUILD)/reports/$(REVISION_STAGE)_routes.tsv \
+		--base $(REVISION_BASE)/6_final.def --def $(REVISION_FINAL).def \
+		--segments $(REVISION_BUILD)/reports/$(REVISION_STAGE)_segments.txt > $(REVISION_BUILD)/reports/$(REVISION_STAGE)_changes.txt
 	@echo "$(REVISION_STAGE): copied the base layout's chain, spare and M7 reports and its floorplan DEF"
 
 $(REVISION_FINAL).def $(REVISION_FINAL).v $(REVISION_FINAL).spef: $(REVISION_FINAL).odb

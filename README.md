@@ -11,10 +11,63 @@ as a hard macro, two copies per chip.
 
 ![Final layout: macros in grey, standard cells coloured by unit, pins in black](doc/layout.png)
 
-The picture shows the final layout of run 23, release 1.3 (`make doc-picture`): the
-link logic in the west strip, the 16 SRAMs in three rows of facing column
-pairs, the register files and output stage in the east strip, the south
-band with the register block and the pins, and the 47 spare cell groups.
+The picture shows the final layout of run 24, release 1.4 (`make
+revision-own-doc-picture`): the link logic in the west strip, the 16 SRAMs
+in three rows of facing column pairs, the register files and output stage
+in the east strip, the south band with the register block and the pins,
+the 47 spare cell groups, the 11 spares that release 1.4 uses and the wires
+that its metal-only change added.
+
+## Release 1.4
+
+Release 1.4 adds the read-only register `REVISION` at `0x0048`, which
+reads `0x00000104` (bits 15 to 8 the major, 7 to 0 the minor release), so
+that a driver can tell the releases apart; releases 1.0 to 1.3 read 0
+there. It is made in metal and vias alone on release 1.3's routed layout,
+with the spare cells that release 1.3 placed.
+
+- Main's `rtl/` is release 1.3's RTL. Release 1.4 is `rtl/` with
+  `eco/revision/rtl.patch` applied, and its tests are `tb/` and
+  `tests/unit/` with `eco/revision/tb.patch` applied. make applies both to a
+  copy in `build/revision` and never to the checkout (`make
+  revision-sources`, `revision-unit`, `revision-bench`, `revision-cross`).
+- The gate-level change is `eco/revision/changes.tsv`: six spares of group
+  g11 decode word `0x12`, the scan flip-flop `spare_g16_sdfh_1` holds
+  `select_revision`, and two INV and two NAND2 spares of g16 add it to read
+  data bits 2 and 8 on one input each of the two OR gates that collect
+  them. No cell was added, removed, moved, resized or swapped.
+- The stage `7_revision` (`make revision-eco`) checks release 1.3's final
+  DEF by its SHA-256, moves the pins of the table, and routes the 23
+  changed nets on M2 to M4 in a session where every other net is held as
+  special wires. Nets that gain a pin keep every wire and take a branch.
+  Every wire and via from V4 up is as in release 1.3, and the LEF's pins
+  are byte-equal to release 1.3's. The specification ("Metal-only
+  changes") describes the method.
+- Its sign-off configuration is `signoff/dprx_revision.toml`, with the
+  block's limits under its own name, a `[frozen]` table against release
+  1.3's final DEF (base layers, pins, pin order, outline, netlist and the
+  layers from V4 up, the 13 changed instances excepted) and the patched
+  RTL's synthesis as `files.synth`. Own steps check the spares against the
+  change table (`check-spares-eco`) and read `REVISION` on the final
+  netlist with layout delays at SS and FF (`revision-read-netlist`).
+
+The figures were recorded by `signoff run signoff/dprx_revision.toml
+--record` on run 24 (SIGNOFF PASS, 30 passed, `frozen` 18 of 18, `faults`
+12 of 12), and the own steps passed on the same layout.
+
+The run records are "Metal-only ECO: REVISION register"
+(`runs/revision_eco.rst`: the change table, the spares and nets, the paths
+through the spares, what failed on the way) and "Release 1.4 sign-off"
+(`runs/release_1_4.rst`). Release 1.3's configuration is not run again by
+`make signoff`, since the base layout is byte-equal to the one that its
+release run signed off.
+
+Open in release 1.4: the added flip-flop is on no scan chain, so scan tests
+reach it only through capture, and no test patterns were generated for the
+changed capture logic. Four of the free spare kinds now reach 53 to 59 um
+instead of about 37 um round groups g11 and g16, whose inverters, NAND2,
+NOR2 and NAND3 are used. A net that gains a pin must have no wire above
+M4, or the router routes it anew; the decode was chosen with that in view.
 
 ## Release 1.3
 
@@ -207,44 +260,44 @@ insertion delays, the power-up sequence and what the chip must meet.
 
 ## Targets and results
 
-Release 1.3's figures come from its record run, `signoff run --record` on
-the layout of commit `2eaba9f` (run 23 in `runs/README.rst`), and from its
-release run ("Release 1.3 sign-off"), which rebuilt the same layout on a
-clean clone and confirmed them; release 1.2's are from its release run on
-commit `56023b9` (run 22). Timing, layout, deck, power and function figures
-are from `signoff run`; clock tree, SLVT, scan, spare and M7 figures from
-the own checks of `make signoff`; the hold buffers from the census and the
-power split from `make power-split` on the sign-off's power table;
-throughput from the testbench's workload run. Figures that depend on the
-SRAM and register-file views are estimates, because those views are
+Release 1.4's figures come from its record run, `signoff run --record` of
+`signoff/dprx_revision.toml` on run 24 (the changed layout of
+`build/dprx_revision`), from the own steps on that layout, and from its
+release run ("Release 1.4 sign-off"), which rebuilt the same layout on a
+clean clone and confirmed them. Release 1.3's are from its release run on
+commit `0dfc1d8` (run 23). Timing, layout, deck, power and function
+figures are from `signoff run`; clock tree, SLVT, scan, spare and M7
+figures from the own checks of `make signoff`; the hold buffers from the
+census and the power split from `make power-split` on the sign-off's power
+table; throughput from the testbench's workload run. Figures that depend on
+the SRAM and register-file views are estimates, because those views are
 typical only (10% derate at every corner).
 
-| Target | Required | Release 1.3 | Release 1.2 |
+| Target | Required | Release 1.4 | Release 1.3 |
 |---|---|---|---|
-| spare reach (job target) | a whole group within 40 um of every standard cell, spares at most 2% of placed cells | 38.6 um largest, 35.2 um at the 99th percentile; 893 spares in 47 groups, 1.52% | no spares |
-| spare integrity (job target) | every spare at its site and master, inputs tied in its group, outputs open, on no chain, clock tied | 893 of 893, 15 rules pass on the final DEF and netlist | no spares |
-| hold buffers (kept from release 1.2) | at most 2,835 | 2,616: 1,747 on scan inputs, 3 on scan outputs, 866 functional; 1,315 needed by a mode, 1,301 by the 9.0 ps margin alone | 2,314 |
-| standard-cell power, workload at SS (kept from release 1.2) | at most 19.0 mW | 18.76 mW: clock 4.59, sequential 8.55, combinational 5.62 (hold buffers 0.22 and spares 0.02 of it) | 18.55 mW: 4.61, 8.51, 5.43 (0.19) |
-| `sys_hi` 1.125 GHz, R1, setup at SS | slack at least 0 | +46.8 ps | +37.5 ps |
-| R2 (`sys_lo`, `lclk_ro`) on the same trees | slack at least 0 | +430.8 ps | +269.8 ps |
-| scan shift, `scan_clk` 100 MHz | slack at least 0 | +4,543.0 ps; all 16 chains shift with layout delays at SS and FF | +4,578.7 ps; the same |
-| hold at SS, TT and FF, every mode | slack at least 0 | +5.0 ps (FF), +16.0 ps (TT), +23.0 ps (SS) | +4.7, +13.0, +19.5 ps |
-| clock skew per domain, R1 and R2, macros counted | at most 80 ps | core 48.6, link 40.6, MAC 34.4 ps at SS (46.4, 35.4, 25.2 at FF) | 45.7, 40.2, 33.6 ps at SS (38.1, 28.3, 22.3 at FF) |
-| insertion from pin through mux, R1 and R2, macros counted | at most 350 ps | core 324.3, link 336.9, MAC 215.0 ps at SS (222.1, 228.9, 141.2 at FF) | 313.5, 330.7, 212.3 ps at SS (209.2, 216.7, 138.7 at FF) |
-| SLVT share | at most 32% | 3.3% (1,938 of 58,763 cells, 329 of them spares) | 3.0% (1,686 of 56,850) |
-| outline, pins and pin order (`frozen` against release 1.2) | unchanged | 217.512 x 282.420 um, 871 pins, same shapes and order | the same against release 1.1 |
-| starting utilization | 53% | 53.1% (57.7% routed, before fill) | 53.1% (57.3%) |
+| `REVISION` register (job target) | reads `0x00000104`, writes ignored, made in metal alone | reads `0x00000104` on the patched RTL (bench and unit test), on `7_revision.v` with layout delays at SS and FF, and in the proofs (`equiv`, `rtl`); a write leaves it and `RTP_SSRC` unchanged | reads 0 (unlisted address) |
+| metal only (`frozen` against release 1.3) | cells added, removed, resized, moved 0; no change from V4 up; pins, pin order, outline kept | 0, 0, 0, 0; 23 nets rerouted, all on M1 to M4; 18 of 18 items pass; LEF pins byte-equal | not applicable |
+| spares (job target) | free spares as placed and tied, used ones as the change table | 882 free and 11 used as `eco/revision/changes.tsv`, 20 rules pass; free reach 35 to 37 um for most kinds, 53 to 59 um for inv, nand2, nor2, nand3 | 893 free, reach 38.6 um |
+| hold buffers (kept from release 1.2) | at most 2,835 | 2,616 | 2,616 |
+| standard-cell power, workload at SS (kept from release 1.2) | at most 19.0 mW | 18.76 mW: clock 4.59, registers 8.55, combinational 5.37 (hold buffers 0.22 and spares 0.02 of it) | 18.76 mW |
+| `sys_hi` 1.125 GHz, R1, setup at SS | slack at least 0 | +46.8 ps | +46.8 ps |
+| R2 (`sys_lo`, `lclk_ro`) on the same trees | slack at least 0 | +430.6 ps | +430.8 ps |
+| scan shift, `scan_clk` 100 MHz | slack at least 0 | +4,543.0 ps; all 16 chains shift with layout delays at SS and FF | +4,543.0 ps; the same |
+| hold at SS, TT and FF, every mode | slack at least 0 | +5.0 ps (FF), +16.0 ps (TT), +23.1 ps (SS) | +5.0, +16.0, +23.0 ps |
+| clock skew per domain, R1 and R2, macros counted | at most 80 ps | core 48.6, link 40.6, MAC 34.4 ps at SS | the same |
+| insertion from pin through mux, R1 and R2, macros counted | at most 350 ps | core 324.3, link 336.9, MAC 215.0 ps at SS | the same |
+| SLVT share | at most 32% | 3.3% (1,938 of 58,763 cells) | 3.3% |
+| starting utilization | 53% | 53.1% (57.7% routed, before fill) | the same |
 | M7 reservation | one track in three free | 1,133 of 3,399 tracks, no block shape on them, open in the LEF | the same |
-| scan chains | 16, at most 1,300 flops, one domain each | 9 link, 6 core, 1 MAC; longest 1,205; all 16 shift | the same |
-| cells | about 50,000 | 46,684 synthesized (sign-off's count, macros aside), 58,763 placed | 46,684, 56,850 |
-| power-up from the functional resets alone | every output known from the release, packets as the model's, no mux pulse under half the faster period | 27 of 27 RTL runs, 10 of 10 netlist runs at SS and 10 of 10 at FF; shortest pulses 0.452/0.437 ns core, 0.809/0.791 ns link at SS | 27 of 27 RTL runs, 10 of 10 netlist runs at SS and 10 of 10 at FF |
+| scan chains | 16, at most 1,300 flops, one domain each | 9 link, 6 core, 1 MAC; longest 1,205; all 16 shift; the added flop on no chain | the same, no added flop |
+| cells | about 50,000 | 47,744 in the patched RTL's synthesis, the reference of the proofs (46,684 in release 1.3's), 58,763 placed as in release 1.3 | 46,684, 58,763 |
+| power-up from the functional resets alone | every output known from the release, packets as the model's, no mux pulse under half the faster period | 27 of 27 RTL runs on the patched RTL, 10 of 10 netlist runs at SS and 10 of 10 at FF on `7_revision.v` | 27 of 27 RTL runs, 10 of 10 netlist runs at SS and 10 of 10 at FF |
 | video delivered, workload | at least 100% | 100% | 100% |
 | egress beats per cycle, workload | at least 1.0 | 1.0 | 1.0 |
-| video rate at egress, workload | reported | 75.3 Gb/s | 75.3 Gb/s |
 | DRC, LVS, routing | no violation | 0 router violations; drc and lvs pass (macros as black boxes) | the same |
-| coverage (lines, branches) | at least 90% | 98.9%, 98.3% | 98.9%, 98.3% |
+| coverage (lines, branches) | at least 90% | 98.9%, 98.3% (patched RTL and bench) | 98.9%, 98.3% |
 | mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| static IR drop | under 3% per rail | 2.21% (14.0 mV) at 156.0 mW, fed over the 27 M8 pin straps; an estimate, since the macros' power comes from their Liberty and `power.macro_mw` | 2.22% at 155.8 mW |
+| static IR drop | under 3% per rail | 2.21% (14.0 mV) at 156.0 mW, fed over the 27 M8 pin straps (an estimate) | 2.21% at 156.0 mW |
 
 ## Status
 
@@ -297,12 +350,24 @@ Closed in release 1.3:
 - Release 1.2 rebuilds from its commit to its recorded final DEF
   (`make release-1.2`).
 
+Closed in release 1.4:
+
+- The missing revision field (design review V-1): `REVISION` at `0x0048`
+  reads `0x00000104`, made in metal alone on release 1.3's routed layout
+  with 11 spares (see "Release 1.4"); the plan review P4-1 to P4-5 in the
+  design review.
+- A metal-only change routed with the spares: every spare pin that the
+  change used was reached on M1 to M4, and no wire or via from V4 up
+  changed.
+
 Open:
 
 - The power-up test on the final netlist runs from three random starting
   states besides the seven orders from unknown values, at each corner.
-- No metal-only change has been made with the spares, so whether the
-  router reaches every spare pin in metal alone is not known.
+- The flip-flop of `REVISION` is on no scan chain, and no test patterns
+  were generated for the changed capture logic of read data bits 2 and 8.
+- Round groups g11 and g16 the free inverters, NAND2, NOR2 and NAND3 now
+  reach 53 to 59 um instead of about 37 um.
 - 19 of the 32 macro clock pins see their clock after the earliest
   register of their tree that launches into them (by up to 92.5 ps on the
   estimated wires after the trees; 13 and 49.3 ps in release 1.2); 1,301
@@ -334,7 +399,9 @@ Open:
 RTL freeze: the RTL was frozen at commit `27e7854` for release 1.0. Release
 1.1 changed it once, in commit `3c419c1`, for design review C-9, with the
 failing power-up test named in its commit message. Releases 1.2 and 1.3
-keep release 1.1's RTL. A later RTL change
+keep release 1.1's RTL. Release 1.4 is that RTL with the patch
+`eco/revision/rtl.patch`, for design review V-1; `rtl/` itself is
+unchanged. A later RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit message.
 
@@ -348,9 +415,10 @@ tools listed with their versions in `tools/README.rst`, which also gives
 the tool behind each make target, and OpenROAD, KLayout, Verilator, make,
 Tcl and Python 3 with pytest. The ASAP7 platform of OpenROAD-flow-scripts
 must be installed at `$FLOW_HOME/platforms/asap7`. Sign-off is the
-installed `signoff` command (version 1.6d); its configuration is
-`signoff/dprx.toml`, which includes the locked limits
-`signoff/dprx.limits.toml`. The lock check compares that file with the
+installed `signoff` command (version 1.6d). Release 1.4's configuration
+is `signoff/dprx_revision.toml`, which includes the locked limits
+`signoff/dprx_revision.limits.toml`; release 1.3's, `signoff/dprx.toml`,
+includes `signoff/dprx.limits.toml` and stays runnable. The lock check compares that file with the
 locked copy of the limits that the command finds beside the checkout, so a
 sign-off run is made in a checkout placed there.
 
@@ -358,7 +426,7 @@ sign-off run is made in a checkout placed there.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the report scripts' tests, unit tests, the power-up test on the RTL, sign-off of the lock, design, bench, coverage and mutants, release 1.1 rebuilt for its pins, the flow through the spare stage with the floorplan and scan check, equivalence of that netlist with the RTL, and the early sign-off run on the spare stage's DEF |
+| `make ci` | the test command: model tests, the report scripts' tests, unit tests, the power-up test on the RTL, sign-off of the lock, design, bench, coverage and mutants, release 1.1 rebuilt for its pins, the flow through the spare stage with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off run on the spare stage's DEF, and for release 1.4 the patches, the unit and register tests on the patched copy, and the change's configuration validated and run for lock, design and bench |
 | `make cases` | regenerates the test vectors in `tests/cases/` from the reference model |
 | `make unit`, `make bench`, `make switch-test` | the unit tests, the twelve testbench runs and the rate switch test in the simulator |
 | `make powerup-test`, `make powerup-test-netlist`, `make powerup-test-netlist-ff` | the power-up test on the RTL (27 runs) and on the final netlist with layout delays at SS and at FF (10 runs each) |
@@ -366,7 +434,10 @@ sign-off run is made in a checkout placed there.
 | `make release-1.0`, `make release-1.1`, `make release-1.2` | release 1.0, 1.1 or 1.2 rebuilt from its commit in `build/release-1.0`, `build/release-1.1` or `build/release-1.2`, its final DEF compared with its record |
 | `make gds` | the whole flow from synthesis to GDS, with release 1.1's pins: spare cells after scan stitching, scan order after the clock trees, the routed hold repair, the hold buffer removal and the threshold recovery |
 | `make views` | the hand-off views, read back by `make check-views` |
-| `make signoff` | releases 1.1 and 1.2 rebuilt, the flow, the views, the sign-off run at the release bars, the own checks and the job targets; `RECORD=1` records `runs/signoff.csv` instead |
+| `make signoff` | release 1.1 rebuilt, the base layout held to release 1.3's DEF, the patched sources and their tests, the metal-only change, its views, its sign-off run at the release bars, the own checks and the job targets; `RECORD=1` records `runs/signoff.csv` instead |
+| `make revision-sources`, `make revision-unit`, `make revision-bench`, `make revision-cross` | the patched copy of the sources in `build/revision`, its unit tests and bench, and the register tests across the patched and unpatched sources |
+| `make revision-synth`, `make revision-eco`, `make revision-gds`, `make revision-views` | the patched RTL's synthesis, the metal-only change on the base layout (`build/dprx_revision/7_revision`), its GDS and its views |
+| `make revision-own-STEP` | an own step (`check-spares-eco`, `revision-read-netlist`, `check-layout` and the others) on the changed layout |
 | `make pin-table`, `make clock-insertion`, `make hold-census` | the pin order and insertion tables of the integration notes, and the hold buffer census |
 | `make power-split`, `make target-hold-buffers`, `make target-cell-power` | the sign-off's power of the final layout by class, and the targets kept from release 1.2 |
 | `make check-spares`, `make target-spare-reach`, `make spare-groups` | the spares of the final layout against the spare table, their reach and share, and the group table of the integration notes |
@@ -388,5 +459,6 @@ sign-off run is made in a checkout placed there.
 | `doc/integration.rst` | integration notes for the chip: views, pin order, clocks, power-up, test, port timing, physical data, spare cells |
 | `doc/spare_groups.rst` | the spare cell groups of the final layout, generated by `make spare-groups` |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
+| `eco/revision/` | release 1.4's RTL and test patches, its change table and its make targets |
 | `tb/README.rst` | the testbench runs and figures |
 | `runs/README.rst` | the table of runs and the records of the runs that decided something |
