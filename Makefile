@@ -343,6 +343,15 @@ check-spares-eco:
 		--lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		--sample-step $(SPARE_SAMPLE_STEP) --sample-rows $(SPARE_SAMPLE_ROWS) | tee $(LOGS)/check_spares_eco.log
 
+# The sign-off's frozen figures of a metal-only change: no cell added,
+# removed, resized or moved, and no more nets rerouted than the change routes
+.PHONY: target-frozen
+target-frozen:
+	@for input in $(SIGNOFF_REPORT) $(BUILD)/reports/$(FINAL_STAGE)_routes.tsv; do \
+		test -s $$input || { echo "target-frozen: cannot run without $$input"; exit 1; }; \
+	done
+	@python3 scripts/frozen_figures.py --report $(SIGNOFF_REPORT) --routes $(BUILD)/reports/$(FINAL_STAGE)_routes.tsv
+
 # Job target of release 1.3: the reach and share of the spares, with the
 # bounds of the flow settings
 MAX_SPARE_DISTANCE := $(shell sed -n 's/^set spare_reach \([0-9.]*\)$$/\1/p' flow/settings.tcl)
@@ -360,7 +369,7 @@ target-spare-reach:
 script-tests:
 	@failed=0; \
 	for runner in tests/cases/power_split/run.sh tests/cases/job_targets/run.sh tests/cases/spare_cells/run.sh \
-		tests/cases/spare_eco/run.sh; do \
+		tests/cases/spare_eco/run.sh tests/cases/frozen_figures/run.sh; do \
 		echo "script-tests: $$runner"; bash $$runner || failed=1; \
 	done; \
 	[ $$failed -eq 0 ] && echo "script-tests: all passed"
@@ -912,7 +921,7 @@ check-layout: abstract
 # options to the run.
 SIGNOFF_OWN_STEPS := scan-shift scan-shift-netlist check-layout check-scan reset-check reset-check-netlist switch-test \
 	switch-test-netlist powerup-test powerup-test-netlist powerup-test-netlist-ff target-hold-buffers target-cell-power \
-	check-spares-eco revision-read-netlist
+	check-spares-eco target-frozen revision-read-netlist
 # The own steps run after the sign-off run, so the power-up runs may use
 # eight cores.
 SIGNOFF_STEP_FLAGS := POWERUP_JOBS=8

@@ -76,6 +76,11 @@ release-1.2`` and ``signoff run signoff/dprx.toml`` still run it).
      - every free spare as release 1.3 placed and tied it, every used spare
        and moved pin as ``eco/revision/changes.tsv`` gives, no other spare
        used; the reach of the free spares is reported by function
+   * - frozen figures
+     - ``target-frozen``
+     - the sign-off's ``frozen`` figures: 0 cells added, removed, resized
+       and moved, and as many nets rerouted as the change routes, listed by
+       kind
    * - register read
      - ``revision-read-netlist``
      - on ``7_revision.v`` with the layout's delays at SS and FF,
