@@ -189,10 +189,13 @@ rather than by name, so the faults also hold for a rebuilt layout.
      - ``spare_flops``
 
 The faults on the changed layout damage the files in
-``build/dprx_revision`` and run the own step there through ``make
-revision-own-STEP``. The view writer compares the content of its inputs,
-so ``check-layout`` takes the copy's abstract as it stands, and each fault
-names the large files it needs.
+``build/dprx_revision`` and run the own step there, through ``make
+revision-own-STEP`` or with its variables on the command line. A check
+whose target depends on the damaged DEF calls make with ``-o`` on it, so
+that make takes the copy's files as they are and never starts the ECO stage
+again, whatever their file dates. The view writer compares the content of
+its inputs, so ``check-layout`` takes the copy's abstract as it stands, and
+each fault names the large files it needs.
 
 Scan shift
 ----------

@@ -160,14 +160,14 @@ needs = ["build/dprx_revision/7_revision.v"]
 [[fault]]
 name = "floorplan_macro_moved"
 build = "python3 tests/faults/edit_def.py moved_macro build/dprx_revision/2_1_floorplan.def"
-command = "make check-floorplan CHECK_DEF=build/dprx_revision/2_1_floorplan.def THREADS=1"
+command = "make -o build/dprx_revision/2_1_floorplan.def check-floorplan CHECK_DEF=build/dprx_revision/2_1_floorplan.def THREADS=1"
 says = "FAIL keep_outs"
 needs = ["build/dprx_revision/2_1_floorplan.def"]
 
 [[fault]]
 name = "floorplan_pin_side"
 build = "python3 tests/faults/edit_def.py pin_side build/dprx_revision/2_1_floorplan.def"
-command = "make check-floorplan CHECK_DEF=build/dprx_revision/2_1_floorplan.def THREADS=1"
+command = "make -o build/dprx_revision/2_1_floorplan.def check-floorplan CHECK_DEF=build/dprx_revision/2_1_floorplan.def THREADS=1"
 says = "FAIL pin_sides"
 needs = ["build/dprx_revision/2_1_floorplan.def"]
 
@@ -188,7 +188,7 @@ needs = ["build/dprx_revision/2_1_floorplan.def", "build/dprx_revision/7_revisio
 [[fault]]
 name = "routing_layer_m8"
 build = "python3 tests/faults/edit_def.py wire_on_m8 build/dprx_revision/7_revision.def"
-command = "make check-floorplan CHECK_DEF=build/dprx_revision/7_revision.def THREADS=1"
+command = "make -o build/dprx_revision/7_revision.def check-floorplan CHECK_DEF=build/dprx_revision/7_revision.def THREADS=1"
 says = "FAIL routing_layers"
 needs = ["build/dprx_revision/7_revision.def"]
 
@@ -222,6 +222,6 @@ needs = ["build/dprx_revision/7_revision.def", "build/dprx_revision/7_revision.v
 [[fault]]
 name = "spare_scan_enable"
 build = "python3 tests/faults/edit_def.py spare_scan_enable build/dprx_revision/7_revision.def"
-command = "make revision-own-check-scan THREADS=1"
+command = "make -o build/dprx_revision/7_revision.def check-scan BUILD=build/dprx_revision FINAL_STAGE=7_revision ECO_CHANGES=eco/revision/changes.tsv THREADS=1"
 says = "FAIL spare_flops"
 needs = ["build/dprx_revision/7_revision.def", "build/dprx_revision/reports/scan_chains.txt", "build/dprx_revision/reports/spare_cells.tsv"]
