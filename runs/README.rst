@@ -343,6 +343,16 @@ area including the macros, in um2.
      - 0
      - 35,152
      - Metal-only ECO: REVISION register
+   * - 24, ``make signoff`` at the release bars, release 1.4
+     - SIGNOFF PASS
+     - +46.8
+     - 0
+     - +46.8
+     - +5.0
+     - 1 edge
+     - 0
+     - 35,152
+     - Release 1.4 sign-off
 
 From run 6 on, timing is taken with the clock trees propagated, over the
 modes ``r1``, ``r2`` and ``shift`` at the slow and the fast corner. WNS and
@@ -366,8 +376,10 @@ reservation".
 Run 24 is release 1.4, the layout of run 23 with the ``REVISION``
 register added in metal and vias alone by the stage ``7_revision`` in the
 project's checkout at commit ``71a263f`` ("Metal-only ECO: REVISION
-register"). No cell of run 23 moved, so its global route's overflow and
-its area stand; its timing is the sign-off's.
+register"), recorded by the sign-off (first row), then built again on a
+clean clone of commit ``c671b9d`` to the same final DEF and signed off at
+the release bars (second row). No cell of run 23 moved, so its global
+route's overflow and its area stand; its timing is the sign-off's.
 
 Run 23 is release 1.3, the flow of release 1.2 with the spare stage
 added, built in the project's checkout at commit ``2eaba9f`` and recorded

@@ -115,6 +115,48 @@ The farthest cell that each used spare reaches (``scripts/eco_report.py``):
    spare_g16_inv_2     14.4 um  _052089_
    spare_g16_nand2_2   15.6 um  _052090_
 
+Tests across the patch
+----------------------
+
+``make revision-cross`` runs the register tests of each side on the RTL of
+the other, and passes only when every expectation holds. An expected
+failure counts only when the run prints its closing error count and every
+ERROR line names ``0x0048``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tests
+     - Release 1.3's RTL
+     - Patched RTL
+   * - patched bench run ``regs``
+     - fails, 2 errors, the reset and read-only reads of ``0x0048``
+     - passes
+   * - patched unit test ``dprx_regs_tb``
+     - fails, 7 errors, every read of ``0x0048`` in its walks
+     - passes, 690 accesses
+   * - locked bench run ``regs``
+     - passes (``make bench``)
+     - fails, 1 error, the unlisted read of ``0x0048``
+   * - unpatched unit test
+     - passes (``make unit``)
+     - fails, 1 error, the walk's read of ``0x0048``
+
+.. code-block:: text
+
+   [1487.662 ns] ERROR unmapped address: register 0x0048 reads 0x00000104, expected 0x00000000
+   ERROR at 2936.130 ns: unmapped: 0x0048 read 0x00000104, expected 0x00000000
+
+The two lines above are the only failures of the locked bench and of the
+unpatched unit test on the patched RTL, because the register map changed
+there. On the patched copy all 7 unit tests and all 12 bench runs pass. A
+copy of ``tb.patch`` with one context line changed still applied with
+``patch -p1`` at fuzz 1, and ``make revision-sources`` refused it
+(``error: patch failed: tb/dprx_tb_harness.sv:49``) and removed the copy.
+The reference model's register map gains the ``REVISION`` entry in the test
+patch, and ``make test-model`` in the copy passes; the vectors in
+``tests/cases`` hold no access to ``0x0048`` and are unchanged.
+
 Nets and layers
 ---------------
 
@@ -152,7 +194,9 @@ netlist unchanged but for the 13 listed instances, and no change on V4, M5
 and every layer above.
 
 The stage's own checks on the joined layout found 0 routing and 0 antenna
-violations, and its timer met every scene with the 9.0 ps hold margin.
+violations, and its timer met every scene with the 9.0 ps hold margin. The
+base flow places filler cells and draws no metal fill, so the change adds
+no fill, and the filler cells stay where they were.
 
 Paths through the used spares
 -----------------------------

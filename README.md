@@ -51,9 +51,20 @@ with the spare cells that release 1.3 placed.
   change table (`check-spares-eco`) and read `REVISION` on the final
   netlist with layout delays at SS and FF (`revision-read-netlist`).
 
-The figures were recorded by `signoff run signoff/dprx_revision.toml
---record` on run 24 (SIGNOFF PASS, 30 passed, `frozen` 18 of 18, `faults`
-12 of 12), and the own steps passed on the same layout.
+Release 1.4 is commit `c671b9d`. `make signoff` on a clean clone of it,
+placed beside the project's checkout, rebuilt releases 1.0 and 1.1 to
+their recorded final DEFs, built release 1.3's layout again to its
+recorded final DEF, applied the patches and ran the unit and register
+tests on the copy, made the change to the same DEF as the record run
+(SHA-256 `f143683fb20c`), wrote and read back its views (170 checks), and
+gave SIGNOFF PASS at the release bars with `lock`, `frozen` (18 of 18),
+`goals`, `faults` (12 of 12) and `record` passing, and all 26 steps
+passing, the register read on the final netlist at SS and FF, the spare
+check against the change table and the targets kept from release 1.2 among
+them. The figures had been recorded first by `signoff run
+signoff/dprx_revision.toml --record` on run 24. `tb/pending` does not
+exist, since nothing stands open. The commits after `c671b9d` change
+documents and run records only.
 
 The run records are "Metal-only ECO: REVISION register"
 (`runs/revision_eco.rst`: the change table, the spares and nets, the paths
