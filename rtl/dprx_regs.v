@@ -1,5 +1,10 @@
 // Control and status registers
-module dprx_regs (
+//
+// REVISION_VALUE is the release of the block, bits 15 to 8 the major and 7
+// to 0 the minor release; REVISION reads it at 0x0048.
+module dprx_regs #(
+    parameter [15:0] REVISION_VALUE = 16'h0105
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -79,6 +84,7 @@ module dprx_regs (
     localparam [5:0] WORD_IP_CFG            = 6'h0F;
     localparam [5:0] WORD_RTP_CFG           = 6'h10;
     localparam [5:0] WORD_RTP_SSRC          = 6'h11;
+    localparam [5:0] WORD_REVISION          = 6'h12;
     localparam [5:0] WORD_LINK_STATUS       = 6'h20;
     localparam [5:0] WORD_ATTR_SIZE         = 6'h21;
     localparam [5:0] WORD_ATTR_MVID         = 6'h22;
@@ -121,6 +127,7 @@ module dprx_regs (
     reg  select_ip_cfg;
     reg  select_rtp_cfg;
     reg  select_rtp_ssrc;
+    reg  select_revision;
     reg  select_link_status;
     reg  select_attr_size;
     reg  select_attr_mvid;
@@ -203,6 +210,7 @@ module dprx_regs (
         select_ip_cfg <= in_map & (address[7:2] == WORD_IP_CFG);
         select_rtp_cfg <= in_map & (address[7:2] == WORD_RTP_CFG);
         select_rtp_ssrc <= in_map & (address[7:2] == WORD_RTP_SSRC);
+        select_revision <= in_map & (address[7:2] == WORD_REVISION);
         select_link_status <= in_map & (address[7:2] == WORD_LINK_STATUS);
         select_attr_size <= in_map & (address[7:2] == WORD_ATTR_SIZE);
         select_attr_mvid <= in_map & (address[7:2] == WORD_ATTR_MVID);
@@ -571,6 +579,7 @@ module dprx_regs (
         | ({32{select_ip_cfg}} & {16'd0, ip_cfg_value})
         | ({32{select_rtp_cfg}} & {25'd0, rtp_pt})
         | ({32{select_rtp_ssrc}} & rtp_ssrc)
+        | ({32{select_revision}} & {16'd0, REVISION_VALUE})
         | ({32{select_link_status}} & {23'd0, link_status})
         | ({32{select_attr_size}} & {attr_vheight, attr_hwidth})
         | ({32{select_attr_mvid}} & {8'd0, attr_mvid})
