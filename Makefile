@@ -21,6 +21,11 @@ GDS_EMPTY_CELLS ?= fakeram_256x128 fakeregfile_64x64
 
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 
+# Release of this checkout, as REVISION must read it. The testbenches take
+# the expected value from this setting at run time, never from the RTL.
+RELEASE_REVISION := 00000105
+RELEASE_PLUSARGS ?= +revision=$(RELEASE_REVISION)
+
 # The final layout that the views and the own checks read: the flow's last
 # stage, or a metal-only change written under its own stage name
 FINAL_STAGE ?= 6_final
@@ -216,6 +221,43 @@ release-1.1:
 release-1.2: release-1.1
 	$(call release_rebuild,release-1.2,$(RELEASE_1_2_COMMIT),$(RELEASE_1_2_DEF_SHA256),PIN_DEF=$(abspath $(RELEASE_1_1))/6_final.def)
 
+# Release 1.4 is release 1.3's layout changed in metal alone. Its commit
+# builds release 1.3's layout with the pins of this checkout's release 1.1
+# rebuild, holds it to release 1.3's final DEF, applies the change and
+# writes the changed layout's abstract, whose pins this layout must repeat.
+RELEASE_1_4_COMMIT := c671b9d2f95cf64a8f068028896ab02a843a640e
+RELEASE_1_3_DEF_SHA256 := a6294da5d08ac36a63778d2105cad29418b662107608e9d84655756d5bcaa765
+RELEASE_1_4_DEF_SHA256 := f143683fb20cca82bf14025280965bcd88d3c81878ca56d015edfa4b9b0f31de
+RELEASE_1_4_DIR := $(dir $(BUILD))release-1.4
+RELEASE_1_4 := $(RELEASE_1_4_DIR)/build/dprx_revision
+RELEASE_1_4_MAKE = $(RELEASE_ENV) make -C $(RELEASE_1_4_DIR) --no-print-directory THREADS=8
+.PHONY: release-1.4
+release-1.4: release-1.1
+	@mkdir -p $(RELEASE_1_4_DIR)
+	@if [ "$$(cat $(RELEASE_1_4_DIR)/.commit 2>/dev/null)" != "$(RELEASE_1_4_COMMIT)" ]; then \
+		echo "release-1.4: writing the files of commit $(RELEASE_1_4_COMMIT) to $(RELEASE_1_4_DIR)"; \
+		find $(RELEASE_1_4_DIR) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +; \
+		git archive $(RELEASE_1_4_COMMIT) | tar -x -C $(RELEASE_1_4_DIR) \
+			&& echo $(RELEASE_1_4_COMMIT) > $(RELEASE_1_4_DIR)/.commit \
+			|| { echo "release-1.4: cannot read commit $(RELEASE_1_4_COMMIT)"; exit 1; }; \
+	fi
+	@echo "release-1.4: building release 1.3's layout at 8 threads"
+	@$(RELEASE_1_4_MAKE) gds PIN_DEF=$(abspath $(RELEASE_1_1))/6_final.def | sed 's/^/release-1.4: /'
+	@sha=$$(sha256sum < $(RELEASE_1_4_DIR)/build/dprx/6_final.def | cut -c 1-64); \
+	if [ "$$sha" != "$(RELEASE_1_3_DEF_SHA256)" ]; then \
+		echo "release-1.4: FAIL release 1.3's final DEF has SHA-256 $$sha, its release recorded $(RELEASE_1_3_DEF_SHA256)"; exit 1; \
+	fi; \
+	echo "release-1.4: release 1.3's final DEF equals the recorded one, SHA-256 $$sha"
+	@echo "release-1.4: applying the metal-only change and writing its abstract"
+	@$(RELEASE_1_4_MAKE) revision-eco | sed 's/^/release-1.4: /'
+	@$(RELEASE_1_4_MAKE) abstract BUILD=build/dprx_revision FINAL_STAGE=7_revision | sed 's/^/release-1.4: /'
+	@test -s $(RELEASE_1_4)/views/$(DESIGN).lef || { echo "release-1.4: FAIL no abstract $(RELEASE_1_4)/views/$(DESIGN).lef"; exit 1; }
+	@sha=$$(sha256sum < $(RELEASE_1_4)/7_revision.def | cut -c 1-64); \
+	if [ "$$sha" != "$(RELEASE_1_4_DEF_SHA256)" ]; then \
+		echo "release-1.4: FAIL the final DEF has SHA-256 $$sha, the release recorded $(RELEASE_1_4_DEF_SHA256)"; exit 1; \
+	fi; \
+	echo "release-1.4: PASS the final DEF equals the recorded one, SHA-256 $$sha"
+
 # Routed hold repair to the sign-off margin, removal of the hold buffers
 # that no end needs, then threshold recovery and the final layout
 $(BUILD)/6_2_routed_eco.stamp: $(BUILD)/6_1_fill.odb FORCE
@@ -369,10 +411,16 @@ target-spare-reach:
 script-tests:
 	@failed=0; \
 	for runner in tests/cases/power_split/run.sh tests/cases/job_targets/run.sh tests/cases/spare_cells/run.sh \
-		tests/cases/spare_eco/run.sh tests/cases/frozen_figures/run.sh; do \
+		tests/cases/spare_eco/run.sh tests/cases/frozen_figures/run.sh tests/cases/scan_watch/run.sh \
+		tests/cases/release_setting/run.sh; do \
 		echo "script-tests: $$runner"; bash $$runner || failed=1; \
 	done; \
 	[ $$failed -eq 0 ] && echo "script-tests: all passed"
+
+# Every sign-off bench run of design.json carries the release setting
+.PHONY: check-release-setting
+check-release-setting:
+	@python3 scripts/check_release_setting.py --design design.json --revision "$(RELEASE_REVISION)"
 
 # Cells, area and flops by unit, from a synthesis that keeps the units apart
 UNIT_MODULES ?= dprx_link dprx_unpack dprx_linebuf dprx_output dprx_regs dprx_time_sync
@@ -466,10 +514,11 @@ SIM_MODELS := $(call SIM_LIBRARY,$(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS))
 
 # Run one simulation, print its result and count it
 # A run passes when the simulator exits with 0, its log matches the pass
-# pattern, and no line reports a failure or an error.
+# pattern, and no line reports a failure or an error. Every run gets the
+# release setting, which the testbenches need to know what REVISION reads.
 define run_sim
 	log=$(SIM_LOGS)/$(1).log; begin=$$(date +%s%N); \
-	if $(call SIM_RUN,$(2),$(3) $(4),$(5)) > $$log 2>&1 && grep -q -E '$(6)' $$log && ! grep -q -E '\b(FAIL|ERROR)\b' $$log; then \
+	if $(call SIM_RUN,$(2),$(3) $(4),$(5) $(RELEASE_PLUSARGS)) > $$log 2>&1 && grep -q -E '$(6)' $$log && ! grep -q -E '\b(FAIL|ERROR)\b' $$log; then \
 		passed=$$((passed + 1)); result=PASS; \
 	else \
 		failed=$$((failed + 1)); result=FAIL; \
@@ -653,11 +702,12 @@ cases:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Reference model tests
+# Reference model tests, with the release setting that REVISION reads
 test-model:
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); status=0; \
-	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/model 2>&1 | tee $(LOGS)/test_model.log || status=$$?; \
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/model --revision=$(RELEASE_REVISION) 2>&1 \
+		| tee $(LOGS)/test_model.log || status=$$?; \
 	count() { tail -n 1 $(LOGS)/test_model.log | awk -v pattern="$$1" \
 		'{for (i = 2; i <= NF; i++) if ($$i ~ pattern) total += $$(i - 1)} END {print total + 0}'; }; \
 	passed=$$(count '^passed'); failed=$$(count '^(failed|errors?)'); \
@@ -690,14 +740,18 @@ ci-signoff:
 	@echo "signoff: lock, design, bench, coverage and mutants"
 	$(SIGNOFF) run signoff/dprx.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci
 
-# The REVISION change's sources: patches, unit tests and register tests on
-# the patched copy, and its configuration on the patched design and bench
+# REVISION against the release setting: the setting in every sign-off bench
+# run, the register unit test and bench run with it, the failing cases, the
+# roll-in against release 1.4's register tests, and the configuration. The
+# sign-off's lock, design and bench checks run in ci-signoff.
 ci-revision:
-	@$(MAKE) --no-print-directory revision-unit
-	@$(MAKE) --no-print-directory revision-cross
-	@echo "signoff: validate $(REVISION_SIGNOFF), then lock, design and bench of the patched copy"
-	$(SIGNOFF) validate $(REVISION_SIGNOFF)
-	$(SIGNOFF) run $(REVISION_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_revision
+	@$(MAKE) --no-print-directory check-release-setting
+	@$(MAKE) --no-print-directory unit UNIT_BENCHES=dprx_regs_tb
+	@$(MAKE) --no-print-directory bench BENCH_TESTS=regs
+	@$(MAKE) --no-print-directory revision-faults
+	@$(MAKE) --no-print-directory rollin-test
+	@echo "signoff: validate signoff/dprx.toml"
+	$(SIGNOFF) validate signoff/dprx.toml
 
 ci-early: $(BUILD)/$(CI_STAGE).odb
 	@echo "signoff: early run on $(CI_STAGE).def"
@@ -707,6 +761,15 @@ ci-early: $(BUILD)/$(CI_STAGE).odb
 SCAN_NETLIST ?= $(FINAL).v
 SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
 SCAN_DIR := $(BUILD)/scan
+# Flops that the shift test must see loaded and unloaded, found in the order
+# report beside the chain report. The testbench includes the file with their
+# QN pins through a macro that holds its path.
+SCAN_WATCH ?= u_regs.select_revision$$_DFF_P_
+SCAN_ORDER = $(dir $(SCAN_REPORT))scan_order.txt
+scan_watch = python3 scripts/scan_watch.py --order $(SCAN_ORDER) --chains $(SCAN_REPORT) --netlist $(SCAN_NETLIST) \
+	--out $(1) $(foreach name,$(SCAN_WATCH),'$(name)')
+scan_watch_define = $(call SIM_DEFINE,SCAN_WATCH_FILE='"$(abspath $(1))/scan_watch.svh"')
+scan_watch_summary = grep -E '^scan_shift: (watched|no flop watched)' $(SIM_LOGS)/$(1).log | sed 's/^/    /'
 NETLIST_MODELS := $(SCAN_DIR)/models/asap7sc7p5t_primitives.v \
 	$(foreach vt,$(VT_FLAVOURS),$(foreach family,AO INVBUF OA SEQ SIMPLE,$(SCAN_DIR)/models/asap7sc7p5t_$(family)_$(vt).v))
 scan-shift:
@@ -714,8 +777,10 @@ scan-shift:
 	@test -s $(SCAN_NETLIST) || { echo "scan-shift: cannot run without $(SCAN_NETLIST)"; exit 1; }
 	@python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(SCAN_DIR)/models $(VT_FLAVOURS)
 	@python3 scripts/scan_chains.py $(SCAN_REPORT) $(SCAN_DIR)/chains.txt
+	@$(call scan_watch,$(SCAN_DIR))
 	@start=$$(date +%s); passed=0; failed=0; \
-	$(call run_sim,scan_shift,dprx_scan_tb,tests/scan/dprx_scan_tb.sv $(SCAN_NETLIST),$(call SIM_LIBRARY,$(NETLIST_MODELS) $(MACRO_MODELS)),+chains=$(SCAN_DIR)/chains.txt,^SCAN PASS$$); \
+	$(call run_sim,scan_shift,dprx_scan_tb,$(call scan_watch_define,$(SCAN_DIR)) tests/scan/dprx_scan_tb.sv $(SCAN_NETLIST),$(call SIM_LIBRARY,$(NETLIST_MODELS) $(MACRO_MODELS)),+chains=$(SCAN_DIR)/chains.txt +watch=$(SCAN_DIR)/scan_watch.txt,^SCAN PASS$$); \
+	$(call scan_watch_summary,scan_shift); \
 	$(call sim_total,scan-shift)
 
 # Four-state reset check of the RTL
@@ -750,6 +815,7 @@ SCAN_TIMED_OPTIONS = +chains=$(SCAN_TIMED_DIR)/chains.txt \
 	$(call SIM_SDF,dprx_scan_tb.dut,$(SCAN_TIMED_DIR)/$(FINAL_STAGE)_$$corner.sdf,$(basename $(notdir $(MACRO_MODELS)))) \
 	$(call SIM_TIMING_CHECKS,$(SCAN_TIMED_DIR)/timing_checks_$$corner.txt)
 scan-shift-netlist:
+	@$(call scan_watch,$(SCAN_TIMED_DIR))
 	$(call netlist_delays,scan-shift-netlist,$(SCAN_NETLIST),$(SCAN_TIMED_DIR),$(SCAN_TIMED_DIR)/$(FINAL_STAGE)_SS.sdf,SS)
 	$(call netlist_delays,scan-shift-netlist,$(SCAN_NETLIST),$(SCAN_TIMED_DIR),$(SCAN_TIMED_DIR)/$(FINAL_STAGE)_FF.sdf,FF)
 	@python3 scripts/scan_chains.py $(SCAN_REPORT) $(SCAN_TIMED_DIR)/chains.txt
@@ -757,7 +823,8 @@ scan-shift-netlist:
 	for corner in SS FF; do \
 		checks=$(SCAN_TIMED_DIR)/timing_checks_$$corner.txt; \
 		rm -f $$checks; \
-		$(call run_sim,scan_shift_netlist_$$corner,dprx_scan_tb,tests/scan/dprx_scan_tb.sv $(SCAN_NETLIST),$(call SIM_LIBRARY,$(SCAN_TIMED_MODELS) $(MACRO_MODELS)),$(SCAN_TIMED_OPTIONS),^SCAN PASS$$); \
+		$(call run_sim,scan_shift_netlist_$$corner,dprx_scan_tb,$(call scan_watch_define,$(SCAN_TIMED_DIR)) tests/scan/dprx_scan_tb.sv $(SCAN_NETLIST),$(call SIM_LIBRARY,$(SCAN_TIMED_MODELS) $(MACRO_MODELS)),$(SCAN_TIMED_OPTIONS) +watch=$(SCAN_TIMED_DIR)/scan_watch.txt,^SCAN PASS$$); \
+		$(call scan_watch_summary,scan_shift_netlist_$$corner); \
 		if [ ! -f $$checks ]; then \
 			echo "scan_shift_netlist_$$corner: FAIL, the simulator wrote no $$checks"; \
 		elif [ $$(wc -l < $$checks) -gt 1 ]; then \
@@ -905,23 +972,20 @@ check-layout: abstract
 	if [ -n "$$failed" ]; then echo "check-layout: FAIL in $${failed#, }"; exit 1; fi; \
 	echo "check-layout: all checks passed"
 
-# Release 1.4: release 1.1 rebuilt for the pins, the base layout held to
-# release 1.3's final DEF, the patched sources and their unit tests, the
-# metal-only change, its views, the change's sign-off run at the release
-# bars, and the own checks on the changed layout, with a summary. Release
-# 1.3's own configuration is not run again, because the base layout is
-# byte-equal to the one that its release run signed off. Every step runs
-# even when one before it fails, but none runs on a layout that the flow
-# could not finish, since the build folder may hold an older one. The views
-# come before the sign-off run, whose faults damage copies of them. The base
-# configuration's sign-off folder is emptied first, so that no step can
-# read release 1.3's figures in place of the change's. A release run
-# compares its figures with runs/signoff.csv, which only a run without the
-# release bars can write: RECORD=1 makes that run. SIGNOFF_FLAGS adds
-# options to the run.
+# Release 1.5: release 1.1 rebuilt for the pins, release 1.4 rebuilt for
+# the frozen start and its abstract, the layout of this checkout, its views
+# with their pins against release 1.4's, the sign-off run at the release
+# bars, and the own checks on the final layout, with a summary. Every step
+# runs even when one before it fails, but none runs on a layout that the
+# flow could not finish, since the build folder may hold an older one. The
+# views come before the sign-off run, whose faults damage copies of them.
+# The sign-off folder is emptied first, so that no step can read an older
+# run's figures. A release run compares its figures with runs/signoff.csv,
+# which only a run without the release bars can write: RECORD=1 makes that
+# run. SIGNOFF_FLAGS adds options to the run.
 SIGNOFF_OWN_STEPS := scan-shift scan-shift-netlist check-layout check-scan reset-check reset-check-netlist switch-test \
 	switch-test-netlist powerup-test powerup-test-netlist powerup-test-netlist-ff target-hold-buffers target-cell-power \
-	check-spares-eco target-frozen revision-read-netlist
+	check-spares target-spare-reach revision-read-netlist
 # The own steps run after the sign-off run, so the power-up runs may use
 # eight cores.
 SIGNOFF_STEP_FLAGS := POWERUP_JOBS=8
@@ -939,26 +1003,20 @@ signoff:
 		rows+=("$$name|$$result|$$(( $$(date +%s) - begin ))|$$(grep -v -E '^\s*$$|^make(\[[0-9]+\])?: ' $(LOGS)/signoff_$$name.log | tail -n 1 | cut -c 1-60)"); \
 	}; \
 	run_step release-1.1 $(MAKE) --no-print-directory release-1.1; \
+	run_step release-1.4 $(MAKE) --no-print-directory release-1.4; \
 	run_step gds $(MAKE) --no-print-directory gds; \
-	run_step revision-base $(MAKE) --no-print-directory revision-base; \
-	run_step revision-unit $(MAKE) --no-print-directory revision-unit; \
-	run_step revision-cross $(MAKE) --no-print-directory revision-cross; \
-	if [ $$failed -eq 0 ]; then \
-		run_step revision-synth $(MAKE) --no-print-directory revision-synth; \
-		run_step revision-eco $(MAKE) --no-print-directory revision-gds; \
-	fi; \
 	if [ $$failed -eq 0 ]; then \
 		rm -rf $(SIGNOFF_OUT)/$(DESIGN); \
 		echo "signoff: emptied $(SIGNOFF_OUT)/$(DESIGN)"; \
-		run_step views $(MAKE) --no-print-directory revision-views; \
-		run_step lef-pins $(MAKE) --no-print-directory revision-lef-pins; \
-		run_step signoff-run $(SIGNOFF) run $(REVISION_SIGNOFF) $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+		run_step views $(MAKE) --no-print-directory views; \
+		run_step lef-pins $(MAKE) --no-print-directory lef-pins; \
+		run_step signoff-run $(SIGNOFF) run signoff/dprx.toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 		for step in $(SIGNOFF_OWN_STEPS); do \
-			run_step $$step $(REVISION_MAKE) $$step $(SIGNOFF_STEP_FLAGS); \
+			run_step $$step $(MAKE) --no-print-directory $$step $(SIGNOFF_STEP_FLAGS); \
 		done; \
 	else \
 		for step in views lef-pins signoff-run $(SIGNOFF_OWN_STEPS); do \
-			rows+=("$$step|NOT RUN|0|no changed layout"); \
+			rows+=("$$step|NOT RUN|0|no final layout"); \
 			failed=$$((failed + 1)); \
 		done; \
 	fi; \
@@ -971,6 +1029,15 @@ signoff:
 	echo "Flat timing across a hierarchy does not apply, because the block is flat."; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The final layout's pins in its abstract, byte for byte against release
+# 1.4's abstract
+.PHONY: lef-pins
+lef-pins: abstract
+	@for lef in $(RELEASE_1_4)/views/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).lef; do \
+		test -s $$lef || { echo "lef-pins: cannot run without $$lef"; exit 1; }; \
+	done
+	@python3 scripts/lef_pins.py $(RELEASE_1_4)/views/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).lef
 
 .PHONY: scan-shift reset-check abstract views check-layout signoff
 
@@ -990,4 +1057,4 @@ clean:
 
 FORCE:
 
-include eco/revision/sources.mk eco/revision/read.mk eco/revision/eco.mk
+include eco/metal_eco.mk tests/netlist/read.mk tests/revision/revision.mk

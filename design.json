@@ -103,18 +103,18 @@
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=r2",
-      "+test=stall",
-      "+test=reset_link",
-      "+test=reset_core",
-      "+test=reset_mac",
-      "+test=ecc",
-      "+test=skew_ok",
-      "+test=skew_bad",
-      "+test=lock_loss",
-      "+test=regs",
-      "+test=stream"
+      "+test=workload +revision=00000105",
+      "+test=r2 +revision=00000105",
+      "+test=stall +revision=00000105",
+      "+test=reset_link +revision=00000105",
+      "+test=reset_core +revision=00000105",
+      "+test=reset_mac +revision=00000105",
+      "+test=ecc +revision=00000105",
+      "+test=skew_ok +revision=00000105",
+      "+test=skew_bad +revision=00000105",
+      "+test=lock_loss +revision=00000105",
+      "+test=regs +revision=00000105",
+      "+test=stream +revision=00000105"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,16 +12,12 @@ Running sign-off
 ----------------
 
 Run ``make signoff`` from a clean checkout placed beside the project's
-checkout, where the sign-off command finds the locked limits. Release 1.4
-is release 1.3's routed layout changed in metal alone, so the target
-rebuilds release 1.1 for the pins, builds release 1.3's layout with ``make
-gds`` and holds it to release 1.3's final DEF, then makes the change on it
-and signs off the changed layout with ``signoff/dprx_revision.toml`` into
-``build/signoff/dprx_revision``. It empties ``build/signoff/dprx`` first,
-so that no own step can read release 1.3's figures. Release 1.3's own
-configuration, ``signoff/dprx.toml``, is not run again, because the base
-layout is byte-equal to the one that its release run signed off (``make
-release-1.2`` and ``signoff run signoff/dprx.toml`` still run it).
+checkout, where the sign-off command finds the locked limits. It rebuilds
+the layout of release 1.1 (and within it release 1.0) and release 1.4, and
+compares each with its record, builds the layout of the present release
+with ``make gds`` from release 1.1's pins, writes and reads back the views,
+runs the whole sign-off at the release bars into ``build/signoff/dprx``,
+and then runs the own checks and the job targets:
 
 .. list-table::
    :header-rows: 1
@@ -34,66 +30,99 @@ release-1.2`` and ``signoff run signoff/dprx.toml`` still run it).
      - the layout of commit ``7d36411``, rebuilt, has the final DEF that
        its sign-off recorded, and so has release 1.0 (commit ``5fd489b``),
        which that build rebuilds first
-   * - base layout
-     - ``gds``, ``revision-base``
-     - the flow reaches ``6_final.gds``, and ``6_final.def`` has release
-       1.3's SHA-256 ``a6294da5...``
-   * - patched sources
-     - ``revision-unit``, ``revision-cross``
-     - both patches apply cleanly to the copy in ``build/revision``, the
-       unit tests pass on it, and the register tests fail and pass across
-       the patched and unpatched sources as expected
-   * - change
-     - ``revision-synth``, ``revision-gds``
-     - the patched RTL is synthesized, and the ECO stage writes
-       ``7_revision`` with no routing or antenna violation, every scene met
-       at the 9.0 ps hold margin, and its GDS
+   * - release 1.4
+     - ``release-1.4``
+     - the files of commit ``c671b9d`` build release 1.3's layout from
+       release 1.1's rebuilt final DEF as pin source, to release 1.3's
+       recorded final DEF (``a6294da5...``), then the metal-only change
+       to release 1.4's recorded final DEF (``f143683f...``) and its
+       abstract
+   * - layout
+     - ``gds``
+     - the flow reaches ``6_final.gds``
    * - views
-     - ``revision-views``, ``revision-lef-pins``
-     - every view of the changed layout is written and reads back, and the
-       LEF's pins equal release 1.3's byte for byte
+     - ``views``, ``lef-pins``
+     - every view below is written and reads back (``check-views``), and
+       the abstract's pins equal release 1.4's byte for byte
    * - sign-off
      - (``signoff run --release``)
      - the command exits with 0 and its verdict is SIGNOFF PASS
-   * - scan
-     - ``scan-shift``, ``scan-shift-netlist``, ``check-scan``
-     - every chain of ``7_revision.v`` shifts, also with the layout's
-       delays at SS and FF, and the chains of the DEF match the report,
-       with the added flip-flop on no chain and its scan pins tied
-   * - layout
+   * - scan shift
+     - ``scan-shift``
+     - every chain of ``6_final.v`` shifts both patterns through unchanged,
+       and the ``REVISION`` select flip-flop is seen loaded from its chain's
+       input and unloaded to its output
+   * - scan shift with delays
+     - ``scan-shift-netlist``
+     - the same with the delays of the final layout at SS and at FF, and no
+       timing check violated (run record "Reset check and scan shift on the
+       final netlist")
+   * - scan chains
+     - ``check-scan``
+     - the chains of ``6_final.def`` match the chain report, 16 chains,
+       every flip-flop on a chain but the reset synchronizers and the
+       spares, with the spare scan pins tied
+   * - final layout
      - ``check-layout``
-     - the floorplan check and the layout check below on the changed layout
-   * - reset, switch and power-up
-     - ``reset-check``, ``reset-check-netlist``, ``switch-test``,
-       ``switch-test-netlist``, ``powerup-test``, ``powerup-test-netlist``,
-       ``powerup-test-netlist-ff``
-     - as for release 1.3, on the patched RTL and on ``7_revision.v``
-   * - targets kept from release 1.2
-     - ``target-hold-buffers``, ``target-cell-power``
-     - at most 2,835 hold buffers, at most 19.0 mW of standard-cell power
+     - the floorplan check on the floorplan and the final DEF, and the
+       layout check below
+   * - reset
+     - ``reset-check``
+     - ``tb/dprx_reset_tb.sv`` sees no unknown control output after reset
+   * - reset, final netlist
+     - ``reset-check-netlist``
+     - the same on ``6_final.v`` with the delays of the final layout, from
+       unknown flip-flops, with ``scan_clk`` still
+   * - rate switch
+     - ``switch-test``
+     - the rate switch test on the RTL
+   * - rate switch, final netlist
+     - ``switch-test-netlist``
+     - the same test on ``6_final.v`` with the delays of the final layout,
+       from unknown flip-flops
+   * - power-up
+     - ``powerup-test``
+     - 27 runs of ``tb/dprx_powerup_tb.sv`` on the RTL: the resets released
+       together and in each of the six orders in four states, and 20 seeds
+       from random values (run record "Power-up test")
+   * - power-up, final netlist
+     - ``powerup-test-netlist``, ``powerup-test-netlist-ff``
+     - 10 runs on ``6_final.v`` with the delays of the final layout at SS,
+       and 10 at FF: the seven orders from unknown flip-flops and three
+       seeds from random values
+   * - hold buffers
+     - ``target-hold-buffers``
+     - the hold buffer census of the final layout counts at most 2,835
+   * - standard-cell power
+     - ``target-cell-power``
+     - the sign-off run's ``power_mw`` less its ``macro_power_mw`` is at most
+       19.0 mW; the power split by class is written beside it
+       (``reports/power_split.txt``)
    * - spare cells
-     - ``check-spares-eco``
-     - every free spare as release 1.3 placed and tied it, every used spare
-       and moved pin as ``eco/revision/changes.tsv`` gives, no other spare
-       used; the reach of the free spares is reported by function
-   * - frozen figures
-     - ``target-frozen``
-     - the sign-off's ``frozen`` figures: 0 cells added, removed, resized
-       and moved, and as many nets rerouted as the change routes, listed by
-       kind
+     - ``check-spares``
+     - every spare of the spare stage's table is in ``6_final.def`` and
+       ``6_final.v``, fixed at its site with its master, every input on its
+       group's tie net, every output open, and none on a scan chain
+   * - spare reach
+     - ``target-spare-reach``
+     - every placed standard cell (taps, fill and spares aside) has a whole
+       spare group within 40 um, and the spares are at most 2% of the
+       placed cells
    * - register read
      - ``revision-read-netlist``
-     - on ``7_revision.v`` with the layout's delays at SS and FF,
-       ``REVISION`` reads ``0x00000104``, ``ID`` reads as before, and a
-       write to ``REVISION`` changes nothing
+     - on ``6_final.v`` with the layout's delays at SS and FF, ``REVISION``
+       reads the release setting (``0x00000105``), ``ID`` reads as before,
+       and a write to ``REVISION`` changes nothing
 
-The configuration's ``[frozen]`` table holds the changed layout to release
-1.3's final DEF: base layers (cells and fill), pins, pin order, outline,
-the netlist except the 13 instances of the change table, and every wire
-and via from V4 up. ``files.synth`` is the patched RTL's synthesized
-netlist, so ``equiv`` proves the changed netlist against it and ``rtl``
-against the patched RTL. ``-D layout=FOLDER`` has the sign-off read a
-layout in another build folder, with ``--out`` to a folder of its own.
+The sign-off configuration freezes the outside of release 1.4's layout
+(``[frozen]``): its start is the rebuilt release's final DEF, and pins, pin
+order and outline must be unchanged. Base layers, placement and the clock
+trees are not kept, because the block is laid out anew from the RTL with
+``REVISION`` in it. ``files.synth``
+is the synthesized netlist of the present RTL, so ``equiv`` proves the new
+layout, spares included, equal to it. ``-D layout=FOLDER`` has the sign-off
+read a layout in another build folder, with ``--out`` to a folder of its
+own.
 
 The views come before the sign-off run, because its faults damage copies
 of them. A release run compares its figures with ``runs/signoff.csv``, and
@@ -110,15 +139,13 @@ folder may still hold an older layout. Each step's output is kept in
 apply to this block, which is flat.
 
 You can run each own step on its own. They read the layout in ``BUILD``
-(``build/dprx``) as it is and never start the flow. ``make revision-own-STEP``
-runs the step on the changed layout in ``build/dprx_revision``, whose final
-stage is ``7_revision``.
+(``build/dprx``) as it is and never start the flow.
 
 Faults for the own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The faults check of the sign-off command plants each ``[[fault]]`` of
-the configuration in a copy of the project and its build. The own step
+``signoff/dprx.toml`` in a copy of the project and its build. The own step
 must pass on a clean copy and fail on the planted one with the message
 given. The faults are made by the patch and the scripts in ``tests/faults/``.
 Each script finds its object in the DEF, the netlist or the chain report
@@ -137,7 +164,7 @@ rather than by name, so the faults also hold for a rebuilt layout.
      - ``m_axis_tvalid`` stays unknown after the release
    * - ``scan_chain_broken``
      - the scan input of the first flop of the first chain in
-       ``reports/scan_chains.txt`` is tied to 0 in ``7_revision.v``
+       ``reports/scan_chains.txt`` is tied to 0 in ``6_final.v``
      - ``scan-shift``
      - that chain does not shift
    * - ``floorplan_macro_moved``
@@ -151,14 +178,14 @@ rather than by name, so the faults also hold for a rebuilt layout.
      - ``check-floorplan``
      - ``pin_sides``
    * - ``layout_reserved_track``
-     - the first vertical M7 signal wire of ``7_revision.def`` is moved onto
+     - the first vertical M7 signal wire of ``6_final.def`` is moved onto
        the nearest reserved track
      - ``check-layout``
      - ``reservation_routed``, and ``abstract_covers`` because the abstract
        has no obstruction there
    * - ``routing_layer_m8``
      - the same wire is moved to M8
-     - ``check-floorplan`` on ``7_revision.def``
+     - ``check-floorplan`` on ``6_final.def``
      - ``routing_layers``
    * - ``view_arc_dropped``
      - the arcs of ``phy_data[0]`` from ``lclk_lc`` are taken out of
@@ -172,30 +199,25 @@ rather than by name, so the faults also hold for a rebuilt layout.
      - a 46 ps pulse on the core clock, under the bound of 444 ps
 
    * - ``spare_moved``
-     - the first spare gate of ``7_revision.def`` is moved by a few sites
-     - ``check-spares-eco``
+     - the first spare gate of ``6_final.def`` is moved by a few sites
+     - ``check-spares``
      - ``def_placement``
-   * - ``spare_used_unlisted``
-     - input A of the first spare gate that the change table does not list
-       is moved from its tie net to a design net in ``7_revision.def``
-       (``edit_def.py eco_free_spare``)
-     - ``check-spares-eco``
-     - ``def_unlisted``, and ``def_tie_reach`` for the tie net that lost
-       the pin
+   * - ``spare_output_used``
+     - the output of the first spare gate is put on a design net in
+       ``6_final.def``
+     - ``check-spares``
+     - ``def_outputs``
    * - ``spare_scan_enable``
      - the scan enable of the first spare scan flip-flop is moved from its
-       tie net to ``scan_en`` in ``7_revision.def``
+       tie net to ``scan_en`` in ``6_final.def``
      - ``check-scan``
      - ``spare_flops``
 
-The faults on the changed layout damage the files in
-``build/dprx_revision`` and run the own step there, through ``make
-revision-own-STEP`` or with its variables on the command line. A check
-whose target depends on the damaged DEF calls make with ``-o`` on it, so
-that make takes the copy's files as they are and never starts the ECO stage
-again, whatever their file dates. The view writer compares the content of
-its inputs, so ``check-layout`` takes the copy's abstract as it stands, and
-each fault names the large files it needs.
+The layout faults call make with ``-o`` on the checked DEF, or on
+``abstract`` for ``check-layout``, so that make takes the built files of
+the copy as they are and rebuilds nothing, whatever their file dates. With
+``-o abstract`` the abstract of the build is checked as it stands, and the
+copy needs no final database.
 
 Scan shift
 ----------

@@ -525,36 +525,33 @@ Metal-only changes
 A logic change after tape-out is made on the routed layout of the release
 that it changes, in the metal and via layers alone. It connects spare cells
 and moves pins of existing cells, and the base layers stay as they are.
-Release 1.4 is the first such change (see "Release 1.4" below).
+The routed layout of release 1.5 is the base of the next such change, and
+its final DEF's SHA-256 digest, recorded in its release record, is the
+digest that the change must start from.
 
-Patches
-~~~~~~~
+Release 1.4 was the first such change. It made the ``REVISION`` register
+on release 1.3's layout, and release 1.5 then put the register into the
+RTL (see "Release 1.4 and the respin" below).
 
-You write the RTL change and the matching test changes as patches in a
-folder of their own, ``eco/<name>/`` (``rtl.patch`` and ``tb.patch``). make
-copies the tracked files to ``build/<name>`` and applies the patches to the
-copy, never to the checkout. If a patch does not apply cleanly, make fails
-and removes the copy. The unit tests and the testbench run on the copy
-(``make revision-unit`` and ``make revision-bench`` for ``eco/revision``).
-``make revision-cross`` runs the register tests of each side on the RTL of
-the other as well. The new tests must fail on the old RTL and the old tests
-on the new RTL, each error at the changed address, which shows that the
-tests see the change.
+Change folder
+~~~~~~~~~~~~~
 
-Reference netlist
-~~~~~~~~~~~~~~~~~
-
-The patched RTL is synthesized with the base flow's settings (``make
-revision-synth``). That netlist is the reference. The sign-off proves it
-equivalent to the patched RTL, and the changed layout's netlist equivalent
-to it.
+A change lives in a folder of its own, ``eco/<name>/``, and every make
+target of a change takes that folder as ``METAL_ECO=eco/<name>``. The
+folder holds the change table ``changes.tsv`` and ``change.mk``, which
+sets ``ECO_BASE_DEF_SHA256`` to the recorded digest of the base layout's
+final DEF. The RTL change is made in a copy of the sources, which
+``change.mk`` names as ``ECO_RTL_DIR``, and the register tests must fail on
+the old RTL and pass on the new one. The copy's synthesis (``make
+eco-synth``) is the reference netlist. The sign-off proves it equivalent to
+the changed RTL, and the changed layout's netlist equivalent to it.
 
 Change table
 ~~~~~~~~~~~~
 
-You derive the gate-level change from the patch by hand and write it as
-the change table ``eco/<name>/changes.tsv``. It is tab-separated with a header
-line and one line per pin:
+You derive the gate-level change from the RTL change by hand and write it
+as the change table. It is tab-separated with a header line and one line
+per pin:
 
 .. list-table::
    :header-rows: 1
@@ -581,13 +578,12 @@ fill stays.
 Routing
 ~~~~~~~
 
-``make revision-eco`` applies the table to the base layout and writes the
-result as the stage ``7_revision`` in ``build/dprx_revision``. First
+``make eco-stage`` applies the table to the base layout and writes the
+result as the stage ``7_<name>`` in ``build/dprx_<name>``. First
 ``scripts/eco_def.py connect`` checks the SHA-256 digest of the base DEF
-against the one recorded for that release, and moves the pins of the table
-in the DEF. A net
-that loses a pin loses its wires too, which is allowed only when all of
-them are on M4 and below.
+against ``ECO_BASE_DEF_SHA256``, and moves the pins of the table in the
+DEF. A net that loses a pin loses its wires too, which is allowed only when
+all of them are on M4 and below.
 
 ``scripts/eco_def.py route`` then routes the changed nets with
 ``flow/metal_eco_route.tcl``, in a scratch session read from that DEF.
@@ -602,65 +598,39 @@ their vias stay as they were.
 
 A net that gains a pin but has wires above M4 cannot take a branch this
 way, because the router would route it anew. Choose another net of the
-same function for such a pin. For that reason the ``REVISION`` decode takes
-``in_map`` before its buffer, and the address bits from nets routed on M4
-and below. Clock nets may be routed on M4 to M7, so a spare flip-flop is
-chosen by whether a branch on M4 and below from a leaf of its domain
-reaches it.
+same function for such a pin. Clock nets may be routed on M4 to M7, so a
+spare flip-flop is chosen by whether a branch on M4 and below from a leaf
+of its domain reaches it.
 
 The routed nets are joined to the DEF with their old wires first.
 ``flow/metal_eco.tcl`` checks the joined layout for routing and antenna
 violations, extracts it, times it at every corner and reports the worst
-paths through the used spares. The sign-off configuration of the change
-(``signoff/dprx_revision.toml``) takes the changed DEF and GDS and the
-patched RTL's synthesis. Its ``frozen`` check compares the result with the
-base layout. Cells, fill, pins, pin order, outline, every layer from V4 up
-and the netlist, except the instances that the table lists, must be
-unchanged. ``make signoff`` runs these steps in turn, then the change's
-sign-off and the own checks on the changed layout.
+paths through the used spares. A change's own sign-off configuration takes
+the changed DEF and GDS and the changed RTL's synthesis, and its
+``frozen`` check compares the result with the base layout. Cells, fill,
+pins, pin order, outline, every layer from V4 up and the netlist, except
+the instances that the table lists, must be unchanged. The own checks run
+on the changed layout through ``make eco-own-<step>``: the spare check
+against the change table (``check-spares-eco``), the scan check, the
+frozen figures (``target-frozen``) and the register read on the final
+netlist (``revision-read-netlist``).
 
-Release 1.4
-~~~~~~~~~~~
+Release 1.4 and the respin
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds the read-only ``REVISION`` register at ``0x0048`` on
-release 1.3's routed layout. The RTL patch adds a select flip-flop,
-``select_revision``, set for word ``0x12`` of the map, and one term of the
-read data, ``0x00000104`` while the flip-flop is set. Only read data bits 8
-and 2 take the term. The change uses 11 spares of groups g11 and g16 and
-moves one input of two existing OR gates.
+Release 1.4 added ``REVISION`` on release 1.3's routed layout with 11
+spares of groups g11 and g16 and two moved OR gate inputs. Its flip-flop
+was on no scan chain, and its capture logic had no test patterns. Its
+patches, change table and sign-off configuration are in its released
+commit ``c671b9d``, and ``make release-1.4`` rebuilds it from there.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Cells
-     - Group
-     - Function
-   * - NAND3, two NOR2, two NAND2, INV
-     - g11
-     - decode of word ``0x12`` from ``in_map`` and address bits 7 to 2
-   * - SDFH
-     - g16
-     - ``select_revision``, with its QN on ``revision_select_n``
-   * - two INV, two NAND2
-     - g16
-     - read data bits 2 and 8, each ORed with ``select_revision``
-   * - ``_051968_`` (OR5, pin E), ``_052090_`` (OR4, pin D)
-     - not spares
-     - the OR gates that collect read data bits 2 and 8, which take the new terms
-
-The flip-flop is clocked from ``clknet_leaf_28__020308_``, a leaf of the
-core tree that also clocks select flip-flops of the register block. Its SE
-and SI stay on the tie net, so it loads D on every edge and is on no scan
-chain. In capture its QN reaches only read data bits 2 and 8, through the
-two NAND2 spares. On each of these bits, one input of the OR gate now
-comes from a NAND2, which takes the inverted old term from the INV and
-``revision_select_n``, and so gives the old term ORed with
-``select_revision``.
-
-The change is run 24. Its stage left no routing and no antenna violation,
-and the worst paths through the used spares keep +295.7 ps of setup slack
-and +165.4 ps of hold slack at SS, and +77.7 ps of hold slack at FF
-(run record "Metal-only ECO: REVISION register").
+Release 1.5 is a respin of the base layers with the register in the RTL.
+``dprx_regs`` decodes word ``0x12`` of the map into the flip-flop
+``select_revision``, and the read data takes ``REVISION_VALUE``, a
+parameter of ``dprx_regs`` (``16'h0105``), while it is set. Synthesis maps
+the flip-flop like every other, and it is stitched into a scan chain. The
+layout is made by the base flow with release 1.3's settings, and every
+spare group is free again.
 
 Power grid
 ----------

@@ -1,5 +1,7 @@
 # PITON-DPRX reference model
 
+import os
+import re
 from collections import deque
 from dataclasses import dataclass, field
 
@@ -70,6 +72,29 @@ class Prng:
 
 # Registers
 
+# REVISION has no reset value of its own. It reads the release setting,
+# given in hex digits in the environment, so that the model follows the
+# release and not the RTL.
+RELEASE_VARIABLE = "RELEASE_REVISION"
+
+
+class ReleaseSettingError(RuntimeError):
+    pass
+
+
+def release_revision(text=None):
+    if text is None:
+        text = os.environ.get(RELEASE_VARIABLE, "")
+    if not text:
+        raise ReleaseSettingError("no %s release setting, which REVISION reads" % RELEASE_VARIABLE)
+    if not re.fullmatch(r"[0-9A-Fa-f]{1,8}", text):
+        raise ReleaseSettingError("%s=%s is not 1 to 8 hex digits" % (RELEASE_VARIABLE, text))
+    value = int(text, 16)
+    if value > REGISTER_MAP["REVISION"][2]:
+        raise ReleaseSettingError("%s=%s sets bits 31 to 16 of REVISION, which read 0" % (RELEASE_VARIABLE, text))
+    return value
+
+
 REGISTER_MAP = {
     "ID": (0x0000, "RO", 0xFFFFFFFF, 0x44505258),
     "CTRL": (0x0004, "RW", 0x00000001, 0),
@@ -87,6 +112,7 @@ REGISTER_MAP = {
     "IP_CFG": (0x003C, "RW", 0x0000FFFF, 0x0040),
     "RTP_CFG": (0x0040, "RW", 0x0000007F, 96),
     "RTP_SSRC": (0x0044, "RW", 0xFFFFFFFF, 0),
+    "REVISION": (0x0048, "RO", 0x0000FFFF, None),
     "LINK_STATUS": (0x0080, "RO", 0x000001FF, 0),
     "ATTR_SIZE": (0x0084, "RO", 0xFFFFFFFF, 0),
     "ATTR_MVID": (0x0088, "RO", 0x00FFFFFF, 0),
@@ -116,8 +142,11 @@ def address_of(name):
 
 
 class Registers:
-    def __init__(self):
-        self.values = {name: reset for name, (_, _, _, reset) in REGISTER_MAP.items()}
+    # A release setting given here, in hex digits, stands in for the
+    # environment's
+    def __init__(self, setting=None):
+        self.values = {name: reset for name, (_, _, _, reset) in REGISTER_MAP.items() if reset is not None}
+        self.setting = setting
 
     def write(self, address, data):
         name = ADDRESS_NAMES.get(address)
@@ -134,7 +163,7 @@ class Registers:
         name = ADDRESS_NAMES.get(address)
         if name is None or REGISTER_MAP[name][1] == "WO":
             return 0
-        value = self.values[name]
+        value = self[name]
 
         # Report a clock switch as already complete
         if name == "CLK_CTRL":
@@ -144,7 +173,11 @@ class Registers:
     def count(self, name):
         self.values[name] = min(self.values[name] + 1, 0xFFFFFFFF)
 
+    # Take the setting when REVISION is read, so that registers built without
+    # one serve every other register
     def __getitem__(self, name):
+        if name == "REVISION":
+            return release_revision(self.setting)
         return self.values[name]
 
     @property

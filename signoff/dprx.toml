@@ -10,15 +10,14 @@ synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Release 1.3 is a new layout of the same RTL with spare cells, and keeps
-# release 1.2's pins, pin order and outline; make rebuilds release 1.2 from
-# its own commit (make release-1.2). The spares are placed before repair
-# and the clock trees, so every cell around them is placed anew and the
-# placement and the trees are not kept.
+# Release 1.5 lays the block out again with REVISION in the RTL, and keeps
+# release 1.4's pins, pin order and outline; make rebuilds release 1.4 from
+# its own commit (make release-1.4). Every cell is placed anew, so the base
+# layers, the placement and the trees are not kept.
 [frozen]
-start = "build/release-1.2/build/dprx/6_final.def"
+start = "build/release-1.4/build/dprx_revision/7_revision.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "spare cells in the base layers for later metal-only changes: the groups are placed after scan stitching and before repair and the clock trees, so every standard cell is placed anew around them"
+reason = "base-layer respin with the REVISION register in the RTL: its select flop is synthesized and stitched into a scan chain, and every standard cell is placed anew around the spare groups, which are all free again"
 
 [[mode]]
 name = "r1"
@@ -213,3 +212,9 @@ build = "python3 tests/faults/edit_def.py spare_scan_enable build/dprx/6_final.d
 command = "make -o build/dprx/6_final.def check-scan THREADS=1"
 says = "FAIL spare_flops"
 needs = ["build/dprx/6_final.def", "build/dprx/reports/scan_chains.txt", "build/dprx/reports/spare_cells.tsv"]
+
+[[fault]]
+name = "revision_constant_bit"
+patch = "tests/faults/revision_constant_bit.patch"
+command = "make bench BENCH_TESTS=regs SIM_THREADS=1"
+says = "register 0x0048 reads 0x00000104, expected 0x00000105"

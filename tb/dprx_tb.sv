@@ -114,6 +114,7 @@ module dprx_tb;
     localparam logic [15:0] SLOT_CFG          = 16'h000C;
     localparam logic [15:0] SEG_CFG           = 16'h0010;
     localparam logic [15:0] ECC_INJECT        = 16'h0014;
+    localparam logic [15:0] REVISION          = 16'h0048;
     localparam logic [15:0] LINK_STATUS       = 16'h0080;
     localparam logic [15:0] ATTR_MVID         = 16'h0088;
     localparam logic [15:0] LINES_RECEIVED    = 16'h00A0;
@@ -134,7 +135,7 @@ module dprx_tb;
 
     initial begin
         rw_count = 15;
-        ro_count = 17;
+        ro_count = 18;
         unmapped_count = 9;
     end
 
@@ -734,16 +735,16 @@ module dprx_tb;
 
     task automatic run_regs();
         logic [15:0] rw [0:14];
-        logic [15:0] ro [0:16];
+        logic [15:0] ro [0:17];
         logic [15:0] unmapped [0:8];
         h.watchdog_ns = 60000.0;
         h.load_case("short");
         h.power_up(order);
         rw = '{16'h0004, 16'h0008, 16'h000C, 16'h0010, 16'h0014, 16'h0020, 16'h0024, 16'h0028, 16'h002C,
                16'h0030, 16'h0034, 16'h0038, 16'h003C, 16'h0040, 16'h0044};
-        ro = '{16'h0000, 16'h0080, 16'h0084, 16'h0088, 16'h008C, 16'h0090, 16'h0094, 16'h0098, 16'h00A0,
-               16'h00A4, 16'h00A8, 16'h00AC, 16'h00B0, 16'h00B4, 16'h00B8, 16'h00BC, 16'h00C0};
-        unmapped = '{16'h0018, 16'h001C, 16'h0048, 16'h007C, 16'h009C, 16'h00C4, 16'h0100, 16'h1000, 16'hFFFC};
+        ro = '{16'h0000, 16'h0048, 16'h0080, 16'h0084, 16'h0088, 16'h008C, 16'h0090, 16'h0094, 16'h0098,
+               16'h00A0, 16'h00A4, 16'h00A8, 16'h00AC, 16'h00B0, 16'h00B4, 16'h00B8, 16'h00BC, 16'h00C0};
+        unmapped = '{16'h0018, 16'h001C, 16'h004C, 16'h007C, 16'h009C, 16'h00C4, 16'h0100, 16'h1000, 16'hFFFC};
 
         // Reset values
         h.note("reset values");
@@ -753,6 +754,12 @@ module dprx_tb;
         for (int i = 0; i < ro_count; i++) begin
             h.reg_expect(ro[i], h.reset_value(ro[i]), "reset value");
         end
+
+        // Release number against the setting, then a write of its complement
+        h.note($sformatf("REVISION, release setting 0x%08h", h.revision_value));
+        h.reg_expect(REVISION, h.revision_value, "REVISION");
+        h.reg_write(REVISION, ~h.revision_value);
+        h.reg_expect(REVISION, h.revision_value, "REVISION after a write of its complement");
 
         // Read and write fields
         h.note("RW fields");

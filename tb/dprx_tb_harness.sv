@@ -49,6 +49,7 @@ module dprx_tb_harness (
     localparam logic [15:0] IP_CFG            = 16'h003C;
     localparam logic [15:0] RTP_CFG           = 16'h0040;
     localparam logic [15:0] RTP_SSRC          = 16'h0044;
+    localparam logic [15:0] REVISION          = 16'h0048;
     localparam logic [15:0] LINK_STATUS       = 16'h0080;
     localparam logic [15:0] ATTR_SIZE         = 16'h0084;
     localparam logic [15:0] ATTR_MVID         = 16'h0088;
@@ -130,6 +131,46 @@ module dprx_tb_harness (
         end
         $finish;
     endtask
+
+    // Release setting
+
+    // REVISION is expected to read the release given as +revision=HEX, never
+    // a value taken from the RTL. A run without a valid setting fails at once
+    // instead of falling back to a default.
+    logic [31:0] revision_value;
+
+    function automatic bit parse_revision(input string text, output logic [31:0] value);
+        value = 32'h0;
+        if (text.len() == 0 || text.len() > 8) begin
+            return 1'b0;
+        end
+        for (int i = 0; i < text.len(); i++) begin
+            byte digit;
+            digit = text.getc(i);
+            if (!((digit >= "0" && digit <= "9") || (digit >= "a" && digit <= "f") ||
+                  (digit >= "A" && digit <= "F"))) begin
+                return 1'b0;
+            end
+        end
+        value = text.atohex();
+        return 1'b1;
+    endfunction
+
+    initial begin
+        string text;
+        revision_value = 32'h0;
+        if (!$value$plusargs("revision=%s", text)) begin
+            $display("BENCH FAIL: no +revision=HEX release setting");
+            error_count++;
+            finish();
+        end else if (!parse_revision(text, revision_value)) begin
+            $display("BENCH FAIL: +revision=%s is not a release setting of 1 to 8 hex digits", text);
+            error_count++;
+            finish();
+        end else begin
+            $display("release setting: REVISION expected to read 0x%08h", revision_value);
+        end
+    end
 
     // Stop a hung run
     initial begin
@@ -354,6 +395,7 @@ module dprx_tb_harness (
             SEG_CFG:  return 32'd20;
             IP_CFG:   return 32'h0040;
             RTP_CFG:  return 32'd96;
+            REVISION: return revision_value;
             default:  return 32'h0;
         endcase
     endfunction

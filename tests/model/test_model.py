@@ -10,9 +10,9 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from dprx_model import (  # noqa: E402
-    BLOCK_BITS, LANES, PREAMBLE_BLOCKS, WORD_BITS, AttributeRecord, Beat, Prng, Receiver,
-    Registers, Source, address_of, beat_hex, block_sets_to_slots, build_packet, ipv4_checksum,
-    pack_line, slot_location, slots_to_block_sets, stream_slots)
+    BLOCK_BITS, LANES, PREAMBLE_BLOCKS, RELEASE_VARIABLE, WORD_BITS, AttributeRecord, Beat, Prng,
+    Receiver, Registers, ReleaseSettingError, Source, address_of, beat_hex, block_sets_to_slots,
+    build_packet, ipv4_checksum, pack_line, slot_location, slots_to_block_sets, stream_slots)
 
 HEADER_WRITES = [
     ("DST_MAC_HI", 0x0250), ("DST_MAC_LO", 0xC2A71E04),
@@ -136,6 +136,34 @@ def test_register_rules():
     registers.write(address_of("COUNT_CLEAR"), 1)
     assert registers["LINES_DROPPED"] == 0
     assert registers.read(address_of("COUNT_CLEAR")) == 0
+
+
+def test_revision_reads_the_release_setting(revision):
+    registers = Registers()
+    assert address_of("REVISION") == 0x0048
+    assert registers.read(0x0048) == revision
+    registers.write(0x0048, 0xFFFFFFFF)
+    registers.write(0x0048, ~revision & 0xFFFFFFFF)
+    assert registers.read(0x0048) == revision
+    assert registers.read(0x004C) == 0
+    assert Registers("0104").read(0x0048) == 0x0104
+
+
+@pytest.mark.parametrize("setting, message", [
+    ("", "no RELEASE_REVISION release setting"),
+    ("1g5", "is not 1 to 8 hex digits"),
+    ("000000105", "is not 1 to 8 hex digits"),
+    ("00010105", "sets bits 31 to 16"),
+])
+def test_revision_without_a_valid_setting_fails(monkeypatch, setting, message):
+    monkeypatch.setenv(RELEASE_VARIABLE, setting)
+    registers = Registers()
+    assert registers.read(address_of("ID")) == 0x44505258
+    with pytest.raises(ReleaseSettingError, match=message):
+        registers.read(0x0048)
+    monkeypatch.delenv(RELEASE_VARIABLE)
+    with pytest.raises(ReleaseSettingError, match="no RELEASE_REVISION release setting"):
+        registers.read(0x0048)
 
 
 def test_packet_fields():

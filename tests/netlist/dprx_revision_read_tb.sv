@@ -87,7 +87,6 @@ module dprx_revision_read_tb;
     localparam logic [15:0] RTP_SSRC  = 16'h0044;
     localparam logic [15:0] REVISION  = 16'h0048;
     localparam logic [31:0] ID_VALUE  = 32'h44505258;
-    localparam logic [31:0] REVISION_VALUE = 32'h00000104;
     localparam logic [31:0] PATTERN   = 32'hA5C3_5A3C;
     localparam int          ACK_LIMIT = 64;
 
@@ -221,15 +220,15 @@ module dprx_revision_read_tb;
         read_expect(RTP_SSRC, PATTERN, "");
 
         // Revision, a write to it, and the revision again
-        read_expect(REVISION, REVISION_VALUE, "");
+        read_expect(REVISION, h.revision_value, "");
         write(REVISION, 32'hFFFF_FFFF);
-        read_expect(REVISION, REVISION_VALUE, " after the write of 0xffffffff");
+        read_expect(REVISION, h.revision_value, " after the write of 0xffffffff");
 
         // Neighbour untouched by that write, then every bit flipped
         read_expect(RTP_SSRC, PATTERN, " after the write to REVISION");
         write(RTP_SSRC, ~PATTERN);
         read_expect(RTP_SSRC, ~PATTERN, "");
-        read_expect(REVISION, REVISION_VALUE, " after the write to RTP_SSRC");
+        read_expect(REVISION, h.revision_value, " after the write to RTP_SSRC");
         read_expect(ID, ID_VALUE, " at the end");
 
         h.note($sformatf("revision_read: %0d checks, %0d failed", checks, failures));

@@ -32,6 +32,12 @@ module dprx_scan_tb;
         .time_gray (32'h0)
     );
 
+    // Watched flops: QN pins from the include, chains and positions from +watch=FILE
+`include `SCAN_WATCH_FILE
+    localparam int WATCHED = `SCAN_WATCH_COUNT;
+    localparam int WATCH_WIDTH = WATCHED > 0 ? WATCHED : 1;
+    wire [WATCH_WIDTH-1:0] watched_pins = `SCAN_WATCH_PINS;
+
     string domain [CHAINS];
     int length [CHAINS];
     bit inverted [CHAINS];
@@ -41,6 +47,17 @@ module dprx_scan_tb;
     logic [CHAINS-1:0] stimulus [];
     int longest = 0;
     int errors = 0;
+
+    string watch_name [];
+    int watch_chain [];
+    int watch_position [];
+    logic watch_polarity [];
+    int loaded [];
+    int unloaded [];
+    bit [1:0] values_seen [];
+    int load_mismatches [];
+    int unload_mismatches [];
+    logic [WATCH_WIDTH-1:0] held [];
 
     // Read the chains: port, domain, length, inverted, lockup latch
     task automatic read_chains();
@@ -80,6 +97,101 @@ module dprx_scan_tb;
         $display("scan_shift: %0d chains from %s, longest %0d flops", count, file_name, longest);
     endtask
 
+    // Read the watched flops: chain, position from scan_in, name
+    task automatic read_watch();
+        string file_name;
+        int file;
+        int port;
+        int position;
+        string name;
+        int count = 0;
+
+        if (!$value$plusargs("watch=%s", file_name)) begin
+            $fatal(1, "scan_shift: no +watch=FILE given");
+        end
+        file = $fopen(file_name, "r");
+        if (file == 0) begin
+            $fatal(1, "scan_shift: cannot open %s", file_name);
+        end
+        watch_name = new[WATCHED];
+        watch_chain = new[WATCHED];
+        watch_position = new[WATCHED];
+        watch_polarity = new[WATCHED];
+        loaded = new[WATCHED];
+        unloaded = new[WATCHED];
+        values_seen = new[WATCHED];
+        load_mismatches = new[WATCHED];
+        unload_mismatches = new[WATCHED];
+        while ($fscanf(file, "%d %d %s", port, position, name) == 3) begin
+            if (count >= WATCHED) begin
+                $fatal(1, "scan_shift: %s lists more than the %0d watched flops of the include", file_name, WATCHED);
+            end
+            if (port < 0 || port >= CHAINS || position < 0 || position >= length[port]) begin
+                $fatal(1, "scan_shift: %s is at position %0d of chain %0d, which does not exist", name, position, port);
+            end
+            watch_name[count] = name;
+            watch_chain[count] = port;
+            watch_position[count] = position;
+            count++;
+        end
+        $fclose(file);
+        if (count != WATCHED) begin
+            $fatal(1, "scan_shift: %s lists %0d watched flops, the include %0d", file_name, count, WATCHED);
+        end
+        for (int index = 0; index < WATCHED; index++) begin
+            $display("scan_shift: watching %s on chain %0d at position %0d of %0d",
+                     watch_name[index], watch_chain[index], watch_position[index], length[watch_chain[index]]);
+        end
+        if (WATCHED == 0) begin
+            $display("scan_shift: no flop watched");
+        end
+    endtask
+
+    // Compare each watched QN with scan_in of position + 1 cycles before, and
+    // scan_out with each QN value of the remaining cycles before. The first
+    // known QN value sets the inversion between scan_in and the QN pin, and
+    // an unknown value on either side counts as a mismatch.
+    task automatic watch(int cycle);
+        held[cycle] = watched_pins;
+        for (int index = 0; index < WATCHED; index++) begin
+            int port = watch_chain[index];
+            int position = watch_position[index];
+            int remaining = length[port] - 1 - position;
+            logic value = held[cycle][index];
+            logic expected;
+
+            if (cycle > position) begin
+                if ($isunknown(watch_polarity[index]) && !$isunknown(value)) begin
+                    watch_polarity[index] = value ^ stimulus[cycle - position - 1][port];
+                end
+                expected = stimulus[cycle - position - 1][port] ^ watch_polarity[index];
+                loaded[index]++;
+                if (!$isunknown(value)) begin
+                    values_seen[index][value] = 1'b1;
+                end
+                if ($isunknown(expected) || value !== expected) begin
+                    if (load_mismatches[index] < 4) begin
+                        $display("scan_shift: %s at cycle %0d reads %b, expected %b from scan_in[%0d] at cycle %0d",
+                                 watch_name[index], cycle, value, expected, port, cycle - position - 1);
+                    end
+                    load_mismatches[index]++;
+                end
+            end
+
+            if (cycle - remaining > position) begin
+                expected = held[cycle - remaining][index] ^ watch_polarity[index] ^ inverted[port];
+                unloaded[index]++;
+                if ($isunknown(expected) || scan_out[port] !== expected) begin
+                    if (unload_mismatches[index] < 4) begin
+                        $display("scan_shift: scan_out[%0d] at cycle %0d reads %b, expected %b from %s at cycle %0d",
+                                 port, cycle, scan_out[port], expected, watch_name[index], cycle - remaining);
+                    end
+                    unload_mismatches[index]++;
+                end
+            end
+        end
+    endtask
+
     // Compare each chain output with its input of length cycles before
     task automatic compare(int cycle);
         for (int port = 0; port < CHAINS; port++) begin
@@ -105,6 +217,7 @@ module dprx_scan_tb;
         int cycles;
 
         read_chains();
+        read_watch();
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
         end
@@ -114,6 +227,7 @@ module dprx_scan_tb;
         fill = longest + 4;
         cycles = 2 * fill + longest;
         stimulus = new[cycles + 1];
+        held = new[cycles + 1];
         for (int cycle = 0; cycle <= cycles; cycle++) begin
             if (cycle >= fill && cycle < 2 * fill) begin
                 stimulus[cycle] = $urandom;
@@ -129,6 +243,7 @@ module dprx_scan_tb;
         #(PERIOD / 2 - 1.0);
         for (int cycle = 0; cycle < cycles; cycle++) begin
             compare(cycle);
+            watch(cycle);
             if (cycle % 1000 == 999) begin
                 $display("scan_shift: %0d cycles shifted", cycle + 1);
             end
@@ -149,9 +264,26 @@ module dprx_scan_tb;
             end
         end
 
-        $display("%0d passed, %0d failed", CHAINS - errors, errors);
+        // Report each watched flop
+        for (int index = 0; index < WATCHED; index++) begin
+            automatic int port = watch_chain[index];
+            automatic int mismatches_found;
+            $display("scan_shift: %s QN reads scan_in[%0d] %s", watch_name[index], port,
+                     watch_polarity[index] === 1'b1 ? "inverted" : watch_polarity[index] === 1'b0 ? "as shifted in" : "unknown");
+            mismatches_found = load_mismatches[index] + unload_mismatches[index];
+            $display("scan_shift: watched %s on chain %0d at position %0d of %0d: loaded %0d bits (%s), unloaded %0d bits, %0d mismatches%s",
+                     watch_name[index], port, watch_position[index], length[port], loaded[index],
+                     values_seen[index] == 2'b11 ? "both values" : values_seen[index] == 2'b00 ? "no known value" : "one value only",
+                     unloaded[index], mismatches_found,
+                     mismatches_found == 0 ? "" : $sformatf(" (%0d loading, %0d unloading)", load_mismatches[index], unload_mismatches[index]));
+            if (mismatches_found != 0 || loaded[index] == 0 || unloaded[index] == 0 || values_seen[index] != 2'b11) begin
+                errors++;
+            end
+        end
+
+        $display("%0d passed, %0d failed", CHAINS + WATCHED - errors, errors);
         if (errors != 0) begin
-            $error("scan_shift: %0d chains do not shift", errors);
+            $error("scan_shift: %0d chains or watched flops do not shift", errors);
             $display("SCAN FAIL");
         end else begin
             $display("SCAN PASS");

@@ -296,26 +296,49 @@ module dprx_regs_tb;
         end
     endtask
 
-    // Register map
-    localparam int REGISTERS = 32;
+    // Register map. REVISION comes last, so that the other registers keep
+    // their indices, and its reset value is the release setting.
+    localparam int REGISTERS = 33;
+    localparam int REVISION_INDEX = 32;
     logic [15:0] map_address [REGISTERS] = '{
         16'h0000, 16'h0004, 16'h0008, 16'h000C, 16'h0010, 16'h0014,
         16'h0020, 16'h0024, 16'h0028, 16'h002C, 16'h0030, 16'h0034, 16'h0038, 16'h003C, 16'h0040, 16'h0044,
         16'h0080, 16'h0084, 16'h0088, 16'h008C, 16'h0090, 16'h0094, 16'h0098,
-        16'h00A0, 16'h00A4, 16'h00A8, 16'h00AC, 16'h00B0, 16'h00B4, 16'h00B8, 16'h00BC, 16'h00C0};
+        16'h00A0, 16'h00A4, 16'h00A8, 16'h00AC, 16'h00B0, 16'h00B4, 16'h00B8, 16'h00BC, 16'h00C0,
+        16'h0048};
     logic [31:0] map_reset [REGISTERS] = '{
         32'h44505258, 32'h0, 32'h0, 32'h00003F01, 32'd20, 32'h0,
         32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h00000040, 32'd96, 32'h0,
         32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-        32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+        32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+        32'h0};
     // Writable bits of the plain RW registers, 0 for CLK_CTRL, SEG_CFG and the RO and WO registers
     logic [31:0] map_writable [REGISTERS] = '{
         32'h0, 32'h00000001, 32'h0, 32'h00003F3F, 32'h0, 32'h817F07FF,
         32'h0000FFFF, 32'hFFFFFFFF, 32'h0000FFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF,
         32'h0000FFFF, 32'h0000007F, 32'hFFFFFFFF,
         32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-        32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+        32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+        32'h0};
     logic [31:0] model [REGISTERS];
+
+    // Check the text of a release setting, 1 to 8 hex digits
+    function automatic bit parse_revision(input string text, output logic [31:0] value);
+        value = 32'h0;
+        if (text.len() == 0 || text.len() > 8) begin
+            return 1'b0;
+        end
+        for (int i = 0; i < text.len(); i++) begin
+            byte digit;
+            digit = text.getc(i);
+            if (!((digit >= "0" && digit <= "9") || (digit >= "a" && digit <= "f") ||
+                  (digit >= "A" && digit <= "F"))) begin
+                return 1'b0;
+            end
+        end
+        value = text.atohex();
+        return 1'b1;
+    endfunction
 
     task automatic check_all(input string what);
         for (int i = 0; i < REGISTERS; i++) begin
@@ -603,16 +626,18 @@ module dprx_regs_tb;
             write_reg(map_address[i] | 16'h0002, 32'h5A5A5A5A);
         end
         for (int address = 16'h0000; address < 16'h0100; address += 4) begin
-            bit mapped;
-            mapped = 0;
+            int index;
+            index = -1;
             foreach (map_address[i]) begin
                 if (map_address[i] == address) begin
-                    mapped = 1;
+                    index = i;
                 end
             end
-            if (!mapped) begin
+            if (index < 0) begin
                 write_reg(address, $urandom);
                 expect_reg(address, 32'd0, "unmapped");
+            end else begin
+                expect_reg(address, model[index], "word walk");
             end
         end
         for (int i = 0; i < 20; i++) begin
@@ -853,7 +878,21 @@ module dprx_regs_tb;
     endtask
 
     initial begin
+        string text;
+        logic [31:0] revision;
         #0.5;
+
+        // Take the expected REVISION from the release setting alone
+        if (!$value$plusargs("revision=%s", text)) begin
+            $display("[regs] FAIL: no +revision=HEX release setting");
+            $fatal(1, "[regs] FAIL: the expected REVISION is not given");
+        end
+        if (!parse_revision(text, revision)) begin
+            $display("[regs] FAIL: +revision=%s is not a release setting of 1 to 8 hex digits", text);
+            $fatal(1, "[regs] FAIL: the expected REVISION is not given");
+        end
+        map_reset[REVISION_INDEX] = revision;
+        $display("[regs] release setting: REVISION expected to read 0x%08h", revision);
 
         power_up();
         check_reset_values();
