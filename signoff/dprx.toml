@@ -141,7 +141,7 @@ says = "m_axis_tvalid unknown"
 name = "scan_chain_broken"
 build = "python3 tests/faults/break_scan_chain.py"
 command = "make scan-shift SIM_THREADS=1"
-says = "1 chains do not shift"
+says = "1 chains or watched flops do not shift"
 needs = ["build/dprx/6_final.v"]
 
 [[fault]]
@@ -216,5 +216,5 @@ needs = ["build/dprx/6_final.def", "build/dprx/reports/scan_chains.txt", "build/
 [[fault]]
 name = "revision_constant_bit"
 patch = "tests/faults/revision_constant_bit.patch"
-command = "make bench BENCH_TESTS=regs SIM_THREADS=1"
+command = "make bench BENCH_TESTS=regs SIM_THREADS=1 || { grep -h -m 1 'register 0x0048 reads' build/dprx/logs/sim/bench_regs.log; exit 1; }"
 says = "register 0x0048 reads 0x00000104, expected 0x00000105"

@@ -1,8 +1,8 @@
 # REVISION register read on the final netlist
 
-FINAL ?= $(BUILD)/6_final
+
 REVISION_READ_DIR = $(BUILD)/revision_read
-REVISION_READ_STAGE = $(notdir $(FINAL))
+REVISION_READ_STAGE = $(FINAL_STAGE)
 REVISION_READ_MODELS = $(patsubst $(SWITCH_DIR)/%,$(REVISION_READ_DIR)/%,$(SWITCH_MODELS))
 REVISION_READ_SOURCES = tests/netlist/dprx_revision_read_tb.sv $(BENCH_SOURCES) $(FINAL).v
 REVISION_READ_OPTIONS = \
@@ -47,7 +47,6 @@ endef
 # with its pass line and no counted timing check violation, and a missing
 # list, or one without its header line, counts as a failure.
 .PHONY: revision-read-netlist
-revision-read-netlist: export FINAL_STAGE = $(REVISION_READ_STAGE)
 revision-read-netlist:
 	@for file in $(FINAL).v $(FINAL).odb $(FINAL).spef; do \
 		test -s $$file || { echo "revision-read-netlist: cannot run without $$file"; exit 1; }; \
