@@ -299,6 +299,74 @@ more before the work (P4-1 to P4-5).
      - ``files.def`` and ``files.gds`` are the changed layout's, and ``files.synth`` is the patched RTL's synthesis. The changed netlist and SPEF go to the own steps only.
      - sign-off ``validate`` in CI, ``equiv`` and ``rtl``
 
+Base-layer respin review
+------------------------
+
+Release 1.5 puts ``REVISION`` into the RTL, at ``0x00000105``, and lays the
+block out again on release 1.4's outline, pins and pin order. It closes V-1
+in the RTL and three items that release 1.4 left open. The plan was read
+once more before the work (P5-1 to P5-6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - Release 1.4 made ``REVISION`` in metal on spare cells, so the RTL of the checkout did not hold it, and a later base-layer release would have lost it.
+     - medium
+     - Closed in release 1.5: ``dprx_regs`` decodes word ``0x12`` into ``select_revision``, and the read data takes the parameter ``REVISION_VALUE`` (``16'h0105``) while it is set.
+     - bench run ``regs``, register unit test and model tests with the release setting; ``make revision-read-netlist`` on the final netlist at SS and FF (``REVISION`` reads ``0x00000105``); sign-off ``equiv`` and ``rtl``
+   * - R4-1
+     - Release 1.4's select flip-flop was on no scan chain, so shift neither loaded nor unloaded it.
+     - medium
+     - Closed: synthesis maps the flip-flop like every other, and the flow stitches it into chain 10 at position 958 of 1,016.
+     - ``make check-scan`` (17,748 of 17,748 scan flip-flops on the chains); ``make scan-shift`` and ``make scan-shift-netlist`` show it loaded and unloaded at zero delay, SS and FF
+   * - R4-2
+     - No test patterns were generated for release 1.4's changed capture logic of read data bits 2 and 8.
+     - medium
+     - Partly closed: the logic is now synthesized and on the chains like the rest of the register block, so the chip's pattern generation covers it. The project itself generates no patterns.
+     - ``make check-scan``; no pattern run (see the integration notes, "Estimates and what was not run")
+   * - R4-3
+     - Release 1.4 used 11 spares round groups g11 and g16, so free inverters, NAND2, NOR2 and NAND3 there reached 53 to 59 um instead of about 37 um.
+     - low
+     - Closed: every spare is free and tied as release 1.3 placed it, and the spare table equals release 1.3's.
+     - ``make check-spares`` (15 rules), ``make target-spare-reach`` (largest reach 38.0 um, limit 40 um), spare view check
+   * - P5-1
+     - If the bench took a default for the expected ``REVISION``, the sign-off's bench runs and the mutants on the constant would pass on that default, and a locked copy of the bench would check nothing for a later release.
+     - medium
+     - The benches, the unit test and the model take the value from the release setting ``+revision=HEX`` (``RELEASE_REVISION`` in the Makefile), and every run without it fails. Every bench run of ``design.json`` carries it.
+     - ``make check-release-setting``; ``make revision-faults`` (bench and unit test fail on the RTL with bit 0 of the constant cleared and without the setting); fault ``revision_constant_bit``; sign-off ``bench`` and ``mutants``
+   * - P5-2
+     - ``make release-1.4`` run from its own commit would build release 1.1 again for its pins, and would not write release 1.4's LEF for the pin comparison.
+     - low
+     - ``make release-1.4`` gives release 1.4's flow the final DEF of this checkout's release 1.1 rebuild as its pin source, and writes the changed layout's abstract.
+     - ``release-1.4`` step of the release run; ``make lef-pins`` (871 pins byte-equal to release 1.4's)
+   * - P5-3
+     - The roll-in check sets the constant by a parameter override, which the sign-off's bench cannot do.
+     - medium
+     - ``make rollin-test`` runs release 1.4's patched bench run ``regs`` and register unit test, from its commit unchanged, on this RTL with ``REVISION_VALUE`` set to ``0x0104`` through a configuration, in CI. Both fail without the override.
+     - ``make rollin-test`` in CI (4 of 4 cases)
+   * - P5-4
+     - At the release bars an open item fails, so a pending row could never give SIGNOFF OPEN in a release run.
+     - high
+     - A release with a standing miss would run without the release bars and not be signed off, with the rows in ``signoff/pending``. No item stood open, so the release run used the release bars.
+     - release record "Release 1.5 sign-off"
+   * - P5-5
+     - The command refuses ``--record`` with ``--release``, and a clean clone compares with the committed record.
+     - high
+     - ``make signoff RECORD=1`` in the checkout wrote ``runs/signoff.csv``, which was committed, and the release run on a clean clone of that commit compared with it.
+     - ``record`` in the release run
+   * - P5-6
+     - Reading the CI list alone would drop coverage, mutants and the flow checks that ``make ci`` runs.
+     - medium
+     - Every step of ``make ci`` stays, and only the revision steps change.
+     - CI log
+
 Mutants that no test catches
 ----------------------------
 

@@ -15,6 +15,32 @@ the layout that it was measured on by the SHA-256 digest of its final DEF.
 After a new layout you must run both targets again before you use these
 tables.
 
+Changes since release 1.4
+-------------------------
+
+Release 1.5 has ``REVISION`` in the RTL. It reads ``0x00000105`` (major 1,
+minor 5), and a write to it changes nothing, as in release 1.4. Its select
+flip-flop is synthesized and stitched into scan chain 10 like every other
+flip-flop, and the block is laid out again by the flow of release 1.3 on
+the same outline, pins, pin order, macro placement and power grid:
+
+- The abstract's pins are byte-equal to release 1.4's, so the block drops
+  into the same place on the chip.
+- Every standard cell is placed anew, so the netlist, the GDS, the SPEF,
+  the timing views and the spare cell view are new. Take every view again.
+- Every spare is free again and stands where release 1.3 placed it. The
+  11 spares that release 1.4 used, and its two moved OR gate inputs, are
+  gone with its layout.
+- The chains hold 17,748 flip-flops, one more than in release 1.4, and
+  their lengths are within one flip-flop of release 1.3's. Generate the
+  test patterns again from the new netlist.
+
+The clock trees are new. At SS the latest register of the core, link and
+MAC trees stands at 326.1 ps, 334.6 ps and 208.3 ps against 324.3 ps,
+336.9 ps and 215.0 ps in release 1.4, and skew fell on every tree. The
+block drew 155.9 mW on the workload at SS, against 156.0 mW (run 25,
+"Base-layer respin: release 1.5").
+
 Changes since release 1.3
 -------------------------
 
@@ -629,13 +655,12 @@ analysis below did not feed them.
    :start-after: .. supply start
    :end-before: .. supply end
 
-The static drop comes from the sign-off of run 24, release 1.4 (run
-record "Metal-only ECO: REVISION register"), the same as that of run 23,
-release 1.3. At the slow corner (0.63 V) the block drew
-156.0 mW, of which 137.3 mW is in the macros (their Liberty power plus the
+The static drop comes from the sign-off of run 25, release 1.5 (run
+record "Base-layer respin: release 1.5"). At the slow corner (0.63 V) the
+block drew 155.9 mW, of which 137.3 mW is in the macros (their Liberty power plus the
 3.0 mW stated for each SRAM and 0.8 mW for each register file). Each net
 was fed over its M8 pin straps, with every strap held at the supply along
-its whole length. The drop came to 2.21% (14.0 mV), against a limit of 3%.
+its whole length. The drop came to 2.22% (14.0 mV), against a limit of 3%.
 
 That figure holds only for a landing along the whole length of every M8
 strap. Your M9 grid must therefore cross the block with straps of both nets
@@ -643,7 +668,7 @@ that land on every M8 pin strap of their own net, with V8 vias at each
 crossing and at a pitch that keeps the drop along the M8 between two
 landings small. That drop, and the drop in your own grid, are not in the
 figure, so your analysis of the chip must include them. If the block's 3%
-limit is to hold with them included, they have 0.79% (about 4.9 mV) left.
+limit is to hold with them included, they have 0.78% (about 4.9 mV) left.
 
 Spare cells
 -----------
@@ -751,16 +776,14 @@ is left open, with no net. All inputs are tied low, except ``SETN`` of the
 ``dffasr`` cell, which is tied high, so that this flip-flop is held cleared
 by its ``RESETN`` at 0. Each tie net reaches only the spares of its own
 group, so you can free a spare input by cutting its tie wire without
-affecting another group. The 11 spares that release 1.4 uses are the
-exception (see "Used spares").
+affecting another group. In release 1.5 every spare is free and tied.
 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
 
 The spare flip-flops have their clock pins tied low. They are on no clock
 tree and in no scan chain, and the chain lengths under "Scan chains" do not
-count them. In release 1.4 one of them, ``spare_g16_sdfh_1``, is clocked
-from the core tree, and it too is on no chain. A change that uses a spare
+count them. A change that uses a spare
 flip-flop connects its ``CLK`` to the nearest leaf buffer net of its clock
 domain (the nets named ``clknet_leaf_*`` in the netlist), and its ``D``,
 ``SI`` and ``SE`` to what the change needs. A flip-flop that joins a scan
@@ -806,79 +829,24 @@ timing of the block. After such a change the views must be written again
 from the changed layout, and you must run the chip's timing again with the
 new views.
 
-Used spares
-~~~~~~~~~~~
-
-Release 1.4 uses 11 spares for ``REVISION``, six in group g11 and five in
-g16. The Used column of "Spare cell groups" counts them by group, and the
-table after it names each with its function. Their inputs are on the nets
-of the change, or on their group's low tie net where the change leaves an
-input unused, and their outputs drive the new nets.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spares
-     - Function
-   * - ``spare_g11_nand3``, ``spare_g11_nor2_1``, ``spare_g11_nand2_1``, ``spare_g11_inv_1``, ``spare_g11_nand2_2``, ``spare_g11_nor2_2``
-     - decode of word ``0x12`` of the register map, on ``revision_select_d``
-   * - ``spare_g16_sdfh_1``
-     - ``select_revision``, clocked from ``clknet_leaf_28__020308_``, with its QN on ``revision_select_n``
-   * - ``spare_g16_inv_1``, ``spare_g16_nand2_1``
-     - read data bit 2 ORed with ``select_revision``, into pin E of ``_051968_``
-   * - ``spare_g16_inv_2``, ``spare_g16_nand2_2``
-     - read data bit 8 ORed with ``select_revision``, into pin D of ``_052090_``
-
-The flip-flop keeps SE and SI on the tie net, so it loads D on every edge
-and is on no chain. Take the spares of a later change from the free ones.
-
 Raising REVISION
 ~~~~~~~~~~~~~~~~
 
-A later release made in metal can raise ``REVISION`` on the same select
-flip-flop. Every read data bit that is 1 in the value carries
-``| select_revision`` on one input of the OR gate that collects the bit.
-Against release 1.4, bits change as follows:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Value
-     - Bits at 1
-     - Bits that turn on
-     - Bits that turn off
-   * - ``0x0104`` (release 1.4)
-     - 8, 2
-     - none
-     - none
-   * - ``0x0105``
-     - 8, 2, 0
-     - 0
-     - none
-   * - ``0x0106``
-     - 8, 2, 1
-     - 1
-     - none
-   * - ``0x0200``
-     - 9
-     - 9
-     - 8, 2
-
-Each bit that turns on takes the term as bits 2 and 8 did. One INV spare
-inverts the net on the chosen OR input, and one NAND2 spare takes the INV's
-output and ``revision_select_n`` and drives that input. Where the inverted
-net already exists and is routed on M4 and below, the NAND2 alone is
-enough. Take both from the nearest free spares. ``revision_select_n`` is
-routed on M4 and below, so it can take a branch to every new NAND2. The net
-that leaves the OR input is routed again in full, which needs all its wires
-on M4 and below, so choose an input of the OR gate whose net meets this.
-
-Each bit that turns off needs a change too. Move the input of its NAND2
-from ``revision_select_n`` to the group's high tie net, so that the NAND2
-passes the old term. Note that the low tie net would hold the bit at 1.
-Moving the OR input back to its old net removes the term as well, but it
-leaves the outputs of the two spares with a single pin each, which the
-metal-only stage does not accept as it stands.
+In release 1.5 ``REVISION`` is part of the RTL. The select flip-flop
+``u_regs.select_revision`` is a scan flip-flop on chain 10, and its QN
+reaches the read data only at the bits that are 1 in ``0x0105`` (bits 8, 2
+and 0), through the gates ``_052346_``, ``_052386_`` and ``_052490_`` of
+the netlist view. A later release made in metal on this layout raises the
+value on the same flip-flop. A bit that turns on needs a new term, made of
+the nearest free spares as release 1.4 made its terms: an INV spare
+inverts the read data net on a chosen input of the gate that collects the
+bit, and a NAND2 spare takes the INV's output and the select's QN and
+drives that input. A bit that turns off needs its term held inactive,
+which means moving the select's input of that bit's gate to a tie net of
+the nearest group. Trace the gate's function in the netlist view before
+you choose the tie, because the wrong tie holds the bit at 1 for every
+read. Only nets routed on M4 and below can take a branch or lose a pin in
+the metal-only stage (see the specification, "Metal-only changes").
 
 The spares of every change are marked in "Spare cell groups".
 ``scripts/spare_groups.py`` takes each change table with ``--changes``, and
@@ -912,6 +880,7 @@ Estimates and what was not run
 - The clock mux interlock and the reset gating of ``m_axis_tvalid`` and
   ``reg_ack`` are accepted by sign-off on their written reason, and are
   covered by the clocking unit test and the switch test.
-- The select flip-flop of ``REVISION`` is on no scan chain, so shift
-  neither loads nor unloads it. Scan tests reach it only through capture
-  cycles, from the address register and through read data bits 2 and 8.
+- The project generates no test patterns. The scan shift test shows every
+  chain loaded and unloaded, and the select flip-flop of ``REVISION`` on
+  chain 10 among them, but no capture cycle of the routed netlist was
+  simulated.

@@ -212,6 +212,11 @@ rather than by name, so the faults also hold for a rebuilt layout.
        tie net to ``scan_en`` in ``6_final.def``
      - ``check-scan``
      - ``spare_flops``
+   * - ``revision_constant_bit``
+     - bit 0 of ``REVISION_VALUE`` is cleared, so ``REVISION`` reads
+       ``0x00000104`` (``tests/faults/revision_constant_bit.patch``)
+     - ``bench`` run ``regs`` with the release setting
+     - the read of ``0x0048`` against ``0x00000105``
 
 The layout faults call make with ``-o`` on the checked DEF, or on
 ``abstract`` for ``check-layout``, so that make takes the built files of
@@ -233,6 +238,15 @@ equal its input of as many cycles before as the chain has flip-flops,
 inverted where the chain inverts. The lengths and parities come from
 ``reports/scan_chains.txt``, which ``scripts/scan_chains.py`` turns into
 ``build/dprx/scan/chains.txt`` for the testbench.
+
+The flip-flops named in ``SCAN_WATCH`` (by default the ``REVISION`` select
+flip-flop, ``u_regs.select_revision$_DFF_P_``) are also watched one by one.
+``scripts/scan_watch.py`` finds each in ``reports/scan_order.txt`` and the
+netlist, with its chain and position, and fails on a name that is on no
+chain. The testbench then compares the flip-flop's QN with the bit shifted
+in position + 1 cycles before, and its output with every value the
+flip-flop held, so that it is seen loaded and unloaded with both values.
+An empty ``SCAN_WATCH`` watches nothing, and the run says so.
 
 Two chains start with the control flip-flops of the rate muxes. Random data
 in those flip-flops must not stop ``core_clk`` or ``link_clk`` (review case
