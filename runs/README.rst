@@ -353,6 +353,26 @@ area including the macros, in um2.
      - 0
      - 35,152
      - Release 1.4 sign-off
+   * - 25, ``make signoff RECORD=1``, release 1.5 respin with ``REVISION`` in the RTL
+     - SIGNOFF FAIL (``faults`` 11 of 13, then 13 of 13 alone)
+     - +28.8
+     - 0
+     - +28.8
+     - +4.7
+     - 2 edges
+     - 0
+     - 35,028
+     - Base-layer respin: release 1.5
+   * - 25, ``make signoff`` at the release bars, release 1.5
+     - SIGNOFF PASS
+     - +28.8
+     - 0
+     - +28.8
+     - +4.7
+     - 2 edges
+     - 0
+     - 35,028
+     - Release 1.5 sign-off
 
 From run 6 on, timing is taken with the clock trees propagated, over the
 modes ``r1``, ``r2`` and ``shift`` at the slow and the fast corner. WNS and
@@ -372,6 +392,16 @@ gated branches of their trees, which run 15 corrects ("Final layout"). In runs 2
 constraint question and not a long path. The RTL changed between runs 2 to 4 and run 5, so their figures differ by a few
 hundred cells. The grid is described in "Power grid through the M7
 reservation".
+
+Run 25 is release 1.5, the RTL with ``REVISION`` in it laid out again by
+release 1.3's flow on release 1.4's outline, pins and pin order, built in
+the project's checkout from the RTL, constraints and flow of commit
+``795772e`` and recorded by ``make signoff RECORD=1`` at commit
+``b1998a2`` (first row; its ``faults`` check failed on two fault messages,
+fixed in ``795772e`` and then passed alone), then built again
+on a clean clone of the same commit to the same final DEF and signed off at
+the release bars (second row); its overflow is that of its last global
+route.
 
 Run 24 is release 1.4, the layout of run 23 with the ``REVISION``
 register added in metal and vias alone by the stage ``7_revision`` in the

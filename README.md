@@ -11,16 +11,91 @@ as a hard macro, two copies per chip.
 
 ![Final layout: macros in grey, standard cells coloured by unit, pins in black](doc/layout.png)
 
-The picture shows the final layout of run 24, release 1.4 (`make
-revision-own-doc-picture`): the link logic in the west strip, the 16 SRAMs
-in three rows of facing column pairs, the register files and output stage
-in the east strip, the south band with the register block and the pins,
-the 47 spare cell groups, the 11 spares that release 1.4 uses and the wires
-that its metal-only change added.
+The picture shows the final layout of run 25, release 1.5 (`make
+doc-picture`): the link logic in the west strip, the 16 SRAMs in three rows
+of facing column pairs, the register files and output stage in the east
+strip, the south band with the register block and the pins, and the 47
+spare cell groups, all free.
+
+## Release 1.5
+
+Release 1.5 is a respin of the base layers that puts `REVISION` into the
+RTL. The register at `0x0048` reads `0x00000105` (bits 15 to 8 the major,
+7 to 0 the minor release), a write changes nothing, and `0x004C` stays
+unmapped. Release 1.4 had made the register in metal on spare cells, with
+its flip-flop on no scan chain; release 1.5 lays the block out again by
+release 1.3's flow on release 1.4's outline, pins and pin order.
+
+- `rtl/dprx_regs.v` decodes word `0x12` into the flip-flop
+  `select_revision`, and the read data takes the parameter
+  `REVISION_VALUE` (`16'h0105`) while it is set. Nothing else in the RTL
+  changed. The flip-flop is synthesized and stitched like every other and
+  stands on scan chain 10 at position 958 of 1,016.
+- The register tests (bench run `regs`, register unit test, reference
+  model) take the expected value from the release setting
+  `RELEASE_REVISION` in the Makefile, given to every run as
+  `+revision=00000105`; each sign-off bench run in `design.json` carries it
+  (`make check-release-setting`), and a run without it fails. `make
+  revision-faults` shows the tests failing on the RTL with bit 0 of the
+  constant cleared and without the setting. `make rollin-test` runs
+  release 1.4's patched bench run `regs` and unit test, from its commit
+  unchanged, on this RTL with `REVISION_VALUE` set to `0x0104` through a
+  SystemVerilog configuration: both pass, and both fail without it.
+- The layout is new, so base layers, placement and clock trees are not
+  held; the sign-off's `frozen` check holds pins, pin order and outline to
+  release 1.4's final DEF, which `make release-1.4` rebuilds from commit
+  `c671b9d` (release 1.3's layout from this checkout's release 1.1 pins,
+  then the metal-only change, checked against release 1.4's recorded
+  SHA-256 `f143683fb20c`), and the abstract's pins are byte-equal to
+  release 1.4's (`make lef-pins`). Every spare is free and tied as release
+  1.3 placed it.
+- The scan shift test watches the `REVISION` flip-flop and shows it loaded
+  from `scan_in[10]` and unloaded to `scan_out[10]` with both values, at
+  zero delay and with layout delays at SS and FF (`SCAN_WATCH`).
+- Release 1.4's patches, change table and sign-off configuration
+  (`eco/revision/`, `signoff/dprx_revision.toml`) live in its commit
+  `c671b9d`, and `make release-1.4` rebuilds it. The metal-only stage and
+  its checks stay for the next change on release 1.5's layout, as `make
+  eco-stage METAL_ECO=eco/NAME` (specification, "Metal-only changes"), and
+  their tests on hand-written cases run in CI; the stage itself was not
+  run on release 1.5's layout.
+
+Release 1.5 is commit `795772e`. `make signoff` on a clean clone of it,
+placed beside the project's checkout, rebuilt releases 1.0 and 1.1 to
+their recorded final DEFs, rebuilt release 1.3's layout and release 1.4's
+metal-only change to theirs, built the new layout to the same final DEF as
+the record run (SHA-256 `47b5095c290b`), wrote and read back its views
+(169 checks, LEF pins byte-equal to release 1.4's), and gave SIGNOFF PASS
+at the release bars with `lock`, `frozen`, `goals`, `faults` (13 of 13)
+and `record` (18 of 18) passing, and all 22 steps passing in 85 minutes:
+the scan shift with the `REVISION` flip-flop watched, the register read on
+the final netlist at SS and FF, the spare checks and the targets kept from
+releases 1.2 and 1.3 among them. The figures had been recorded first by
+`make signoff RECORD=1` in the checkout. `signoff/pending` and
+`tb/pending` do not exist, since nothing stands open at the release bars.
+The commits after `795772e` change documents and run records only. CI
+(`.ci/run` on a clean clone of `795772e` with an empty home folder) passed
+in 18 minutes.
+
+The run records are "Base-layer respin: release 1.5"
+(`runs/respin_1_5.rst`: the RTL change, the tests' differences from
+release 1.4's, cells, the flip-flop's chain, what the respin changed in
+timing, power and clocks, and what failed on the way) and "Release 1.5
+sign-off" (`runs/release_1_5.rst`).
+
+The respin cost setup slack: `r1` at SS keeps +28.8 ps against +46.8 ps in
+release 1.4. The worst path is the unpacker's slot select, the family of
+release 1.4's worst path, which the change does not touch; the new
+placement and repair gave its high-fanout select a slower buffering, and
+the flow's settings stayed those of release 1.3 (run record, "Timing,
+power and clocks").
 
 ## Release 1.4
 
-Release 1.4 adds the read-only register `REVISION` at `0x0048`, which
+The files that this section names (`eco/revision/`,
+`signoff/dprx_revision.toml` and the `revision-*` targets) are those of
+release 1.4's commit `c671b9d`; release 1.5 replaced them (see "Release
+1.5"). Release 1.4 adds the read-only register `REVISION` at `0x0048`, which
 reads `0x00000104` (bits 15 to 8 the major, 7 to 0 the minor release), so
 that a driver can tell the releases apart; releases 1.0 to 1.3 read 0
 there. It is made in metal and vias alone on release 1.3's routed layout,
@@ -271,44 +346,44 @@ insertion delays, the power-up sequence and what the chip must meet.
 
 ## Targets and results
 
-Release 1.4's figures come from its record run, `signoff run --record` of
-`signoff/dprx_revision.toml` on run 24 (the changed layout of
-`build/dprx_revision`), from the own steps on that layout, and from its
-release run ("Release 1.4 sign-off"), which rebuilt the same layout on a
-clean clone and confirmed them. Release 1.3's are from its release run on
-commit `0dfc1d8` (run 23). Timing, layout, deck, power and function
-figures are from `signoff run`; clock tree, SLVT, scan, spare and M7
-figures from the own checks of `make signoff`; the hold buffers from the
-census and the power split from `make power-split` on the sign-off's power
-table; throughput from the testbench's workload run. Figures that depend on
-the SRAM and register-file views are estimates, because those views are
-typical only (10% derate at every corner).
+Release 1.5's figures come from its record run, `make signoff RECORD=1` in
+the checkout on run 25, and from its release run ("Release 1.5 sign-off"),
+which rebuilt the same layout on a clean clone of commit `795772e` and
+confirmed them. Release 1.4's are from its release run on commit `c671b9d`
+(run 24). Timing, layout, deck, power and function figures are from
+`signoff run`; clock tree, SLVT, scan, spare and M7 figures from the own
+checks of `make signoff`; the hold buffers from the census and the power
+split from `make power-split` on the sign-off's power table; throughput
+from the testbench's workload run. Figures that depend on the SRAM and
+register-file views are estimates, because those views are typical only
+(10% derate at every corner).
 
-| Target | Required | Release 1.4 | Release 1.3 |
+| Target | Required | Release 1.5 | Release 1.4 |
 |---|---|---|---|
-| `REVISION` register (job target) | reads `0x00000104`, writes ignored, made in metal alone | reads `0x00000104` on the patched RTL (bench and unit test), on `7_revision.v` with layout delays at SS and FF, and in the proofs (`equiv`, `rtl`); a write leaves it and `RTP_SSRC` unchanged | reads 0 (unlisted address) |
-| metal only (`frozen` against release 1.3) | cells added, removed, resized, moved 0; no change from V4 up; pins, pin order, outline kept | 0, 0, 0, 0; 23 nets rerouted, all on M1 to M4; 18 of 18 items pass; LEF pins byte-equal | not applicable |
-| spares (job target) | free spares as placed and tied, used ones as the change table | 882 free and 11 used as `eco/revision/changes.tsv`, 20 rules pass; free reach 35 to 37 um for most kinds, 53 to 59 um for inv, nand2, nor2, nand3 | 893 free, reach 38.6 um |
-| hold buffers (kept from release 1.2) | at most 2,835 | 2,616 | 2,616 |
-| standard-cell power, workload at SS (kept from release 1.2) | at most 19.0 mW | 18.76 mW: clock 4.59, registers 8.55, combinational 5.37 (hold buffers 0.22 and spares 0.02 of it) | 18.76 mW |
-| `sys_hi` 1.125 GHz, R1, setup at SS | slack at least 0 | +46.8 ps | +46.8 ps |
-| R2 (`sys_lo`, `lclk_ro`) on the same trees | slack at least 0 | +430.6 ps | +430.8 ps |
-| scan shift, `scan_clk` 100 MHz | slack at least 0 | +4,543.0 ps; all 16 chains shift with layout delays at SS and FF | +4,543.0 ps; the same |
-| hold at SS, TT and FF, every mode | slack at least 0 | +5.0 ps (FF), +16.0 ps (TT), +23.1 ps (SS) | +5.0, +16.0, +23.0 ps |
-| clock skew per domain, R1 and R2, macros counted | at most 80 ps | core 48.6, link 40.6, MAC 34.4 ps at SS | the same |
-| insertion from pin through mux, R1 and R2, macros counted | at most 350 ps | core 324.3, link 336.9, MAC 215.0 ps at SS | the same |
-| SLVT share | at most 32% | 3.3% (1,938 of 58,763 cells) | 3.3% |
-| starting utilization | 53% | 53.1% (57.7% routed, before fill) | the same |
+| `REVISION` register (job target) | in the RTL, reads `0x00000105`, writes ignored | reads `0x00000105` in the bench, unit test and model against the release setting, on `6_final.v` with layout delays at SS and FF, and in the proofs (`equiv`, `rtl`); a write leaves it and `RTP_SSRC` unchanged | reads `0x00000104`, made in metal alone |
+| `REVISION` flip-flop on a scan chain | stitched like every other flip-flop | chain 10, position 958 of 1,016; loaded and unloaded by the scan shift test at zero delay, SS and FF | on no chain |
+| outline, pins, pin order (`frozen` against release 1.4) | unchanged | 3 of 3 items pass; 871 LEF pins byte-equal to release 1.4's | kept from release 1.3 |
+| spares (job target of release 1.3) | all free and tied as release 1.3 placed them; every cell within 40 um of a whole group; at most 2% | 893 free, spare table equal to release 1.3's, 15 rules pass; largest reach 38.0 um; 1.54% | 882 free and 11 used; free reach 53 to 59 um for inv, nand2, nor2, nand3 |
+| hold buffers (kept from release 1.2) | at most 2,835 | 2,451 | 2,616 |
+| standard-cell power, workload at SS (kept from release 1.2) | at most 19.0 mW | 18.61 mW (hold buffers 0.12 and spares 0.02 of it) | 18.76 mW |
+| `sys_hi` 1.125 GHz, R1, setup at SS | slack at least 0 | +28.8 ps | +46.8 ps |
+| R2 (`sys_lo`, `lclk_ro`) on the same trees | slack at least 0 | +191.9 ps | +430.6 ps |
+| scan shift, `scan_clk` 100 MHz | slack at least 0 | +4,578.9 ps; all 16 chains shift with layout delays at SS and FF | +4,543.0 ps; the same |
+| hold at SS, TT and FF, every mode | slack at least 0 | +4.7 ps (FF), +14.5 ps (TT), +24.4 ps (SS) | +5.0, +16.0, +23.1 ps |
+| clock skew per domain, R1 and R2, macros counted | at most 80 ps | core 37.1, link 36.2, MAC 28.1 ps at SS | core 48.6, link 40.6, MAC 34.4 ps |
+| insertion from pin through mux, R1 and R2, macros counted | at most 350 ps | core 327.1, link 335.8, MAC 208.3 ps at SS (R2; R1 326.1, 334.6, 208.3) | core 324.3, link 336.9, MAC 215.0 ps |
+| SLVT share | at most 32% | 3.7% (2,117 of 57,986 cells) | 3.3% |
+| starting utilization | 53% | 53.1% (57.5% routed, before fill) | 53.1% (57.7%) |
 | M7 reservation | one track in three free | 1,133 of 3,399 tracks, no block shape on them, open in the LEF | the same |
-| scan chains | 16, at most 1,300 flops, one domain each | 9 link, 6 core, 1 MAC; longest 1,205; all 16 shift; the added flop on no chain | the same, no added flop |
-| cells | about 50,000 | 47,744 in the patched RTL's synthesis, the reference of the proofs (46,684 in release 1.3's), 58,763 placed as in release 1.3 | 46,684, 58,763 |
-| power-up from the functional resets alone | every output known from the release, packets as the model's, no mux pulse under half the faster period | 27 of 27 RTL runs on the patched RTL, 10 of 10 netlist runs at SS and 10 of 10 at FF on `7_revision.v` | 27 of 27 RTL runs, 10 of 10 netlist runs at SS and 10 of 10 at FF |
+| scan chains | 16, at most 1,300 flops, one domain each | 9 link, 6 core, 1 MAC; longest 1,205; 17,748 flip-flops, all on the chains; all 16 shift | the same lengths within one flop, 17,747 flip-flops |
+| cells | about 50,000 | 47,192 in synthesis, 57,986 placed | 47,744 in the patched RTL's synthesis, 58,763 placed |
+| power-up from the functional resets alone | every output known from the release, packets as the model's, no mux pulse under half the faster period | 27 of 27 RTL runs, 10 of 10 netlist runs at SS and 10 of 10 at FF | the same on release 1.4's netlist |
 | video delivered, workload | at least 100% | 100% | 100% |
 | egress beats per cycle, workload | at least 1.0 | 1.0 | 1.0 |
 | DRC, LVS, routing | no violation | 0 router violations; drc and lvs pass (macros as black boxes) | the same |
-| coverage (lines, branches) | at least 90% | 98.9%, 98.3% (patched RTL and bench) | 98.9%, 98.3% |
+| coverage (lines, branches) | at least 90% | 98.9%, 98.3% | 98.9%, 98.3% |
 | mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| static IR drop | under 3% per rail | 2.21% (14.0 mV) at 156.0 mW, fed over the 27 M8 pin straps (an estimate) | 2.21% at 156.0 mW |
+| static IR drop | under 3% per rail | 2.22% (14.0 mV) at 155.9 mW, fed over the 27 M8 pin straps (an estimate) | 2.21% at 156.0 mW |
 
 ## Status
 
@@ -371,26 +446,40 @@ Closed in release 1.4:
   change used was reached on M1 to M4, and no wire or via from V4 up
   changed.
 
+Closed in release 1.5:
+
+- `REVISION` in the RTL (V-1 in the RTL), its flip-flop on scan chain 10,
+  and every spare free again, in a new layout on release 1.4's outline,
+  pins and pin order (see "Release 1.5"); release 1.4's open items R4-1
+  and R4-3 and the plan review P5-1 to P5-6 in the design review.
+- The register tests hold the RTL to a release setting that every run
+  carries, and fail without it.
+- Release 1.4 rebuilds from its commit to its recorded final DEF
+  (`make release-1.4`).
+
 Open:
 
+- No test patterns are generated by the project (R4-2 is closed only in
+  that the register's logic is now on the chains like the rest).
+- The respin cost 18.0 ps of setup in `r1` at SS against release 1.4
+  (+28.8 ps), on the unpacker's slot select, which the change does not
+  touch; the flow's settings were kept as release 1.3's.
+- The metal-only stage (`make eco-stage`) was not run on release 1.5's
+  layout; its checks run in CI on hand-written cases only.
 - The power-up test on the final netlist runs from three random starting
   states besides the seven orders from unknown values, at each corner.
-- The flip-flop of `REVISION` is on no scan chain, and no test patterns
-  were generated for the changed capture logic of read data bits 2 and 8.
-- Round groups g11 and g16 the free inverters, NAND2, NOR2 and NAND3 now
-  reach 53 to 59 um instead of about 37 um.
-- 19 of the 32 macro clock pins see their clock after the earliest
-  register of their tree that launches into them (by up to 92.5 ps on the
-  estimated wires after the trees; 13 and 49.3 ps in release 1.2); 1,301
-  of the 2,616 hold buffers serve only the 9.0 ps sign-off margin, which
-  the gap between the router's timer and sign-off sets ("Hold and power
-  recovery", "Spare cells").
+- In release 1.3, 19 of the 32 macro clock pins saw their clock after the
+  earliest register of their tree that launches into them (by up to
+  92.5 ps on the estimated wires after the trees); this was not measured
+  again on release 1.5. 1,344 of the 2,451 hold buffers serve only the
+  9.0 ps sign-off margin, which the gap between the router's timer and
+  sign-off sets ("Hold and power recovery", "Spare cells").
 - Coverage of the sign-off's bench misses the clear of an unselected mux
   side while its clock runs (`rtl/dprx_clock_mux.v` lines 60 to 62); the
   clocking unit test covers it.
-- The link tree keeps 13.1 ps of margin to its 350 ps insertion target
-  (336.9 ps in `r1` at SS), and the core tree 25.7 ps; every skew keeps
-  31 ps or more. The run record "Fixed outline, pin order and clock cells"
+- The link tree keeps 14.2 ps of margin to its 350 ps insertion target
+  (335.8 ps in `r2` at SS), and the core tree 22.9 ps; every skew keeps
+  42 ps or more. The run record "Fixed outline, pin order and clock cells"
   says where the link tree's delay goes.
 - The drc check samples 128 of the die's 638 windows a run. With eight
   further seeds on the final layout, nine draws covered 327 windows
@@ -410,9 +499,9 @@ Open:
 RTL freeze: the RTL was frozen at commit `27e7854` for release 1.0. Release
 1.1 changed it once, in commit `3c419c1`, for design review C-9, with the
 failing power-up test named in its commit message. Releases 1.2 and 1.3
-keep release 1.1's RTL. Release 1.4 is that RTL with the patch
-`eco/revision/rtl.patch`, for design review V-1; `rtl/` itself is
-unchanged. A later RTL change
+keep release 1.1's RTL. Release 1.4 was that RTL with a patch for design
+review V-1, made in metal, and release 1.5 changed `rtl/dprx_regs.v` once,
+in commit `a4b2869`, to put that register into the RTL. A later RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit message.
 
@@ -426,10 +515,11 @@ tools listed with their versions in `tools/README.rst`, which also gives
 the tool behind each make target, and OpenROAD, KLayout, Verilator, make,
 Tcl and Python 3 with pytest. The ASAP7 platform of OpenROAD-flow-scripts
 must be installed at `$FLOW_HOME/platforms/asap7`. Sign-off is the
-installed `signoff` command (version 1.6d). Release 1.4's configuration
-is `signoff/dprx_revision.toml`, which includes the locked limits
-`signoff/dprx_revision.limits.toml`; release 1.3's, `signoff/dprx.toml`,
-includes `signoff/dprx.limits.toml` and stays runnable. The lock check compares that file with the
+installed `signoff` command (version 1.6d). The configuration is
+`signoff/dprx.toml`, which includes the locked limits
+`signoff/dprx.limits.toml`. The project also keeps its copy of
+`signoff/dprx_revision.limits.toml`, the limits of release 1.4's
+metal-only configuration, which lives in release 1.4's commit. The lock check compares that file with the
 locked copy of the limits that the command finds beside the checkout, so a
 sign-off run is made in a checkout placed there.
 
@@ -437,22 +527,23 @@ sign-off run is made in a checkout placed there.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the report scripts' tests, unit tests, the power-up test on the RTL, sign-off of the lock, design, bench, coverage and mutants, release 1.1 rebuilt for its pins, the flow through the spare stage with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off run on the spare stage's DEF, and for release 1.4 the patches, the unit and register tests on the patched copy, and the change's configuration validated and run for lock, design and bench |
+| `make ci` | the test command: model tests, the report scripts' tests, unit tests, the power-up test on the RTL, sign-off of the lock, design, bench, coverage and mutants, release 1.1 rebuilt for its pins, the flow through the spare stage with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off run on the spare stage's DEF, and for `REVISION` the release setting in every bench run, the register unit test and bench run with it, the failing cases (`revision-faults`), the roll-in against release 1.4's tests (`rollin-test`) and the configuration validated; it leaves the layout, the views, the whole sign-off and the own checks on the final layout to `make signoff` |
 | `make cases` | regenerates the test vectors in `tests/cases/` from the reference model |
 | `make unit`, `make bench`, `make switch-test` | the unit tests, the twelve testbench runs and the rate switch test in the simulator |
 | `make powerup-test`, `make powerup-test-netlist`, `make powerup-test-netlist-ff` | the power-up test on the RTL (27 runs) and on the final netlist with layout delays at SS and at FF (10 runs each) |
 | `make reset-check-netlist`, `make scan-shift-netlist` | the four-state reset check and the scan shift on the final netlist with layout delays |
 | `make release-1.0`, `make release-1.1`, `make release-1.2` | release 1.0, 1.1 or 1.2 rebuilt from its commit in `build/release-1.0`, `build/release-1.1` or `build/release-1.2`, its final DEF compared with its record |
+| `make release-1.4` | release 1.4 rebuilt from its commit in `build/release-1.4` with release 1.1's pins: release 1.3's layout and the metal-only change, each final DEF compared with its record, and the changed layout's abstract |
 | `make gds` | the whole flow from synthesis to GDS, with release 1.1's pins: spare cells after scan stitching, scan order after the clock trees, the routed hold repair, the hold buffer removal and the threshold recovery |
 | `make views` | the hand-off views, read back by `make check-views` |
-| `make signoff` | release 1.1 rebuilt, the base layout held to release 1.3's DEF, the patched sources and their tests, the metal-only change, its views, its sign-off run at the release bars, the own checks and the job targets; `RECORD=1` records `runs/signoff.csv` instead |
-| `make revision-sources`, `make revision-unit`, `make revision-bench`, `make revision-cross` | the patched copy of the sources in `build/revision`, its unit tests and bench, and the register tests across the patched and unpatched sources |
-| `make revision-synth`, `make revision-eco`, `make revision-gds`, `make revision-views` | the patched RTL's synthesis, the metal-only change on the base layout (`build/dprx_revision/7_revision`), its GDS and its views |
-| `make revision-own-STEP` | an own step (`check-spares-eco`, `revision-read-netlist`, `check-layout` and the others) on the changed layout |
+| `make signoff` | releases 1.1 and 1.4 rebuilt, the layout, its views with the LEF pins against release 1.4's, the sign-off run at the release bars, the own checks and the job targets; `RECORD=1` records `runs/signoff.csv` instead |
+| `make check-release-setting`, `make revision-faults`, `make rollin-test` | the release setting in every sign-off bench run, the register tests seen failing on a wrong constant and without the setting, and release 1.4's register tests on this RTL with its constant |
+| `make revision-read-netlist` | `REVISION`, `ID` and a write to `REVISION` on the final netlist with layout delays at SS and FF |
+| `make eco-stage METAL_ECO=eco/NAME`, `make eco-own-STEP METAL_ECO=eco/NAME` | a metal-only change on the final layout (`build/dprx_NAME/7_NAME`), and an own step on the changed layout |
 | `make pin-table`, `make clock-insertion`, `make hold-census` | the pin order and insertion tables of the integration notes, and the hold buffer census |
 | `make power-split`, `make target-hold-buffers`, `make target-cell-power` | the sign-off's power of the final layout by class, and the targets kept from release 1.2 |
 | `make check-spares`, `make target-spare-reach`, `make spare-groups` | the spares of the final layout against the spare table, their reach and share, and the group table of the integration notes |
-| `make script-tests` | the power split, job target and spare check scripts on hand-written good and damaged inputs |
+| `make script-tests` | the report scripts (power split, job targets, spare checks, frozen figures, scan watch, release setting) on hand-written good and damaged inputs |
 | `make reports`, `make picture`, `make doc-picture` | timing per mode and the layout pictures |
 
 `build/` holds every result; it is not committed.
@@ -470,6 +561,6 @@ sign-off run is made in a checkout placed there.
 | `doc/integration.rst` | integration notes for the chip: views, pin order, clocks, power-up, test, port timing, physical data, spare cells |
 | `doc/spare_groups.rst` | the spare cell groups of the final layout, generated by `make spare-groups` |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
-| `eco/revision/` | release 1.4's RTL and test patches, its change table and its make targets |
+| `eco/metal_eco.mk` | the make targets of a metal-only change |
 | `tb/README.rst` | the testbench runs and figures |
 | `runs/README.rst` | the table of runs and the records of the runs that decided something |
