@@ -422,19 +422,20 @@ Survivors are named by their draw and number in the check's list.
 MU-1, lane fault pulse in reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In functional mode the lane sees no clock edge while ``link_rst_n`` is low,
-because the pin also resets both sides of the link mux, which then gates
-``link_clk`` off. When the pin rises the clock restarts, and the link
-domain's synchronizer keeps the reset asserted for exactly two ``link_clk``
-edges. The first edge clears ``phy_lock_q``, ``phy_lock_prev`` and
-``block_lock``, while the mutant loads ``fault_pulse`` from the state before
-the reset. At the second edge these inputs are all 0, so ``fault_pulse``
-becomes 0, as in the design. The value held between the two edges reaches
-only the deskew unit, which is itself in reset at the second edge. Every
-deskew register that depends on it has the reset as its first condition, the
-lane FIFO entries are written only under ``block_valid``, which the first
-edge cleared, and the link-to-core FIFO takes no entry while its reset
-handshake holds ``link_request`` high. From the third edge on, every
+In functional mode the link mux keeps the selected link clock running while
+``link_rst_n`` is low, so the lane is reset on every ``link_clk`` edge of the
+pulse, and the link domain's synchronizer holds the reset for two more edges
+after the pin rises. The lane is therefore reset on at least two edges, even
+if the selected source is stopped during the pulse. The first of them clears
+``phy_lock_q``, ``phy_lock_prev`` and ``block_lock``, while the mutant loads
+``fault_pulse`` from the state before the reset. At the second these inputs
+are all 0, so ``fault_pulse`` becomes 0, as in the design, and it stays 0 at
+every later edge of the reset. The value held between the first two edges
+reaches only the deskew unit, which is itself in reset at the second edge.
+Every deskew register that depends on it has the reset as its first
+condition, the lane FIFO entries are written only under ``block_valid``,
+which the first edge cleared, and the link-to-core FIFO takes no entry while
+its reset handshake holds ``link_request`` high. After the second edge, every
 register holds the same value with or without the mutant.
 
 In test mode the synchronizer is bypassed and the clock runs on, so a pin

@@ -206,7 +206,11 @@ low.
 
 In test mode (``test_mode`` at 1) every clock of the block is ``scan_clk``,
 each reset synchronizer is bypassed by its reset pin, and the mux control
-logic cannot stop the clock.
+logic cannot stop the clock. Test mode serves scan shift and capture alone,
+and the function of the block is not defined in it. ``CORE_ON_LO`` and
+``LINK_ON_RO`` then show the control flip-flops of the muxes, not the clock,
+so after a write of 3 ``CLK_CTRL`` reads ``0x303`` while every tree runs on
+``scan_clk``.
 
 Link framing
 ------------
@@ -245,7 +249,12 @@ A lane hunts for the block boundary while it is unlocked. At each candidate
 boundary it tests the sync header. An invalid header slips the candidate by
 one bit and clears the count of good headers. Sixteen valid headers in a row
 give block lock. A locked lane loses lock after four invalid headers in a
-row, or at once when its ``phy_lock`` bit is low.
+row, or at once when its ``phy_lock`` bit is low. While a lane keeps lock, a
+block with an invalid header is passed on as a data block (descrambled, and
+the scrambler advanced), so an ALIGN that arrives with an invalid header
+counts as a missing ALIGN. A loss of block lock or a falling ``phy_lock`` bit
+aborts the line being received but is not itself counted in
+``DESKEW_ERRORS``.
 
 Scrambling
 ~~~~~~~~~~
@@ -275,13 +284,18 @@ Lane alignment
 ~~~~~~~~~~~~~~
 
 The source sends an ALIGN block on all four lanes at the same block index,
-at least once every 1,024 blocks. The block aligns the lanes on these
-blocks. Lanes whose ALIGN blocks arrive at most ``DESKEW_DEPTH - 2`` blocks
-apart are aligned. At ``DESKEW_DEPTH`` blocks apart or more, alignment fails,
+at least once every 1,024 blocks and only between MTPs, that is after a
+multiple of four data block sets. The block aligns the lanes on these
+blocks. Alignment is tried only while all four lanes have block lock. Lanes
+whose ALIGN blocks arrive at most ``DESKEW_DEPTH - 2`` blocks apart are
+aligned. At ``DESKEW_DEPTH`` blocks apart or more, alignment fails,
 ``DESKEW_ERRORS`` counts the failure and alignment is tried again at the next
-ALIGN. ``dprx`` is built with a depth of 12, so it tolerates 10 blocks
-(1,320 bits, or 66 ns at UHBR20) of skew. An aligned link that finds ALIGN on some lanes
-but not on others has lost alignment, and counts it the same way.
+ALIGN. A failed attempt whose first ALIGN block arrived within
+``DESKEW_DEPTH`` blocks after the lanes locked, or after the previous abort
+or failure, is not counted. ``dprx`` is built with a depth of 12, so it
+tolerates 10 blocks (1,320 bits, or 66 ns at UHBR20) of skew. An aligned
+link that finds ALIGN on some lanes but not on others has lost alignment,
+and counts it the same way.
 
 A block set is one data block from each lane at the same index after
 alignment, 64 bytes in all.
@@ -312,8 +326,10 @@ Slot 0 is the MTP header:
 
 The stream owns the slots from ``SLOT_CFG.FIRST`` to ``SLOT_CFG.LAST``.
 Its bytes, in slot order, form the stream byte sequence of the MTP. The
-first ``COUNT`` of them are valid, and the rest are filler. Slots outside the
-stream belong to other streams and are discarded.
+first ``COUNT`` of them are valid, and the rest are filler. ``COUNT`` is at
+most the number of stream bytes in the MTP. An MTP with ATTR set has
+``COUNT`` 20, in a stream of at least five slots. Slots outside the stream
+belong to other streams and are discarded.
 
 Lines
 ~~~~~
@@ -376,9 +392,11 @@ happens while it is being received:
 - the link domain is reset, or the link mux switches (a rate change).
 
 The rest of an aborted line is discarded. Packets of the line that were
-already issued are sent whole. No further packet of that line is sent, and
-its slot is freed. Reception restarts at the next LS after the link is
-aligned again.
+already issued are sent whole. No further packet of that line is sent. Its
+slot is freed once every line received before it has been issued and its
+issued packets have been read from the line buffer, so a line that starts
+before then can find both slots taken and be dropped. Reception restarts at
+the next LS after the link is aligned again.
 
 Line time stamp
 ~~~~~~~~~~~~~~~
@@ -397,6 +415,10 @@ segment in one packet. Every segment but the last of a line is full. A
 segment is issued once its words are in the buffer (or the line is
 complete) and the egress FIFO has room for the whole packet. Packets of one
 line leave in order, and lines leave in the order that they were received.
+``SEG_CFG`` is read once per line, when the line becomes the oldest line
+still to be issued (after every earlier line has been issued). A write while
+a line is being issued applies to later lines, and all packets of one line
+use one value.
 
 Each packet is one header beat followed by its payload beats. Fields are
 most significant byte first.
@@ -495,6 +517,8 @@ beat has ``tkeep`` set for 16 bytes per word in it, and ``tlast`` set.
 Once a packet's first beat is valid, ``m_axis_tvalid`` stays high until its
 last beat has been accepted, and each beat is held until accepted. With
 ``m_axis_tready`` high the packet leaves one beat per ``mac_clk`` cycle.
+With ``m_axis_tready`` held low, at most 66 beats wait, 64 in the egress FIFO
+and 2 in the output stage.
 
 Registers
 ---------
@@ -525,7 +549,7 @@ read only, WO write only (reads 0).
    * - ``0x0008``
      - ``CLK_CTRL``
      - RW, RO
-     - bit 0 ``CORE_SEL`` (RW, 1 selects ``sys_lo``), bit 1 ``LINK_SEL`` (RW, 1 selects ``lclk_ro``), bit 8 ``CORE_ON_LO`` (RO), bit 9 ``LINK_ON_RO`` (RO)
+     - bit 0 ``CORE_SEL`` (RW, 1 selects ``sys_lo``), bit 1 ``LINK_SEL`` (RW, 1 selects ``lclk_ro``), bit 8 ``CORE_ON_LO`` (RO), bit 9 ``LINK_ON_RO`` (RO). Only 0 (R1) and 3 (R2) of bits 1 and 0 together are supported, and both bits are written in one write. The other two values are not modes of the block and are not signed off.
      - 0
    * - ``0x000C``
      - ``SLOT_CFG``
@@ -695,7 +719,9 @@ Error injection
 Writing ``ECC_INJECT`` with ``ARM`` set arms one injection. When word
 ``WORD`` of the next line to start is written into the line buffer, bit
 ``BIT`` of its stored 128-bit code word is inverted, and with ``DOUBLE`` also
-bit ``(BIT+1) mod 128``. ``ARM`` then reads 0. Bits 119 to 0 of the code word
+bit ``(BIT+1) mod 128``. ``ARM`` then reads 0. If that line ends, is dropped
+or is aborted before word ``WORD`` is written, ``ARM`` stays set and the
+injection applies to the next line to start. Bits 119 to 0 of the code word
 are the data word and bits 127 to 120 the check bits. A single error is
 corrected on reading and counted in ``ECC_CORRECTED``. A double error is
 counted in ``ECC_UNCORRECTABLE`` and the word is sent as stored, with its
@@ -714,8 +740,10 @@ The port is a four-phase handshake on asynchronous signals:
    ``reg_ack`` falls.
 4. The block lowers ``reg_ack``. The master may then start the next access.
 
-The block samples the request in the core domain. An access takes about six
-core cycles each way.
+The block samples the request in the core domain. ``reg_ack`` rises five to
+six core cycles after ``reg_req`` rises at the pin, and falls two to three
+core cycles after ``reg_req`` falls (one cycle more where a synchronizer
+resolves late).
 
 Resets
 ------
@@ -739,7 +767,7 @@ edges before the reset ends.
      - the line being received is aborted and counted; complete lines and issued packets are still sent
    * - ``core_rst_n``
      - registers (all to their reset values, so R1 is selected on both muxes), unpacker, line buffer, pacer, packetizer, core sides of both crossing FIFOs; the core mux runs ``sys_hi``
-     - the link keeps alignment and its data is discarded until the next LS; the MAC side finishes, through ``tlast``, each packet that it had started before the reset reached it (at most two) and discards every other packet in the egress FIFO
+     - the link keeps alignment, pixel data is discarded until the next LS, and attribute records are captured from the first MTP that arrives after the core has left reset; the MAC side finishes, through ``tlast``, each packet that it had started before the reset reached it (at most two) and discards every other packet in the egress FIFO
    * - ``mac_rst_n``
      - MAC side of the egress FIFO and the output stage; ``m_axis_tvalid`` falls at once
      - every packet in the egress FIFO, and every packet issued before the core side has drained, is discarded whole; the next segments of the lines in the buffer are sent once the reset ends; credits return to 64
