@@ -55,11 +55,14 @@ module dprx_egress_write (
     assign credit_reload = (state == WRITE_RELEASE) & ~mac_ack_seen;
     assign fifo_clear = (state == WRITE_REQUEST) & mac_ack_seen;
 
-    // Handshake: drain, request, both sides clear, release
+    // Handshake: drain, request, both sides clear, release.
+    // The request is raised for the whole core reset, so that the MAC side
+    // stops starting packets within its synchronizer delay instead of reading
+    // on until the reset ends.
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= WRITE_DRAIN;
-            write_request <= 1'b0;
+            write_request <= 1'b1;
         end else begin
             case (state)
                 WRITE_DRAIN: begin

@@ -923,6 +923,7 @@ module dprx_output_tb;
 
     initial begin
         int events;
+        int hold_cycles[4] = '{340, 510, 680, 30};
 
         // Reset both domains
         $timeformat(-9, 1, " ns", 0);
@@ -1023,6 +1024,30 @@ module dprx_output_tb;
         expect_access("core reset, clock stopped");
         wait_delivered("after core reset with the clock stopped", 200);
         check_access();
+
+        // Core reset held for several packet times while complete packets wait
+        $display("[output] core reset held while complete packets wait, tready high from the assertion");
+        fixed_beats = 20;
+        seg_beats = 5'd20;
+        foreach (hold_cycles[h]) begin
+            ready_always = 1'b0;
+            ready_percent = 0;
+            plan_lines(1, 1920, 1920, 0);
+            #(3000000);
+            @(negedge mac_clk);
+            ready_always = 1'b1;
+            @(posedge mac_clk);
+            core_reset_pulse(hold_cycles[h], 1'b0);
+            $display("[output] core reset held %0d core cycles: %0d waiting packets sent after it", hold_cycles[h],
+                     orphans_sent[core_reset_index]);
+            plan_lines(2, 100, 400, 0);
+            expect_access("held core reset");
+            wait_delivered("after a held core reset", 200);
+            check_access();
+        end
+        ready_percent = 80;
+        fixed_beats = 8;
+        seg_beats = 5'd8;
 
         // R2 clocks
         $display("[output] R2: tready high, then stalls");
