@@ -59,12 +59,13 @@ module dprx_linebuf (
     reg  [10:0] write_word;
     reg         inject_line;
 
-    // The unpacker ends or aborts a line before it starts the next, so the
-    // place of the next word is known from these registers alone. Bank 0
-    // takes the first word in either slot, and the word count rests at 0
-    // between lines.
-    wire        word_write = pw_valid && (write_active || accept);
-    wire        word_slot = write_active ? write_slot : free_slot;
+    // A line is accepted at its start, which comes a few cycles ahead of its
+    // first word, so every word of an accepted line finds its slot in these
+    // registers. Bank 0 takes the first word in either slot, and the word
+    // count rests at 0 between lines. The abort of one line can meet the
+    // start of the next.
+    wire        word_write = pw_valid && write_active;
+    wire        first_write = word_write && (write_word == 11'd0);
     wire        line_abort = pw_abort && write_active;
     wire        line_end = line_abort || (word_write && pw_last);
 
@@ -87,7 +88,7 @@ module dprx_linebuf (
         .scan_en       (scan_en),
         .enable        (enable),
         .time_now      (time_now),
-        .start         (pw_valid && pw_start),
+        .start         (pw_start),
         .start_line    (pw_line),
         .start_words   (pw_words),
         .start_mvid    (line_mvid),
@@ -95,6 +96,8 @@ module dprx_linebuf (
         .accept        (accept),
         .drop          (drop),
         .free_slot     (free_slot),
+        .first_write   (first_write),
+        .first_slot    (write_slot),
         .word_write    (input_write),
         .word_slot     (input_slot),
         .word_last     (input_last),
@@ -119,7 +122,7 @@ module dprx_linebuf (
 
     always @* begin
         if (accept) begin
-            write_active_next = !pw_last;
+            write_active_next = 1'b1;
         end else if (line_end) begin
             write_active_next = 1'b0;
         end else begin
@@ -146,19 +149,19 @@ module dprx_linebuf (
     end
 
     always @(posedge clk) begin
-        if (word_write) begin
-            write_slot <= word_slot;
+        if (accept) begin
+            write_slot <= free_slot;
         end
     end
 
     // Error injection, bound to a line that starts while armed
-    wire inject_now = word_write && inject_arm && (inject_line || !write_active) && (write_word == inject_word);
+    wire inject_now = word_write && inject_arm && inject_line && (write_word == inject_word);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             inject_line <= 1'b0;
         end else if (accept) begin
-            inject_line <= inject_arm && !inject_now;
+            inject_line <= inject_arm;
         end else if (inject_now) begin
             inject_line <= 1'b0;
         end
@@ -180,8 +183,8 @@ module dprx_linebuf (
 
     always @(posedge clk) begin
         input_data <= pw_data;
-        input_first <= !write_active;
-        input_slot <= word_slot;
+        input_first <= first_write;
+        input_slot <= write_slot;
         input_last <= pw_last;
         input_bit <= inject_bit;
         input_double <= inject_double;

@@ -13,6 +13,8 @@ module dprx_linebuf_slots (
     output wire        accept,
     output wire        drop,
     output wire        free_slot,
+    input  wire        first_write,
+    input  wire        first_slot,
     input  wire        word_write,
     input  wire        word_slot,
     input  wire        word_last,
@@ -71,8 +73,8 @@ module dprx_linebuf_slots (
         end
     end
 
-    // Words written and line end of each slot. Words reach this count one
-    // cycle after the line start that clears it.
+    // Words written and line end of each slot. Words reach this count some
+    // cycles after the line start that clears it.
     generate
         for (s = 0; s < 2; s = s + 1) begin : g_fill
             localparam [0:0] SLOT = s;
@@ -95,10 +97,14 @@ module dprx_linebuf_slots (
         end
     endgenerate
 
-    // Line fields, written once per line through a clock gate
+    // Line fields, written once per line through a clock gate. The time
+    // stamp waits for the first word, which can come well after the start.
     generate
         for (s = 0; s < 2; s = s + 1) begin : g_meta
+            localparam [0:0] SLOT = s;
+
             wire        meta_clk;
+            wire        stamp_clk;
             reg  [15:0] line;
             reg  [10:0] words;
             reg  [31:0] stamp;
@@ -115,9 +121,19 @@ module dprx_linebuf_slots (
             always @(posedge meta_clk) begin
                 line <= start_line;
                 words <= start_words;
-                stamp <= time_now;
                 mvid <= start_mvid;
                 nvid <= start_nvid;
+            end
+
+            dprx_clock_gate u_stamp_gate (
+                .clk         (clk),
+                .enable      (first_write && (first_slot == SLOT)),
+                .test_enable (scan_en),
+                .gated_clk   (stamp_clk)
+            );
+
+            always @(posedge stamp_clk) begin
+                stamp <= time_now;
             end
         end
     endgenerate

@@ -43,7 +43,6 @@ module dprx_unpack_repack (
     // Line state
     reg         receiving;
     reg         emit;
-    reg         first_word;
     reg [10:0]  words_left;
 
     // Decide what the ring can take
@@ -144,10 +143,8 @@ module dprx_unpack_repack (
 
     always @(posedge clk) begin
         if (take_start) begin
-            first_word <= 1'b1;
             words_left <= attr_words;
         end else if (emit) begin
-            first_word <= 1'b0;
             words_left <= words_left - 11'd1;
         end
     end
@@ -169,6 +166,8 @@ module dprx_unpack_repack (
         end
     end
 
+    // Tell the line buffer of a line start at its LS, ahead of its first word,
+    // so that a line cut before a whole word is still accepted and counted
     always @(posedge clk) begin
         if (!rst_n) begin
             pw_valid <= 1'b0;
@@ -178,7 +177,7 @@ module dprx_unpack_repack (
             pw_drop <= 1'b0;
         end else begin
             pw_valid <= emit;
-            pw_start <= emit && first_word;
+            pw_start <= take_start && hwidth_ok;
             pw_last <= line_done;
             pw_abort <= (take_start || take_abort) && receiving;
             pw_drop <= take_start && !hwidth_ok;

@@ -258,6 +258,7 @@ module dprx_corein_tb;
     localparam EVENT_WORD  = 2'd0;
     localparam EVENT_ABORT = 2'd1;
     localparam EVENT_DROP  = 2'd2;
+    localparam EVENT_START = 2'd3;
 
     typedef struct packed {
         logic [1:0]   kind;
@@ -355,11 +356,18 @@ module dprx_corein_tb;
             expected.push_back(item);
         end
         model_receiving = valid;
+        item = '0;
         if (!valid) begin
-            item = '0;
             item.kind = EVENT_DROP;
-            expected.push_back(item);
+        end else begin
+            item.kind = EVENT_START;
+            item.start = 1'b1;
+            item.line = number[15:0];
+            item.words = words[10:0];
+            item.mvid = model_mvid;
+            item.nvid = model_nvid;
         end
+        expected.push_back(item);
 
         sent = 0;
         while (sent < total || sent == 0) begin
@@ -388,7 +396,7 @@ module dprx_corein_tb;
             for (int k = sent; k < sent + stream.size() && k < total; k++) begin
                 if (valid && k % 15 == 14) begin
                     item.kind = EVENT_WORD;
-                    item.start = (k == 14);
+                    item.start = 1'b0;
                     item.last = (k == bytes.size() - 1);
                     item.data = line_word[(number << 11) + k / 15];
                     item.line = number[15:0];
@@ -435,8 +443,11 @@ module dprx_corein_tb;
     always @(posedge clk) begin
         event_t item;
         if (rst_n) begin
-            if (pw_valid && (pw_abort || pw_drop)) begin
-                fail("pw_abort or pw_drop with a word");
+            if (pw_valid && (pw_abort || pw_drop || pw_start)) begin
+                fail("pw_abort, pw_drop or pw_start with a word");
+            end
+            if (pw_start && pw_drop) begin
+                fail("pw_start and pw_drop in one cycle");
             end
             if (pw_abort) begin
                 aborts_seen++;
@@ -454,20 +465,28 @@ module dprx_corein_tb;
                     void'(expected.pop_front());
                 end
             end
+            // A line start comes alone, ahead of the line's first word
+            if (pw_start) begin
+                if (expected.size() == 0 || expected[0].kind != EVENT_START) begin
+                    fail("unexpected pw_start");
+                end else begin
+                    item = expected.pop_front();
+                    if (pw_line !== item.line || pw_words !== item.words ||
+                        line_mvid !== item.mvid || line_nvid !== item.nvid) begin
+                        fail($sformatf("line %0d start fields: line %0d words %0d mvid %h nvid %h",
+                                       item.line, pw_line, pw_words, line_mvid, line_nvid));
+                    end
+                end
+            end
             if (pw_valid) begin
                 words_seen++;
                 if (expected.size() == 0 || expected[0].kind != EVENT_WORD) begin
                     fail($sformatf("unexpected word %h", pw_data));
                 end else begin
                     item = expected.pop_front();
-                    if (pw_data !== item.data || pw_start !== item.start || pw_last !== item.last) begin
-                        fail($sformatf("line %0d word: got %h start %b last %b, expected %h start %b last %b",
-                                       item.line, pw_data, pw_start, pw_last, item.data, item.start, item.last));
-                    end
-                    if (item.start && (pw_line !== item.line || pw_words !== item.words ||
-                                       line_mvid !== item.mvid || line_nvid !== item.nvid)) begin
-                        fail($sformatf("line %0d start fields: line %0d words %0d mvid %h nvid %h",
-                                       item.line, pw_line, pw_words, line_mvid, line_nvid));
+                    if (pw_data !== item.data || pw_last !== item.last) begin
+                        fail($sformatf("line %0d word: got %h last %b, expected %h last %b",
+                                       item.line, pw_data, pw_last, item.data, item.last));
                     end
                 end
             end
@@ -482,6 +501,8 @@ module dprx_corein_tb;
     int  ignored = 0;
     int  aborted = 0;
     bit  line_accepted [int];
+    bit  first_word_owed = 1'b0;
+    int  first_word_line = 0;
 
     always @(posedge clk) begin
         int number;
@@ -507,10 +528,16 @@ module dprx_corein_tb;
             end else if (line_received_pulse || line_dropped_pulse) begin
                 fail("line pulse without a line start");
             end
-            if (pw_valid && pw_start) begin
+            // The time stamp is the count in the cycle of the first word
+            if (pw_start) begin
                 start_line_queue.push_back(int'(pw_line));
                 start_enabled_queue.push_back(enable);
-                line_time[int'(pw_line)] = time_now;
+                first_word_owed = 1'b1;
+                first_word_line = int'(pw_line);
+            end
+            if (pw_valid && first_word_owed) begin
+                line_time[first_word_line] = time_now;
+                first_word_owed = 1'b0;
             end
             if (line_aborted_pulse) begin
                 aborted++;
@@ -581,9 +608,6 @@ module dprx_corein_tb;
                                  head_nvid !== line_nvid_expected[pacer_line]) begin
                         fail($sformatf("head line %0d fields: words %0d mvid %h nvid %h",
                                        pacer_line, head_words, head_mvid, head_nvid));
-                    end else if (head_time !== line_time[pacer_line]) begin
-                        fail($sformatf("head line %0d time %0d, expected %0d", pacer_line, head_time,
-                                       line_time[pacer_line]));
                     end
                 end
                 if (head_line !== pacer_line[15:0]) begin
@@ -604,6 +628,11 @@ module dprx_corein_tb;
                     pacer_busy = 1'b0;
                     pacer_skip = 1'b1;
                 end else if (int'(head_fill) >= pacer_offset + size) begin
+                    // A line can be at the head before its first word, so its time stamp is read with its first segment
+                    if (pacer_offset == 0 && head_time !== line_time[pacer_line]) begin
+                        fail($sformatf("head line %0d time %0d, expected %0d", pacer_line, head_time,
+                                       line_time[pacer_line]));
+                    end
                     pacer_idle = $urandom_range(0, pacer_idle_max);
                     seg_valid <= 1'b1;
                     seg_slot <= head_slot;
@@ -661,14 +690,19 @@ module dprx_corein_tb;
     int  line_first_cycle = 0;
     real slowest_line = 1.0;
     bit  measure_rate = 1'b0;
+    bit  rate_start_owed = 1'b0;
 
     always @(posedge clk) begin
         if (rst_n) begin
             if (lf_valid && !lf_ready) begin
                 stalls++;
             end
-            if (pw_valid && pw_start) begin
+            if (pw_start) begin
+                rate_start_owed = 1'b1;
+            end
+            if (pw_valid && rate_start_owed) begin
                 line_first_cycle = cycle;
+                rate_start_owed = 1'b0;
             end
             if (pw_valid && pw_last && measure_rate) begin
                 if (real'(pw_words) / real'(cycle - line_first_cycle + 1) < slowest_line) begin
@@ -845,10 +879,63 @@ module dprx_corein_tb;
         send_abort(0);
         send_line(number++, -1);
         settle("aborts");
-        if (aborted - aborted_before != 2) begin
-            fail($sformatf("expected 2 aborted lines, counted %0d", aborted - aborted_before));
+        if (aborted - aborted_before != 3) begin
+            fail($sformatf("expected 3 aborted lines, counted %0d", aborted - aborted_before));
         end
         phase_abort_in_record();
+    endtask
+
+    // Lines cut before their first whole word: by the next LS, by an abort
+    // marker after idle MTPs, and with both slots taken
+    task automatic phase_short_lines();
+        int received_before;
+        int aborted_before;
+        int dropped_before;
+        int cuts[3] = '{3, 9, 14};
+        logic [7:0] none[$];
+        send_record(16'd512, 24'h135791, 24'h246802);
+        drain("record");
+        for (int k = 1; k <= 14; k++) begin
+            received_before = received;
+            aborted_before = aborted;
+            send_line(number++, k);
+            send_line(number++, -1);
+            settle($sformatf("line cut by LS after %0d bytes", k));
+            if (received - received_before != 2 || aborted - aborted_before != 1) begin
+                fail($sformatf("line cut by LS after %0d bytes: received %0d aborted %0d, expected 2 and 1",
+                               k, received - received_before, aborted - aborted_before));
+            end
+        end
+        foreach (cuts[c]) begin
+            received_before = received;
+            aborted_before = aborted;
+            send_line(number++, cuts[c]);
+            for (int m = 0; m < 4; m++) begin
+                push_mtp(8'h00, 0, 16'd0, none);
+            end
+            send_abort(0);
+            settle($sformatf("line stalled after %0d bytes, then aborted", cuts[c]));
+            if (received - received_before != 1 || aborted - aborted_before != 1) begin
+                fail($sformatf("line stalled after %0d bytes: received %0d aborted %0d, expected 1 and 1",
+                               cuts[c], received - received_before, aborted - aborted_before));
+            end
+        end
+        pacer_hold = 1'b1;
+        send_line(number++, -1);
+        send_line(number++, -1);
+        drain("two held lines");
+        received_before = received;
+        aborted_before = aborted;
+        dropped_before = dropped;
+        send_line(number++, 5);
+        send_abort(0);
+        drain("short line with both slots taken");
+        pacer_hold = 1'b0;
+        settle("slots released");
+        if (received - received_before != 0 || dropped - dropped_before != 1 || aborted - aborted_before != 0) begin
+            fail($sformatf("short line with both slots taken: received %0d dropped %0d aborted %0d, expected 0, 1 and 0",
+                           received - received_before, dropped - dropped_before, aborted - aborted_before));
+        end
     endtask
 
     // An abort cuts an ATTR MTP ahead of its record; the stray block sets
@@ -1082,6 +1169,7 @@ module dprx_corein_tb;
         phase_no_slots();
         phase_record_inside_line();
         phase_aborts();
+        phase_short_lines();
         phase_bad_widths();
         phase_slots_full();
         phase_release_wait();
