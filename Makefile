@@ -23,7 +23,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 
 # Release of this checkout, as REVISION must read it. The testbenches take
 # the expected value from this setting at run time, never from the RTL.
-RELEASE_REVISION := 00000105
+RELEASE_REVISION := 00000106
 RELEASE_PLUSARGS ?= +revision=$(RELEASE_REVISION)
 
 # The final layout that the views and the own checks read: the flow's last
@@ -257,6 +257,18 @@ release-1.4: release-1.1
 		echo "release-1.4: FAIL the final DEF has SHA-256 $$sha, the release recorded $(RELEASE_1_4_DEF_SHA256)"; exit 1; \
 	fi; \
 	echo "release-1.4: PASS the final DEF equals the recorded one, SHA-256 $$sha"
+
+# Release 1.5 is the layout that this one replaces. Its commit builds it with
+# the pins of this checkout's release 1.1 rebuild, holds it to its recorded
+# final DEF and writes its abstract, whose pins this layout must repeat.
+RELEASE_1_5_COMMIT := 795772e6cac5e78f81aa51d0e79c0a5d6d212386
+RELEASE_1_5_DEF_SHA256 := 47b5095c290bd4ab5c1ef0937365e65f641b80c3d335967b9c1316859b06f57f
+RELEASE_1_5 := $(dir $(BUILD))release-1.5/build/dprx
+.PHONY: release-1.5
+release-1.5: release-1.1
+	$(call release_rebuild,release-1.5,$(RELEASE_1_5_COMMIT),$(RELEASE_1_5_DEF_SHA256),PIN_DEF=$(abspath $(RELEASE_1_1))/6_final.def)
+	@$(RELEASE_ENV) make -C $(dir $(BUILD))release-1.5 --no-print-directory abstract THREADS=8 | sed 's/^/release-1.5: /'
+	@test -s $(RELEASE_1_5)/views/$(DESIGN).lef || { echo "release-1.5: FAIL no abstract $(RELEASE_1_5)/views/$(DESIGN).lef"; exit 1; }
 
 # Routed hold repair to the sign-off margin, removal of the hold buffers
 # that no end needs, then threshold recovery and the final layout
@@ -972,9 +984,9 @@ check-layout: abstract
 	if [ -n "$$failed" ]; then echo "check-layout: FAIL in $${failed#, }"; exit 1; fi; \
 	echo "check-layout: all checks passed"
 
-# Release 1.5: release 1.1 rebuilt for the pins, release 1.4 rebuilt for
-# the frozen start and its abstract, the layout of this checkout, its views
-# with their pins against release 1.4's, the sign-off run at the release
+# Release sign-off: release 1.1 rebuilt for the pins, release 1.5 rebuilt
+# for the frozen start and its abstract, the layout of this checkout, its
+# views with their pins against release 1.5's, the sign-off run at the release
 # bars, and the own checks on the final layout, with a summary. Every step
 # runs even when one before it fails, but none runs on a layout that the
 # flow could not finish, since the build folder may hold an older one. The
@@ -1003,7 +1015,7 @@ signoff:
 		rows+=("$$name|$$result|$$(( $$(date +%s) - begin ))|$$(grep -v -E '^\s*$$|^make(\[[0-9]+\])?: ' $(LOGS)/signoff_$$name.log | tail -n 1 | cut -c 1-60)"); \
 	}; \
 	run_step release-1.1 $(MAKE) --no-print-directory release-1.1; \
-	run_step release-1.4 $(MAKE) --no-print-directory release-1.4; \
+	run_step release-1.5 $(MAKE) --no-print-directory release-1.5; \
 	run_step gds $(MAKE) --no-print-directory gds; \
 	if [ $$failed -eq 0 ]; then \
 		rm -rf $(SIGNOFF_OUT)/$(DESIGN); \
@@ -1031,13 +1043,13 @@ signoff:
 	[ $$failed -eq 0 ]
 
 # The final layout's pins in its abstract, byte for byte against release
-# 1.4's abstract
+# 1.5's abstract
 .PHONY: lef-pins
 lef-pins: abstract
-	@for lef in $(RELEASE_1_4)/views/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).lef; do \
+	@for lef in $(RELEASE_1_5)/views/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).lef; do \
 		test -s $$lef || { echo "lef-pins: cannot run without $$lef"; exit 1; }; \
 	done
-	@python3 scripts/lef_pins.py $(RELEASE_1_4)/views/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).lef
+	@python3 scripts/lef_pins.py $(RELEASE_1_5)/views/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).lef
 
 .PHONY: scan-shift reset-check abstract views check-layout signoff
 

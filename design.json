@@ -103,18 +103,18 @@
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [
-      "+test=workload +revision=00000105",
-      "+test=r2 +revision=00000105",
-      "+test=stall +revision=00000105",
-      "+test=reset_link +revision=00000105",
-      "+test=reset_core +revision=00000105",
-      "+test=reset_mac +revision=00000105",
-      "+test=ecc +revision=00000105",
-      "+test=skew_ok +revision=00000105",
-      "+test=skew_bad +revision=00000105",
-      "+test=lock_loss +revision=00000105",
-      "+test=regs +revision=00000105",
-      "+test=stream +revision=00000105"
+      "+test=workload +revision=00000106",
+      "+test=r2 +revision=00000106",
+      "+test=stall +revision=00000106",
+      "+test=reset_link +revision=00000106",
+      "+test=reset_core +revision=00000106",
+      "+test=reset_mac +revision=00000106",
+      "+test=ecc +revision=00000106",
+      "+test=skew_ok +revision=00000106",
+      "+test=skew_bad +revision=00000106",
+      "+test=lock_loss +revision=00000106",
+      "+test=regs +revision=00000106",
+      "+test=stream +revision=00000106"
     ]
   },
   "spec": "doc/specification.rst",

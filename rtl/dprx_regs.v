@@ -3,7 +3,7 @@
 // REVISION_VALUE is the release of the block, bits 15 to 8 the major and 7
 // to 0 the minor release; REVISION reads it at 0x0048.
 module dprx_regs #(
-    parameter [15:0] REVISION_VALUE = 16'h0105
+    parameter [15:0] REVISION_VALUE = 16'h0106
 ) (
     input  wire        clk,
     input  wire        rst_n,

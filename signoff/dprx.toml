@@ -10,14 +10,14 @@ synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Release 1.5 lays the block out again with REVISION in the RTL, and keeps
-# release 1.4's pins, pin order and outline; make rebuilds release 1.4 from
-# its own commit (make release-1.4). Every cell is placed anew, so the base
-# layers, the placement and the trees are not kept.
+# Release 1.6 lays the block out again and keeps release 1.5's pins, pin
+# order and outline; make rebuilds release 1.5 from its own commit (make
+# release-1.5). Every cell is placed anew, so the base layers, the placement
+# and the trees are not kept.
 [frozen]
-start = "build/release-1.4/build/dprx_revision/7_revision.def"
+start = "build/release-1.5/build/dprx/6_final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "base-layer respin with the REVISION register in the RTL: its select flop is synthesized and stitched into a scan chain, and every standard cell is placed anew around the spare groups, which are all free again"
+reason = "base-layer respin with mended reset and line-start logic: the egress, line buffer, unpacker and crossing registers change, so every standard cell is placed anew around the same pins, pin order and outline"
 
 [[mode]]
 name = "r1"
@@ -120,7 +120,7 @@ reason = "test-mode bypass of the reset synchronizers, and the reset gating of m
 [[crossing]]
 scheme = "other"
 from = ["u_clocking.u_link_mux.a_on", "u_clocking.u_link_mux.a_sync", "u_clocking.u_link_mux.u_rst_a.u_stage2", "u_clocking.u_link_mux.b_on", "u_clocking.u_link_mux.b_sync", "u_clocking.u_link_mux.u_rst_b.u_stage2", "u_regs.link_sel_bit", "u_clocking.u_core_mux.a_on", "u_clocking.u_core_mux.a_sync", "u_clocking.u_core_mux.u_rst_a.u_stage2", "u_clocking.u_core_mux.b_on", "u_clocking.u_core_mux.b_sync", "u_clocking.u_core_mux.u_rst_b.u_stage2", "u_regs.core_sel_bit", "u_clocking.u_core_rst.u_stage2"]
-reason = "glitch-free clock mux interlock: each side synchronizes its request ANDed with the other side's state, and the select is held until the switch completes; while the reset is low the side that is not selected is cleared by its own reset, which asserts at once, and the selected side keeps running; the core reset holds the selects at R1; tested by the clocking unit test, the switch test and the power-up test"
+reason = "glitch-free clock mux interlock: the select can change at any time, also during a switch; each side synchronizes its request, the select ANDed with the other side's state, so a side opens its clock gate only once both control flops of the other side are clear, each gate opens and closes only between whole pulses of its own clock, and the mux follows the last select value; while the reset is low the side that is not selected is cleared by its own reset, which asserts at once, and the selected side keeps running; the core reset holds the selects at R1; tested by the clocking unit test, the switch test and the power-up test"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -217,4 +217,4 @@ needs = ["build/dprx/6_final.def", "build/dprx/reports/scan_chains.txt", "build/
 name = "revision_constant_bit"
 patch = "tests/faults/revision_constant_bit.patch"
 command = "make bench BENCH_TESTS=regs SIM_THREADS=1 || { grep -h -m 1 'register 0x0048 reads' build/dprx/logs/sim/bench_regs.log; exit 1; }"
-says = "register 0x0048 reads 0x00000104, expected 0x00000105"
+says = "register 0x0048 reads 0x00000104, expected 0x00000106"

@@ -90,8 +90,8 @@ ROLLIN_PATCH := eco/revision/tb.patch
 ROLLIN_FILES := tb tests/unit/dprx_regs_tb.sv model tests/cases $(ROLLIN_PATCH)
 ROLLIN_BENCH := $(addprefix $(ROLLIN_DIR)/,tb/dprx_tb.sv tb/dprx_tb_harness.sv)
 ROLLIN_UNIT := $(ROLLIN_DIR)/tests/unit/dprx_regs_tb.sv
-ROLLIN_READ := register 0x0048 reads 0x00000105, expected 0x00000104
-ROLLIN_UNIT_READ := 0x0048 read 0x00000105, expected 0x00000104
+ROLLIN_READ := register 0x0048 reads 0x$(RELEASE_REVISION), expected 0x00000104
+ROLLIN_UNIT_READ := 0x0048 read 0x$(RELEASE_REVISION), expected 0x00000104
 
 .PHONY: rollin-test
 rollin-test:
