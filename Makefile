@@ -418,16 +418,24 @@ target-spare-reach:
 		--lef $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		--max-distance $(MAX_SPARE_DISTANCE) --max-share $(MAX_SPARE_SHARE)
 
-# Tests of the project's report scripts on hand-written inputs
-.PHONY: script-tests
+# Tests of the project's report scripts on hand-written inputs. The
+# metal-only stage's scripts have theirs in eco-script-tests, which neither
+# make signoff nor CI runs.
+.PHONY: script-tests eco-script-tests
 script-tests:
 	@failed=0; \
 	for runner in tests/cases/power_split/run.sh tests/cases/job_targets/run.sh tests/cases/spare_cells/run.sh \
-		tests/cases/spare_eco/run.sh tests/cases/frozen_figures/run.sh tests/cases/scan_watch/run.sh \
-		tests/cases/release_setting/run.sh; do \
+		tests/cases/scan_watch/run.sh tests/cases/release_setting/run.sh; do \
 		echo "script-tests: $$runner"; bash $$runner || failed=1; \
 	done; \
 	[ $$failed -eq 0 ] && echo "script-tests: all passed"
+
+eco-script-tests:
+	@failed=0; \
+	for runner in tests/cases/spare_eco/run.sh tests/cases/frozen_figures/run.sh; do \
+		echo "eco-script-tests: $$runner"; bash $$runner || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] && echo "eco-script-tests: all passed"
 
 # Every sign-off bench run of design.json carries the release setting
 .PHONY: check-release-setting
