@@ -1079,6 +1079,7 @@ module dprx_tb_harness (
     int exp_words [0:MAX_PACKETS-1];
     int exp_line [0:MAX_PACKETS-1];
     int exp_offset [0:MAX_PACKETS-1];
+    logic exp_built [0:MAX_PACKETS-1];
     int line_first_packet [0:MAX_LINES-1];
     int line_packets [0:MAX_LINES-1];
 
@@ -1117,6 +1118,7 @@ module dprx_tb_harness (
             exp_words[n_exp] = (length - 2) * 4 + keep_bytes(beat_file[beat + length - 1][575:512]) / 16;
             exp_offset[n_exp] = int'({file_byte(beat, 56), file_byte(beat, 57)});
             exp_line[n_exp] = -1;
+            exp_built[n_exp] = 1'b0;
             n_exp++;
             beat += length;
         end
@@ -1267,6 +1269,15 @@ module dprx_tb_harness (
         return payload;
     endfunction
 
+    // Note the time at which the first lane starts a line's first block
+    function automatic void line_started(input int line);
+        if (emit_time[phy_pass][line] < 0.0) begin
+            emit_time[phy_pass][line] = $realtime;
+            emit_bin[phy_pass][line] = time_bin;
+            line_pass[line] = phy_pass;
+        end
+    endfunction
+
     // Bookkeeping when a lane starts a block of the vectors
     function automatic void block_started(input int lane, input int index);
         if (lane == 0) begin
@@ -1276,13 +1287,7 @@ module dprx_tb_harness (
             end
         end
         if (tl_line_start[index] != 0) begin
-            int line;
-            line = tl_line_start[index] - 1;
-            if (emit_time[phy_pass][line] < 0.0) begin
-                emit_time[phy_pass][line] = $realtime;
-                emit_bin[phy_pass][line] = time_bin;
-                line_pass[line] = phy_pass;
-            end
+            line_started(tl_line_start[index] - 1);
         end
     endfunction
 
@@ -1328,6 +1333,9 @@ module dprx_tb_harness (
             if (lane == 0) begin
                 built_block = index;
                 aligns_sent += int'(built_align[0][index]);
+            end
+            if (built_line[index] >= 0) begin
+                line_started(built_line[index]);
             end
         end else begin
             int index;
@@ -1488,8 +1496,10 @@ module dprx_tb_harness (
     // Retrain with an idle lead-in, an ALIGN and the vectors from a block on.
     // A new pass restarts at block 0, any other retrain at the next MTP that
     // starts a line or carries a record. The MTPs that a test has built go
-    // between the ALIGN and the vectors when asked for.
-    task automatic phy_resume(input int rate, input logic new_pass, input logic with_built = 1'b0);
+    // between the ALIGN and the vectors when asked for, and can also be sent
+    // alone, with the idle tail after them.
+    task automatic phy_resume(input int rate, input logic new_pass, input logic with_built = 1'b0,
+                              input logic with_vectors = 1'b1);
         int resume;
         resume = -1;
         if (new_pass) begin
@@ -1512,25 +1522,33 @@ module dprx_tb_harness (
         for (int lane = 0; lane < 4; lane++) begin
             lane_delay[lane] += random_range(0, 131);
         end
-        if (resume >= 0) begin
+        if (!with_vectors) begin
+            resume = -1;
+        end
+        if (resume >= 0 || !with_vectors) begin
             prog_kind[0] = SEG_IDLE;
             prog_first[0] = 0;
             prog_count[0] = RETRAIN_BLOCKS;
             prog_kind[1] = SEG_ALIGN;
             prog_first[1] = 0;
-            prog_count[1] = tl_kind[resume] == 2'(KIND_ALIGN) && !with_built ? 0 : 1;
+            prog_count[1] = resume >= 0 && tl_kind[resume] == 2'(KIND_ALIGN) && !with_built ? 0 : 1;
             prog_kind[2] = SEG_BUILT;
             prog_first[2] = 0;
             prog_count[2] = with_built ? n_built : 0;
             prog_kind[3] = SEG_VEC;
             prog_first[3] = resume;
-            prog_count[3] = n_blocks - resume;
+            prog_count[3] = resume >= 0 ? n_blocks - resume : 0;
             prog_length = 4;
         end
         phy_running = 1'b1;
         phy_lock_value = 4'hF;
-        note($sformatf("PHY: retrained on %s, pass %0d resumes at block %0d%s", word_clock_name(rate), phy_pass,
-                       resume, with_built ? $sformatf(" after %0d built blocks", n_built) : ""));
+        if (with_vectors) begin
+            note($sformatf("PHY: retrained on %s, pass %0d resumes at block %0d%s", word_clock_name(rate), phy_pass,
+                           resume, with_built ? $sformatf(" after %0d built blocks", n_built) : ""));
+        end else begin
+            note($sformatf("PHY: retrained on %s, pass %0d, %0d built blocks and then the idle tail",
+                           word_clock_name(rate), phy_pass, with_built ? n_built : 0));
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -1542,6 +1560,7 @@ module dprx_tb_harness (
     logic         built_align [0:3][0:MAX_BUILT-1];
     logic [7:0]   built_stream [0:255];
     logic [31:0]  built_slot_cfg;
+    int           built_line [0:MAX_BUILT-1];
     int           n_built;
     int           built_block;
 
@@ -1578,6 +1597,7 @@ module dprx_tb_harness (
             built_payload[lane][n_built][7:0] = 8'h00;
             built_align[lane][n_built] = align_lanes[lane];
         end
+        built_line[n_built] = -1;
         n_built++;
     endtask
 
@@ -1594,6 +1614,7 @@ module dprx_tb_harness (
                 built_payload[lane][n_built + set] = {random32(), random32(), random32(), random32()};
                 built_align[lane][n_built + set] = 1'b0;
             end
+            built_line[n_built + set] = -1;
         end
         built_payload[0][n_built][7:0] = flags;
         built_payload[1][n_built][7:0] = 8'(count);
@@ -1660,6 +1681,131 @@ module dprx_tb_harness (
                 built_stream[i] = 8'(random32());
             end
             build_mtp(m == 0 ? 8'h01 : 8'h00, stream_capacity(), line);
+        end
+    endtask
+
+    // A line start with a few random stream bytes and nothing after it. The
+    // line is not expected at egress.
+    task automatic build_line_start(input int line, input int bytes);
+        for (int i = 0; i < 256; i++) begin
+            built_stream[i] = 8'(random32());
+        end
+        build_mtp(8'h01, bytes, line);
+    endtask
+
+    // Empty MTPs, with COUNT 0 and random filler in every slot
+    task automatic build_empty(input int mtps);
+        for (int m = 0; m < mtps; m++) begin
+            build_mtp(8'h00, 0, 0);
+        end
+    endtask
+
+    // A whole line of random pixels under the last built record, in full
+    // MTPs and one with the rest. The line joins the decoded lines, with
+    // its packets under the SEG_CFG that the bench has written.
+    task automatic build_expected_line(input int number);
+        int line;
+        int words;
+        int total;
+        int sent;
+        int count;
+        int capacity;
+        logic [127:0] bits;
+        line = n_lines;
+        words = int'({record_sent[14], record_sent[15]}) / 4;
+        capacity = stream_capacity();
+        if (n_lines >= MAX_LINES || n_line_words + words > MAX_LINE_WORDS || words == 0 || capacity == 0) begin
+            fail($sformatf("built line %0d does not fit", number));
+            return;
+        end
+
+        // Enter the line
+        n_lines++;
+        line_number[line] = number;
+        line_width[line] = 4 * words;
+        line_ok[line] = 1'b1;
+        line_whole[line] = 1'b1;
+        line_ls_block[line] = -1;
+        line_end_block[line] = -1;
+        line_mvid[line] = {record_sent[0], record_sent[1], record_sent[2]};
+        line_nvid[line] = {record_sent[3], record_sent[4], record_sent[5]};
+        line_word_base[line] = n_line_words;
+        for (int w = 0; w < words; w++) begin
+            bits = {random32(), random32(), random32(), random32()};
+            line_words[n_line_words + w] = bits[119:0];
+        end
+        n_line_words += words;
+        for (int l = 0; l < line; l++) begin
+            if (line_number[l] == number) begin
+                line_numbers_unique = 1'b0;
+            end
+        end
+
+        // Send its words, most significant byte first
+        total = 15 * words;
+        sent = 0;
+        while (sent < total) begin
+            count = total - sent < capacity ? total - sent : capacity;
+            for (int i = 0; i < 256; i++) begin
+                built_stream[i] = 8'(random32());
+            end
+            for (int i = 0; i < count; i++) begin
+                built_stream[i] = line_words[line_word_base[line] + (sent + i) / 15][8 * (14 - (sent + i) % 15) +: 8];
+            end
+            if (sent == 0) begin
+                build_mtp(8'h01, count, number);
+                built_line[n_built - 4] = line;
+            end else begin
+                build_mtp(8'h00, count, number);
+            end
+            sent += count;
+        end
+        expect_line_packets(line);
+    endtask
+
+    // Expected packets of a built line. The header beats are checked against
+    // the registers alone.
+    task automatic expect_line_packets(input int line);
+        int segment;
+        int words;
+        segment = 4 * int'(cfg(SEG_CFG));
+        words = line_width[line] / 4;
+        line_first_packet[line] = n_exp;
+        line_packets[line] = 0;
+        for (int first = 0; first < words; first += segment) begin
+            int count;
+            int payload;
+            count = words - first < segment ? words - first : segment;
+            payload = (count + 3) / 4;
+            if (n_exp >= MAX_PACKETS || n_beats + 1 + payload > MAX_BEATS) begin
+                fail($sformatf("expected packets of line %0d do not fit", line_number[line]));
+                return;
+            end
+            exp_first_beat[n_exp] = n_beats;
+            exp_beats[n_exp] = 1 + payload;
+            exp_words[n_exp] = count;
+            exp_line[n_exp] = line;
+            exp_offset[n_exp] = 4 * first;
+            exp_built[n_exp] = 1'b1;
+            beat_file[n_beats] = {4'h0, {64{1'b1}}, 512'h0};
+            n_beats++;
+            for (int b = 0; b < payload; b++) begin
+                logic [579:0] beat;
+                beat = 580'h0;
+                for (int w = 0; w < 4 && 4 * b + w < count; w++) begin
+                    logic [119:0] word;
+                    word = line_words[line_word_base[line] + first + 4 * b + w];
+                    for (int k = 0; k < 15; k++) begin
+                        beat[128 * w + 8 * k +: 8] = word[8 * (14 - k) +: 8];
+                    end
+                    beat[512 + 16 * w +: 16] = 16'hFFFF;
+                end
+                beat[576] = b == payload - 1;
+                beat_file[n_beats] = beat;
+                n_beats++;
+            end
+            line_packets[line]++;
+            n_exp++;
         end
     endtask
 
@@ -1788,7 +1934,7 @@ module dprx_tb_harness (
     logic [63:0]  pkt_keep [0:MAX_PKT_BEATS-1];
     int           pkt_length;
     int           pkt_first_cycle;
-    realtime      pkt_first_time;
+    realtime      pkt_valid_time;
     logic [31:0]  pkt_first_bin;
     logic         in_packet;
     logic         pending;
@@ -1797,6 +1943,7 @@ module dprx_tb_harness (
     logic         held_last;
 
     int           packets_seen;
+    int           stray_packets;
     int           beats_seen;
     int           held_cycles;
     int           next_exp;
@@ -1817,7 +1964,7 @@ module dprx_tb_harness (
         loss_allowed = 1'b0;
         pkt_length = 0;
         pkt_first_cycle = 0;
-        pkt_first_time = 0.0;
+        pkt_valid_time = 0.0;
         pkt_first_bin = 32'h0;
         in_packet = 1'b0;
         pending = 1'b0;
@@ -1825,6 +1972,7 @@ module dprx_tb_harness (
         held_keep = 64'h0;
         held_last = 1'b0;
         packets_seen = 0;
+        stray_packets = 0;
         beats_seen = 0;
         held_cycles = 0;
         next_exp = 0;
@@ -1899,6 +2047,7 @@ module dprx_tb_harness (
             if (!in_packet) begin
                 in_packet = 1'b1;
                 pkt_length = 0;
+                pkt_valid_time = $realtime;
             end
             if (m_axis_tready === 1'b1) begin
                 accept_beat();
@@ -1917,7 +2066,6 @@ module dprx_tb_harness (
     task automatic accept_beat();
         if (pkt_length == 0) begin
             pkt_first_cycle = mac_cycle;
-            pkt_first_time = $realtime;
             pkt_first_bin = time_bin;
         end
         if (pkt_length < MAX_PKT_BEATS) begin
@@ -2078,6 +2226,7 @@ module dprx_tb_harness (
                 end
             end
             if (p < 0) begin
+                stray_packets++;
                 fail($sformatf("%s: no such packet expected (no header, or a wrong line or offset)", name));
                 return;
             end
@@ -2095,6 +2244,9 @@ module dprx_tb_harness (
                 mask = ref_beat[575:512];
                 if (pkt_keep[b] != mask) begin
                     fail($sformatf("%s beat %0d: tkeep 0x%016h, expected 0x%016h", name, b, pkt_keep[b], mask));
+                end
+                if (b == 0 && exp_built[p]) begin
+                    mask = 64'h0;
                 end
                 if (b == 0) begin
                     mask[49:46] = 4'h0;
@@ -2176,8 +2328,10 @@ module dprx_tb_harness (
             end
         end
 
-        // Packet number
-        if (id_restart && pkt_first_time > core_reset_time) begin
+        // Packet number. A packet whose first beat was already valid when the
+        // core reset came was issued before it, even if that beat was
+        // accepted later.
+        if (id_restart && pkt_valid_time > core_reset_time) begin
             if (id != 0) begin
                 fail($sformatf("%s: packet number %0d, expected 0 after reset", name, id));
             end
@@ -2769,7 +2923,7 @@ module dprx_tb_harness (
 
         // Packet number
         id = int'({hbyte(18), hbyte(19)});
-        if (id_restart && pkt_first_time > core_reset_time) begin
+        if (id_restart && pkt_valid_time > core_reset_time) begin
             if (id != 0) begin
                 fail($sformatf("%s: packet number %0d, expected 0 after reset", name, id));
             end
