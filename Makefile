@@ -572,7 +572,7 @@ unit:
 	$(call sim_total,unit)
 
 # Top-level testbench, one run for each test
-BENCH_TESTS := workload r2 stall reset_link reset_core reset_mac ecc skew_ok skew_bad lock_loss regs stream
+BENCH_TESTS := workload r2 stall reset_link reset_core reset_mac ecc skew_ok skew_bad lock_loss regs stream reset_hold short_line
 BENCH_SOURCES := tb/dprx_tb_harness.sv
 bench:
 	@mkdir -p $(SIM_LOGS)

@@ -142,14 +142,14 @@ module dprx_tb;
     // Release order of the power-up that starts each run
     function automatic int start_order(input string name);
         case (name)
-            "workload", "skew_ok":   return 0;
-            "r2", "skew_bad":        return 1;
-            "stall", "lock_loss":    return 2;
-            "reset_link", "regs":    return 3;
-            "reset_core", "stream":  return 4;
-            "reset_mac":             return 5;
-            "ecc":                   return 6;
-            default:                 return 0;
+            "workload", "skew_ok":     return 0;
+            "r2", "skew_bad":          return 1;
+            "stall", "lock_loss":      return 2;
+            "reset_link", "regs":      return 3;
+            "reset_core", "stream":    return 4;
+            "reset_mac", "reset_hold": return 5;
+            "ecc", "short_line":       return 6;
+            default:                   return 0;
         endcase
     endfunction
 
@@ -175,6 +175,8 @@ module dprx_tb;
             "lock_loss":  run_lock_loss();
             "regs":       run_regs();
             "stream":     run_stream();
+            "reset_hold": run_reset_hold();
+            "short_line": run_short_line();
             default:      h.fail($sformatf("unknown test %s", test));
         endcase
         h.summary();
@@ -844,6 +846,264 @@ module dprx_tb;
         h.reg_expect(CTRL, 32'h0, "CTRL after the core reset");
         h.reg_expect(SLOT_CFG, 32'h3F01, "SLOT_CFG after the core reset");
         h.wait_link_status(9'h1FF, 1000, "after the core reset");
+    endtask
+
+    // A core reset held while complete packets wait in the egress FIFO. The
+    // MAC side may finish only the packets that it had started before the
+    // reset, at most two, and must discard the others.
+    task automatic run_reset_hold();
+        int lengths [0:4];
+        int finished [0:4];
+        string text;
+        h.watchdog_ns = 150000.0;
+        h.error_limit = 40;
+        h.set_keyed(1'b1);
+        h.load_case("workload");
+        h.power_up(order);
+        h.apply_regs(1'b1);
+        lengths = '{300, 450, 600, h.random_range(300, 600), 30};
+        for (int round = 0; round < 5; round++) begin
+            hold_round(round, lengths[round], 300 + 2 * round, finished[round]);
+        end
+        text = "";
+        for (int round = 0; round < 5; round++) begin
+            text = {text, $sformatf(" %0d ns: %0d,", lengths[round], finished[round])};
+        end
+        h.note($sformatf("packets finished after the core reset was asserted, by reset length:%s at most 2 allowed",
+                         text.substr(0, text.len() - 2)));
+    endtask
+
+    task automatic hold_round(input int round, input int length_ns, input int number, output int finished);
+        int          line;
+        int          base;
+        int          during;
+        int          after;
+        int          held;
+        logic        valid;
+        logic [31:0] issued;
+        logic [31:0] earlier;
+
+        // Hold tready low and send one line of 7,680 pixels
+        h.reg_read(PACKETS_SENT, earlier);
+        base = h.packets_seen;
+        held = h.held_cycles;
+        h.stall_left = 1000000000;
+        h.build_reset();
+        h.build_record(16'd7680);
+        h.build_expected_line(number);
+        line = h.n_lines - 1;
+        h.build_empty(4);
+        if (round == 0) begin
+            h.phy_resume(0, 1'b1, 1'b1, 1'b0);
+        end else begin
+            h.phy_stop();
+            h.link_cycles(40);
+            h.phy_resume(0, 1'b0, 1'b1, 1'b0);
+        end
+        h.wait_phy_done(20000);
+        #1000.0;
+
+        // Three packets of 21 beats fill 63 of the 64 egress FIFO entries
+        h.reg_read(PACKETS_SENT, issued);
+        h.note($sformatf("round %0d: line %0d sent, tready low, %0d packets issued, %0d left, beat held %0d cycles",
+                         round, number, issued - earlier, h.packets_seen - base, h.held_cycles - held));
+        if (int'(issued - earlier) < 3 || h.packets_seen != base) begin
+            h.fail($sformatf("round %0d: %0d packets issued and %0d left before the reset, 3 and 0 expected", round,
+                             issued - earlier, h.packets_seen - base));
+        end
+
+        // Raise tready and assert the core reset in the same mac_clk cycle
+        @(posedge mac_clk);
+        h.stall_left = 0;
+        #0.1;
+        valid = m_axis_tvalid;
+        base = h.packets_seen;
+        h.core_reset_assert();
+        #(length_ns);
+        h.core_reset_release();
+        during = h.packets_seen - base;
+        h.wait_egress_idle(500, 20000);
+        after = h.packets_seen - base - during;
+        finished = during + after;
+        h.note($sformatf("round %0d: core reset of %0d ns, tvalid %b at it, %0d packets finished in it and %0d after",
+                         round, length_ns, valid, during, after));
+        if (finished > 2) begin
+            h.fail($sformatf("round %0d: %0d packets finished after a core reset of %0d ns, at most 2 allowed", round,
+                             finished, length_ns));
+        end
+        if (valid && finished == 0) begin
+            h.fail($sformatf("round %0d: the packet that was valid at the core reset never finished", round));
+        end
+
+        // Write the registers again and send the next line with tready high.
+        // Packets that left during the reset carry the old numbers, so the
+        // numbering is checked from 0 again on this line.
+        h.id_restart = 1'b1;
+        h.last_id = -1;
+        h.apply_regs(1'b1);
+        h.build_reset();
+        h.build_record(16'd7680);
+        h.build_expected_line(number + 1);
+        h.build_empty(4);
+        h.phy_stop();
+        h.link_cycles(40);
+        h.phy_resume(0, 1'b0, 1'b1, 1'b0);
+        h.wait_phy_done(20000);
+        h.wait_egress_idle(500, 20000);
+        if (h.line_outcome(0, line + 1) != 2) begin
+            h.fail($sformatf("round %0d: line %0d after the core reset not delivered whole (%s)", round, number + 1,
+                             h.outcome_name(h.line_outcome(0, line + 1))));
+        end else begin
+            h.note($sformatf("round %0d: line %0d after the core reset delivered whole", round, number + 1));
+        end
+        h.expect_count(PACKETS_SENT, 24, 24, "PACKETS_SENT");
+        h.expect_count(LINES_RECEIVED, 1, 1, "LINES_RECEIVED");
+        h.expect_count(LINES_DROPPED, 0, 0, "LINES_DROPPED");
+        h.expect_count(LINES_ABORTED, 0, 0, "LINES_ABORTED");
+    endtask
+
+    // Lines cut after a few stream bytes, by the next line start or by a
+    // fall of phy_lock[0], must be received and aborted like any other
+    task automatic run_short_line();
+        int cuts [0:16];
+        int missed;
+        int miss;
+        h.watchdog_ns = 150000.0;
+        h.error_limit = 40;
+        h.set_keyed(1'b0);
+        h.load_case("workload");
+        h.power_up(order);
+        h.apply_regs(1'b1);
+
+        // Align the link with a whole line of 512 pixels
+        h.build_reset();
+        h.build_record(16'd512);
+        h.build_expected_line(600);
+        h.build_empty(4);
+        h.phy_resume(0, 1'b1, 1'b1, 1'b0);
+        h.wait_phy_done(20000);
+        h.wait_egress_idle(300, 20000);
+        if (h.line_outcome(0, h.n_lines - 1) != 2) begin
+            h.fail("line 600 before the cut lines not delivered whole");
+        end
+        h.expect_count(LINES_RECEIVED, 1, 1, "LINES_RECEIVED");
+
+        // Cut by the next line start
+        cuts = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 30, 252};
+        missed = 0;
+        for (int i = 0; i < 17; i++) begin
+            short_case(i, cuts[i], 1'b0, miss);
+            missed += miss;
+        end
+
+        // Cut by a fall of phy_lock[0]
+        short_case(17, 5, 1'b1, miss);
+        missed += miss;
+        short_case(18, 30, 1'b1, miss);
+        missed += miss;
+        h.note($sformatf("cut lines counted wrongly in %0d of 19 cases", missed));
+    endtask
+
+    // One cut line and a whole line after it, with the counts read before
+    // and after
+    task automatic short_case(input int index, input int bytes, input logic lock_fall, output int miss);
+        int          line;
+        int          stray;
+        int          received;
+        int          aborted;
+        int          dropped;
+        int          gap_end;
+        string       how;
+        logic [31:0] data;
+        logic [31:0] counts [0:2];
+        realtime     fall;
+
+        h.reg_read(LINES_RECEIVED, counts[0]);
+        h.reg_read(LINES_ABORTED, counts[1]);
+        h.reg_read(LINES_DROPPED, counts[2]);
+        stray = h.stray_packets;
+        h.build_reset();
+        h.build_record(16'd512);
+        h.build_line_start(100 + index, bytes);
+
+        if (!lock_fall) begin
+            // Cut line, then the next line start at once
+            how = $sformatf("%0d bytes, then a line start", bytes);
+            h.build_expected_line(601 + index);
+            line = h.n_lines - 1;
+            h.build_empty(4);
+            h.phy_stop();
+            h.link_cycles(40);
+            h.phy_resume(0, 1'b0, 1'b1, 1'b0);
+        end else begin
+            // Cut line, then empty MTPs for about 300 ns, and phy_lock[0]
+            // low for 20 ns while they still come
+            how = $sformatf("%0d bytes, then phy_lock[0] low", bytes);
+            h.build_empty(12);
+            gap_end = h.n_built;
+            h.build_empty(16);
+            h.phy_stop();
+            h.link_cycles(40);
+            h.phy_resume(0, 1'b0, 1'b1, 1'b0);
+            h.wait_built_block(gap_end, 20000);
+            h.phy_lock_value = 4'b1110;
+            fall = $realtime;
+            #20.0;
+            h.phy_lock_value = 4'hF;
+            do begin
+                h.reg_read(LINES_ABORTED, data);
+            end while (data == counts[1] && $realtime - fall < 500.0);
+            if (data == counts[1]) begin
+                h.note($sformatf("case %0d: LINES_ABORTED still %0d, %0.1f ns after phy_lock[0] fell", index, data,
+                                 $realtime - fall));
+            end else begin
+                h.note($sformatf("case %0d: LINES_ABORTED %0d, %0.1f ns after phy_lock[0] fell", index, data,
+                                 $realtime - fall));
+            end
+
+            // Retrain and send the next line
+            h.wait_phy_done(20000);
+            h.build_reset();
+            h.build_record(16'd512);
+            h.build_expected_line(601 + index);
+            line = h.n_lines - 1;
+            h.build_empty(4);
+            h.phy_stop();
+            h.link_cycles(40);
+            h.phy_resume(0, 1'b0, 1'b1, 1'b0);
+        end
+        h.wait_phy_done(20000);
+        h.wait_egress_idle(300, 20000);
+
+        // Counts, the cut line's packets and the next line
+        h.reg_read(LINES_RECEIVED, data);
+        received = int'(data - counts[0]);
+        h.reg_read(LINES_ABORTED, data);
+        aborted = int'(data - counts[1]);
+        h.reg_read(LINES_DROPPED, data);
+        dropped = int'(data - counts[2]);
+        stray = h.stray_packets - stray;
+        h.note($sformatf("case %0d, %s: LINES_RECEIVED +%0d, LINES_ABORTED +%0d, LINES_DROPPED +%0d", index, how,
+                         received, aborted, dropped));
+        h.note($sformatf("case %0d: %0d packets of no expected line, line %0d %s", index, stray, h.line_number[line],
+                         h.outcome_name(h.line_outcome(0, line))));
+
+        // No cut line here holds a whole segment of 80 words, so none of its
+        // packets can have been issued before the abort
+        if (stray != 0) begin
+            h.fail($sformatf("case %0d, %s: %0d packets of no expected line, such as the cut line", index, how,
+                             stray));
+        end
+        if (h.line_outcome(0, line) != 2) begin
+            h.fail($sformatf("case %0d, %s: line %0d after the cut line not delivered whole", index, how,
+                             h.line_number[line]));
+        end
+        miss = 0;
+        if (received != 2 || aborted != 1 || dropped != 0) begin
+            h.fail($sformatf("case %0d, %s: counts +%0d received, +%0d aborted, +%0d dropped, expected +2, +1, +0",
+                             index, how, received, aborted, dropped));
+            miss = 1;
+        end
     endtask
 
 endmodule
