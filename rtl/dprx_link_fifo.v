@@ -121,8 +121,11 @@ module dprx_link_fifo (
 
     assign write_full = ~link_hold & full;
 
+    // Clear the pointer through the registered flags alone. The reset reaches
+    // these flops at any phase, so a clear taken from it directly could move
+    // the pointer an edge ahead of the request that the core side must see first.
     always @(posedge link_clk) begin
-        if (!link_rst_n || link_request || link_ack) begin
+        if (link_request || link_ack) begin
             write_pointer <= 3'd0;
             write_gray <= 3'd0;
         end else if (write_enable) begin
@@ -215,8 +218,9 @@ module dprx_link_fifo (
         end
     end
 
+    // Clear the pointer through the registered flags alone, for the same reason
     always @(posedge core_clk) begin
-        if (!core_rst_n || core_request || core_ack) begin
+        if (core_request || core_ack) begin
             read_pointer <= 3'd0;
             read_gray <= 3'd0;
             read_select <= 4'b0001;
