@@ -140,7 +140,9 @@ presents one abort marker once the reset handshake ends.
 
 The FIFO is reset when either domain is reset. Each side holds its pointer
 at zero until it has seen, through a synchronizer, that the other side's
-pointer is zero too.
+pointer is zero too. A side clears its pointer only while its own request or
+acknowledge is set, so the flag has left its flip-flop at least one edge
+before the pointer moves.
 
 Core input side
 ---------------
@@ -156,7 +158,7 @@ Core input side
        // pixel words to the line buffer, at most one a cycle
        output wire         pw_valid,
        output wire [119:0] pw_data,
-       output wire         pw_start,     // first word of a line; pw_line, pw_words valid
+       output wire         pw_start,     // line start, ahead of its first word; pw_line, pw_words valid
        output wire [15:0]  pw_line,
        output wire [10:0]  pw_words,     // words in this line, HWIDTH/4
        output wire         pw_last,      // last word of the line

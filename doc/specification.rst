@@ -166,7 +166,17 @@ A crossing FIFO (link-to-core, egress) is reset when either of its domains
 is reset. Each side holds its pointer at zero until it has seen, through a
 synchronizer, that the other side's pointer is zero too. A reset of one
 side alone can therefore never show the other side a jump of several Gray
-bits. What each domain's reset does to the others is given in the interface
+bits. A side clears its pointer or count only through its registered
+handshake flags, never through the reset term itself, because the
+synchronized reset asserts asynchronously and can reach two flip-flops on
+different edges. The flag that announces a reset is then always seen no
+later than the pointer it clears. The egress write side raises its request
+for the whole core reset, so the MAC side stops starting packets within its
+synchronizer delay. An event count that crosses as a toggle (deskew errors,
+lost block sets) sends a registered copy of the source reset beside the
+toggle, which falls two source cycles before the toggle is cleared and rises
+one cycle after the last clear, so a reset is never counted as an event.
+What each domain's reset does to the others is given in the interface
 document.
 
 Clock gating and scan

@@ -69,8 +69,8 @@ reason = "four-phase register request"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["phy_lock_q", "u_link.lanes[*].u_lane.block_lock", "u_link.u_deskew.aligned", "u_link.u_fifo.core_ack", "u_link.u_fifo.core_request", "u_link.u_fifo.link_ack", "u_link.u_fifo.link_request", "u_link.u_fifo.read_gray", "u_link.u_fifo.write_gray", "u_output.u_egress.u_read.mac_ack", "u_output.u_egress.u_read.mac_request", "u_output.u_egress.u_read.read_gray", "u_output.u_egress.u_write.count_gray", "u_output.u_egress.u_write.write_request", "u_regs.u_deskew_error.toggle", "u_regs.u_overflow.toggle"]
-reason = "Gray pointers and packet count, reset handshake flags, event toggles and link status, each into its own two-flop synchronizer"
+from = ["phy_lock_q", "u_link.lanes[*].u_lane.block_lock", "u_link.u_deskew.aligned", "u_link.u_fifo.core_ack", "u_link.u_fifo.core_request", "u_link.u_fifo.link_ack", "u_link.u_fifo.link_request", "u_link.u_fifo.read_gray", "u_link.u_fifo.write_gray", "u_output.u_egress.u_read.mac_ack", "u_output.u_egress.u_read.mac_request", "u_output.u_egress.u_read.read_gray", "u_output.u_egress.u_write.count_gray", "u_output.u_egress.u_write.write_request", "u_regs.u_deskew_error.source_live", "u_regs.u_deskew_error.toggle", "u_regs.u_overflow.source_live", "u_regs.u_overflow.toggle"]
+reason = "Gray pointers and packet count, reset handshake flags, event toggles with their registered source reset flags, and link status, each into its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
