@@ -572,7 +572,11 @@ unit:
 	$(call sim_total,unit)
 
 # Top-level testbench, one run for each test
-BENCH_TESTS := workload r2 stall reset_link reset_core reset_mac ecc skew_ok skew_bad lock_loss regs stream reset_hold short_line
+# The sign-off runs of design.json, which allows twelve, and the runs that
+# only make bench, CI and make signoff run
+SIGNOFF_BENCH_TESTS := workload r2 stall reset_link reset_core reset_mac ecc skew_ok skew_bad lock_loss regs stream
+OWN_BENCH_TESTS := reset_hold short_line
+BENCH_TESTS := $(SIGNOFF_BENCH_TESTS) $(OWN_BENCH_TESTS)
 BENCH_SOURCES := tb/dprx_tb_harness.sv
 bench:
 	@mkdir -p $(SIM_LOGS)
@@ -748,6 +752,7 @@ ci:
 	@$(MAKE) --no-print-directory test-model
 	@$(MAKE) --no-print-directory script-tests
 	@$(MAKE) --no-print-directory unit
+	@$(MAKE) --no-print-directory bench BENCH_TESTS="$(OWN_BENCH_TESTS)"
 	@$(MAKE) --no-print-directory powerup-test
 	@$(MAKE) --no-print-directory ci-signoff
 	@$(MAKE) --no-print-directory ci-flow
@@ -1003,7 +1008,7 @@ check-layout: abstract
 # run's figures. A release run compares its figures with runs/signoff.csv,
 # which only a run without the release bars can write: RECORD=1 makes that
 # run. SIGNOFF_FLAGS adds options to the run.
-SIGNOFF_OWN_STEPS := scan-shift scan-shift-netlist check-layout check-scan reset-check reset-check-netlist switch-test \
+SIGNOFF_OWN_STEPS := bench-own scan-shift scan-shift-netlist check-layout check-scan reset-check reset-check-netlist switch-test \
 	switch-test-netlist powerup-test powerup-test-netlist powerup-test-netlist-ff target-hold-buffers target-cell-power \
 	check-spares target-spare-reach revision-read-netlist
 # The own steps run after the sign-off run, so the power-up runs may use
@@ -1059,7 +1064,11 @@ lef-pins: abstract
 	done
 	@python3 scripts/lef_pins.py $(RELEASE_1_5)/views/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).lef
 
-.PHONY: scan-shift reset-check abstract views check-layout signoff
+.PHONY: scan-shift reset-check abstract views check-layout signoff bench-own
+
+# The testbench runs that design.json has no room for
+bench-own:
+	@$(MAKE) --no-print-directory bench BENCH_TESTS="$(OWN_BENCH_TESTS)"
 
 # Spare cell groups of the final layout for the integration notes, from the
 # spare cell view, which is written here if it is missing or out of date

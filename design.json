@@ -114,9 +114,7 @@
       "+test=skew_bad +revision=00000106",
       "+test=lock_loss +revision=00000106",
       "+test=regs +revision=00000106",
-      "+test=stream +revision=00000106",
-      "+test=reset_hold +revision=00000106",
-      "+test=short_line +revision=00000106"
+      "+test=stream +revision=00000106"
     ]
   },
   "spec": "doc/specification.rst",
