@@ -108,11 +108,6 @@ to = ["u_clocking.u_mac_rst.u_stage1", "u_clocking.u_mac_rst.u_stage2"]
 reason = "MAC reset into its synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_clocking.u_link_rst.u_stage2"]
-reason = "synchronized link reset, which the core side of the link-to-core FIFO sees only through its handshake synchronizer"
-
-[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "link_rst_n", "mac_rst_n"]
 reason = "test-mode bypass of the reset synchronizers, and the reset gating of m_axis_tvalid and reg_ack, which fall as soon as their reset asserts"
