@@ -620,7 +620,7 @@ read only, WO write only (reads 0).
      - ``REVISION``
      - RO
      - bits 7 to 0 ``MINOR``, bits 15 to 8 ``MAJOR``
-     - ``0x00000105`` in release 1.5
+     - ``0x00000106`` in release 1.6
    * - ``0x0080``
      - ``LINK_STATUS``
      - RO
@@ -702,9 +702,9 @@ read only, WO write only (reads 0).
      - any write clears every count
      - n/a
 
-``REVISION`` holds the release number of the block. Release 1.5 reads
-``0x00000105``, major 1 and minor 5, and release 1.4 read ``0x00000104``.
-Bits 31 to 16 read 0. A write to it is ignored and acknowledged as usual.
+``REVISION`` holds the release number of the block. Release 1.6 reads
+``0x00000106``, major 1 and minor 6, release 1.5 read ``0x00000105`` and
+release 1.4 ``0x00000104``. Bits 31 to 16 read 0. A write to it is ignored and acknowledged as usual.
 Releases 1.0 to 1.3 have no register at ``0x0048`` and read 0 there, as at
 any address not listed, and a driver must take a read of 0 to mean release
 1.3 or earlier. ``0x004C`` is not mapped.

@@ -13,7 +13,7 @@ Running sign-off
 
 Run ``make signoff`` from a clean checkout placed beside the project's
 checkout, where the sign-off command finds the locked limits. It rebuilds
-the layout of release 1.1 (and within it release 1.0) and release 1.4, and
+the layout of release 1.1 (and within it release 1.0) and release 1.5, and
 compares each with its record, builds the layout of the present release
 with ``make gds`` from release 1.1's pins, writes and reads back the views,
 runs the whole sign-off at the release bars into ``build/signoff/dprx``,
@@ -30,23 +30,24 @@ and then runs the own checks and the job targets:
      - the layout of commit ``7d36411``, rebuilt, has the final DEF that
        its sign-off recorded, and so has release 1.0 (commit ``5fd489b``),
        which that build rebuilds first
-   * - release 1.4
-     - ``release-1.4``
-     - the files of commit ``c671b9d`` build release 1.3's layout from
-       release 1.1's rebuilt final DEF as pin source, to release 1.3's
-       recorded final DEF (``a6294da5...``), then the metal-only change
-       to release 1.4's recorded final DEF (``f143683f...``) and its
-       abstract
+   * - release 1.5
+     - ``release-1.5``
+     - the files of commit ``795772e`` build release 1.5's layout from
+       release 1.1's rebuilt final DEF as pin source, to release 1.5's
+       recorded final DEF (``47b5095c...``), and its abstract
    * - layout
      - ``gds``
      - the flow reaches ``6_final.gds``
    * - views
      - ``views``, ``lef-pins``
      - every view below is written and reads back (``check-views``), and
-       the abstract's pins equal release 1.4's byte for byte
+       the abstract's pins equal release 1.5's byte for byte
    * - sign-off
      - (``signoff run --release``)
      - the command exits with 0 and its verdict is SIGNOFF PASS
+   * - testbench runs outside ``design.json``
+     - ``bench-own``
+     - ``reset_hold`` and ``short_line`` on the RTL end with ``BENCH PASS``
    * - scan shift
      - ``scan-shift``
      - every chain of ``6_final.v`` shifts both patterns through unchanged,
@@ -111,14 +112,13 @@ and then runs the own checks and the job targets:
    * - register read
      - ``revision-read-netlist``
      - on ``6_final.v`` with the layout's delays at SS and FF, ``REVISION``
-       reads the release setting (``0x00000105``), ``ID`` reads as before,
+       reads the release setting (``0x00000106``), ``ID`` reads as before,
        and a write to ``REVISION`` changes nothing
 
-The sign-off configuration freezes the outside of release 1.4's layout
+The sign-off configuration freezes the outside of release 1.5's layout
 (``[frozen]``): its start is the rebuilt release's final DEF, and pins, pin
 order and outline must be unchanged. Base layers, placement and the clock
-trees are not kept, because the block is laid out anew from the RTL with
-``REVISION`` in it. ``files.synth``
+trees are not kept, because the block is laid out anew from the RTL. ``files.synth``
 is the synthesized netlist of the present RTL, so ``equiv`` proves the new
 layout, spares included, equal to it. ``-D layout=FOLDER`` has the sign-off
 read a layout in another build folder, with ``--out`` to a folder of its
@@ -213,10 +213,10 @@ rather than by name, so the faults also hold for a rebuilt layout.
      - ``check-scan``
      - ``spare_flops``
    * - ``revision_constant_bit``
-     - bit 0 of ``REVISION_VALUE`` is cleared, so ``REVISION`` reads
+     - bit 1 of ``REVISION_VALUE`` is cleared, so ``REVISION`` reads
        ``0x00000104`` (``tests/faults/revision_constant_bit.patch``)
      - ``bench`` run ``regs`` with the release setting
-     - the read of ``0x0048`` against ``0x00000105``
+     - the read of ``0x0048`` against ``0x00000106``
 
 The layout faults call make with ``-o`` on the checked DEF, or on
 ``abstract`` for ``check-layout``, so that make takes the built files of

@@ -535,7 +535,7 @@ Metal-only changes
 A logic change after tape-out is made on the routed layout of the release
 that it changes, in the metal and via layers alone. It connects spare cells
 and moves pins of existing cells, and the base layers stay as they are.
-The routed layout of release 1.5 is the base of the next such change, and
+The routed layout of release 1.6 is the base of the next such change, and
 its final DEF's SHA-256 digest, recorded in its release record, is the
 digest that the change must start from.
 
@@ -637,10 +637,12 @@ commit ``c671b9d``, and ``make release-1.4`` rebuilds it from there.
 Release 1.5 is a respin of the base layers with the register in the RTL.
 ``dprx_regs`` decodes word ``0x12`` of the map into the flip-flop
 ``select_revision``, and the read data takes ``REVISION_VALUE``, a
-parameter of ``dprx_regs`` (``16'h0105``), while it is set. Synthesis maps
-the flip-flop like every other, and it is stitched into a scan chain. The
-layout is made by the base flow with release 1.3's settings, and every
-spare group is free again.
+parameter of ``dprx_regs`` (``16'h0105`` then), while it is set. Synthesis
+maps the flip-flop like every other, and it is stitched into a scan chain.
+The layout is made by the base flow with release 1.3's settings, and every
+spare group is free again. Release 1.6 is a second respin by the same flow,
+with mended reset and line-start logic and ``REVISION_VALUE`` at
+``16'h0106``.
 
 Power grid
 ----------
