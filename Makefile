@@ -425,7 +425,7 @@ target-spare-reach:
 script-tests:
 	@failed=0; \
 	for runner in tests/cases/power_split/run.sh tests/cases/job_targets/run.sh tests/cases/spare_cells/run.sh \
-		tests/cases/scan_watch/run.sh tests/cases/release_setting/run.sh; do \
+		tests/cases/scan_watch/run.sh tests/cases/release_setting/run.sh tests/cases/pulse_bound/run.sh; do \
 		echo "script-tests: $$runner"; bash $$runner || failed=1; \
 	done; \
 	[ $$failed -eq 0 ] && echo "script-tests: all passed"
@@ -578,6 +578,7 @@ SIGNOFF_BENCH_TESTS := workload r2 stall reset_link reset_core reset_mac ecc ske
 OWN_BENCH_TESTS := reset_hold short_line
 BENCH_TESTS := $(SIGNOFF_BENCH_TESTS) $(OWN_BENCH_TESTS)
 BENCH_SOURCES := tb/dprx_tb_harness.sv
+PULSE_SOURCES := tb/dprx_pulse_watch.sv $(BENCH_SOURCES)
 bench:
 	@mkdir -p $(SIM_LOGS)
 	@start=$$(date +%s); passed=0; failed=0; \
@@ -586,13 +587,13 @@ bench:
 	done; \
 	$(call sim_total,bench)
 
-# Rate switch test, showing the netlist's reset releases, the pulse widths of
-# both mux outputs and the first errors
-SWITCH_SUMMARY = grep -E '(core|link)_clk: |netlist .* released|ERROR' $(SIM_LOGS)/$(1).log | head -n 6 | sed 's/^/    /'
+# Rate switch test, showing the netlist's reset releases, the shortest pulses
+# of both mux outputs and the first errors
+SWITCH_SUMMARY = grep -E 'pulse .*: shortest|netlist .* released|ERROR' $(SIM_LOGS)/$(1).log | head -n 8 | sed 's/^/    /'
 switch-test:
 	@mkdir -p $(SIM_LOGS)
 	@start=$$(date +%s); passed=0; failed=0; \
-	$(call run_sim,switch,dprx_switch_tb,tb/dprx_switch_tb.sv $(BENCH_SOURCES),$(SIM_MODELS),,^BENCH PASS$$); \
+	$(call run_sim,switch,dprx_switch_tb,tb/dprx_switch_tb.sv $(PULSE_SOURCES),$(SIM_MODELS),,^BENCH PASS$$); \
 	$(call SWITCH_SUMMARY,switch); \
 	$(call sim_total,switch-test)
 
@@ -612,7 +613,7 @@ SWITCH_SDF := $(SWITCH_DIR)/$(FINAL_STAGE)_$(SWITCH_CORNER).sdf
 SWITCH_MODELS := $(SWITCH_DIR)/models/asap7sc7p5t_primitives.v \
 	$(foreach vt,$(VT_FLAVOURS),$(foreach family,AO INVBUF OA SEQ SIMPLE,$(SWITCH_DIR)/models/asap7sc7p5t_$(family)_$(vt).v))
 SWITCH_OPTIONS = $(call SIM_SDF,dprx_switch_tb.dut,$(SWITCH_SDF),$(basename $(notdir $(MACRO_MODELS)))) \
-	$(call SIM_TIMING_CHECKS,$(SWITCH_DIR)/timing_checks.txt) $(if $(SWITCH_SEED),$(call SIM_RANDOM_START,$(SWITCH_SEED))) \
+	$(call SIM_TIMING_CHECKS,$(SWITCH_DIR)/timing_checks_$(SWITCH_CORNER).txt) $(if $(SWITCH_SEED),$(call SIM_RANDOM_START,$(SWITCH_SEED))) \
 	$(SWITCH_PLUSARGS)
 # Write the SDF of the final layout at a corner and copy the cell models
 # with their timing into a folder. Give a recipe
@@ -629,12 +630,23 @@ define netlist_delays
 	@python3 scripts/timed_cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(3)/models $(VT_FLAVOURS)
 endef
 
+# The netlist's shortest mux pulses against half the faster period. A miss
+# must stand in the open items under its own row, and a row with nothing
+# missed under it fails too.
+PULSE_PENDING ?= signoff/pending
+PULSE_PENDING_KEY := own:mux_pulse_netlist
+pulse_bound = python3 scripts/check_pulse_bound.py --pending $(PULSE_PENDING) --key $(PULSE_PENDING_KEY) $(1)
+
 switch-test-netlist:
 	$(call netlist_delays,switch-test-netlist,$(SWITCH_NETLIST),$(SWITCH_DIR),$(SWITCH_SDF),$(SWITCH_CORNER))
 	@start=$$(date +%s); passed=0; failed=0; \
-	$(call run_sim,switch_netlist,dprx_switch_tb,$(call SIM_DEFINE,SWITCH_NETLIST) tb/dprx_switch_tb.sv $(BENCH_SOURCES) $(SWITCH_NETLIST),$(call SIM_LIBRARY,$(SWITCH_MODELS) $(MACRO_MODELS)),$(SWITCH_OPTIONS),^BENCH PASS$$); \
-	$(call SWITCH_SUMMARY,switch_netlist); \
+	$(call run_sim,switch_netlist_$(SWITCH_CORNER),dprx_switch_tb,$(call SIM_DEFINE,SWITCH_NETLIST) tb/dprx_switch_tb.sv $(PULSE_SOURCES) $(SWITCH_NETLIST),$(call SIM_LIBRARY,$(SWITCH_MODELS) $(MACRO_MODELS)),$(SWITCH_OPTIONS),^BENCH PASS$$); \
+	$(call SWITCH_SUMMARY,switch_netlist_$(SWITCH_CORNER)); \
 	$(call sim_total,switch-test-netlist)
+	@$(call pulse_bound,$(SIM_LOGS)/switch_netlist_$(SWITCH_CORNER).log)
+
+switch-test-netlist-ff:
+	@$(MAKE) --no-print-directory switch-test-netlist SWITCH_CORNER=FF
 
 # Power-up test, resets released in each order, on the RTL and on the final
 # netlist. Runs go POWERUP_JOBS at a time on one thread each, and each run's
@@ -642,8 +654,9 @@ switch-test-netlist:
 POWERUP_JOBS ?= 4
 POWERUP_ORDERS := 0 1 2 3 4 5 6
 POWERUP_SEEDS ?= $(shell seq 1 20)
-POWERUP_SOURCES := tb/dprx_powerup_tb.sv $(BENCH_SOURCES)
-POWERUP_SUMMARY = grep -E '(core|link)_clk: |power-up:|released|ERROR' $(SIM_LOGS)/$(1).log | head -n 12 | sed 's/^/    /'
+POWERUP_SOURCES := tb/dprx_powerup_tb.sv $(PULSE_SOURCES)
+POWERUP_SUMMARY = { grep -E 'power-up:|released|ERROR' $(SIM_LOGS)/$(1).log | head -n 12; \
+	grep -E 'pulse .*: shortest' $(SIM_LOGS)/$(1).log; } | sed 's/^/    /'
 
 # Give a recipe powerup_job NAME SOURCES LIBRARY OPTIONS, then powerup_total
 define powerup_runner
@@ -708,6 +721,7 @@ powerup-test-netlist:
 			"+order=$$((seed % 7)) $(POWERUP_OPTIONS) $(call SIM_TIMING_CHECKS,$(POWERUP_DIR)/timing_checks_$(POWERUP_CORNER)_seed$$seed.txt) $(call SIM_RANDOM_START,$$seed)"; \
 	done; \
 	$(call powerup_total,powerup-test-netlist)
+	@$(call pulse_bound,$(foreach run,$(POWERUP_ORDERS:%=order%) $(POWERUP_NETLIST_SEEDS:%=seed%),$(SIM_LOGS)/powerup_netlist_$(POWERUP_CORNER)_$(run).log))
 
 powerup-test-netlist-ff:
 	@$(MAKE) --no-print-directory powerup-test-netlist POWERUP_CORNER=FF
@@ -740,7 +754,7 @@ test-model:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-.PHONY: equiv unit bench switch-test switch-test-netlist cases test-model
+.PHONY: equiv unit bench switch-test switch-test-netlist switch-test-netlist-ff cases test-model
 
 # Continuous integration: every check that needs no routed layout
 SIGNOFF ?= signoff
@@ -1009,7 +1023,7 @@ check-layout: abstract
 # which only a run without the release bars can write: RECORD=1 makes that
 # run. SIGNOFF_FLAGS adds options to the run.
 SIGNOFF_OWN_STEPS := bench-own scan-shift scan-shift-netlist check-layout check-scan reset-check reset-check-netlist switch-test \
-	switch-test-netlist powerup-test powerup-test-netlist powerup-test-netlist-ff target-hold-buffers target-cell-power \
+	switch-test-netlist switch-test-netlist-ff powerup-test powerup-test-netlist powerup-test-netlist-ff target-hold-buffers target-cell-power \
 	check-spares target-spare-reach revision-read-netlist
 # The own steps run after the sign-off run, so the power-up runs may use
 # eight cores.

@@ -78,9 +78,12 @@ and then runs the own checks and the job targets:
      - ``switch-test``
      - the rate switch test on the RTL
    * - rate switch, final netlist
-     - ``switch-test-netlist``
-     - the same test on ``6_final.v`` with the delays of the final layout,
-       from unknown flip-flops
+     - ``switch-test-netlist``, ``switch-test-netlist-ff``
+     - the same test on ``6_final.v`` with the delays of the final layout
+       at SS and at FF, from unknown flip-flops. No mux pulse near a switch
+       is shorter than the steady ones, and a mux pulse under half the
+       faster period stands open under ``own:mux_pulse_netlist`` in
+       ``signoff/pending`` ("Top-level testbench", "Mux pulse watch")
    * - power-up
      - ``powerup-test``
      - 27 runs of ``tb/dprx_powerup_tb.sv`` on the RTL: the resets released
@@ -90,7 +93,8 @@ and then runs the own checks and the job targets:
      - ``powerup-test-netlist``, ``powerup-test-netlist-ff``
      - 10 runs on ``6_final.v`` with the delays of the final layout at SS,
        and 10 at FF: the seven orders from unknown flip-flops and three
-       seeds from random values
+       seeds from random values, with the mux pulses judged as in the rate
+       switch test
    * - hold buffers
      - ``target-hold-buffers``
      - the hold buffer census of the final layout counts at most 2,835

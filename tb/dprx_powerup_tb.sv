@@ -41,45 +41,49 @@ module dprx_powerup_tb;
 
     localparam logic [15:0] CLK_CTRL = 16'h0008;
 
-    // Half the faster source's period, less the rise and fall distortion of
-    // the netlist's clock paths
+    // Watch the rate mux outputs and their gate enables against half the
+    // faster source's period
 `ifdef POWERUP_NETLIST
-    localparam real DISTORTION_NS = 0.020;
+    localparam bit NETLIST = 1'b1;
     wire core_clk = dut.\u_clocking.u_core_mux.u_or .Y;
     wire link_clk = dut.\u_clocking.u_link_mux.u_or .Y;
+    wire core_enable_a = dut.\u_clocking.u_core_mux.u_gate_a.u_icg .ENA;
+    wire core_enable_b = dut.\u_clocking.u_core_mux.u_gate_b.u_icg .ENA;
+    wire link_enable_a = dut.\u_clocking.u_link_mux.u_gate_a.u_icg .ENA;
+    wire link_enable_b = dut.\u_clocking.u_link_mux.u_gate_b.u_icg .ENA;
 `else
-    localparam real DISTORTION_NS = 0.0;
+    localparam bit NETLIST = 1'b0;
     wire core_clk = dut.u_clocking.core_clk;
     wire link_clk = dut.u_clocking.link_clk;
+    wire core_enable_a = dut.u_clocking.u_core_mux.u_gate_a.u_icg.ENA;
+    wire core_enable_b = dut.u_clocking.u_core_mux.u_gate_b.u_icg.ENA;
+    wire link_enable_a = dut.u_clocking.u_link_mux.u_gate_a.u_icg.ENA;
+    wire link_enable_b = dut.u_clocking.u_link_mux.u_gate_b.u_icg.ENA;
 `endif
-    localparam real BOUND_NS [0:1] = '{0.444 - DISTORTION_NS, 0.800 - DISTORTION_NS};
 
-    // ------------------------------------------------------------------
-    // Pulse widths of the mux outputs, 0 for core_clk and 1 for link_clk
-
-    logic    watching;
-    logic    reported;
-    realtime edge_time [0:1];
-    logic    last_level [0:1];
-    logic    unknown_told [0:1];
-    real     shortest_high [0:1];
-    real     shortest_low [0:1];
-    real     longest_high [0:1];
-    int      edges [0:1];
+    logic watching;
+    logic reported;
+    logic unknown_told [0:1];
 
     initial begin
         watching = 1'b0;
         reported = 1'b0;
-        for (int i = 0; i < 2; i++) begin
-            edge_time[i] = 0.0;
-            last_level[i] = 1'bx;
-            unknown_told[i] = 1'b0;
-            shortest_high[i] = 1.0e9;
-            shortest_low[i] = 1.0e9;
-            longest_high[i] = 0.0;
-            edges[i] = 0;
-        end
+        unknown_told = '{1'b0, 1'b0};
     end
+
+    dprx_pulse_watch #(.NAME("core_clk"), .BOUND_PS(444), .NETLIST(NETLIST)) core_watch (
+        .clk      (core_clk),
+        .enable_a (core_enable_a),
+        .enable_b (core_enable_b),
+        .watching (watching)
+    );
+
+    dprx_pulse_watch #(.NAME("link_clk"), .BOUND_PS(800), .NETLIST(NETLIST)) link_watch (
+        .clk      (link_clk),
+        .enable_a (link_enable_a),
+        .enable_b (link_enable_b),
+        .watching (watching)
+    );
 
     function automatic string clock_name(input int index);
         return index == 0 ? "core_clk" : "link_clk";
@@ -94,34 +98,17 @@ module dprx_powerup_tb;
         unknown_told[index] = $isunknown(level);
     endtask
 
-    // Widths are compared at 1 ps resolution, the precision of the clocks.
-    // The first edge after watching starts, and an edge from an unknown
-    // level, end no pulse.
-    task automatic clock_edge(input int index, input logic level);
-        real width;
-        width = $realtime - edge_time[index];
-        edge_time[index] = $realtime;
+    always @(core_clk) begin
         if (watching) begin
-            check_clock_known(index, level);
-            if (!$isunknown(level) && !$isunknown(last_level[index]) && edges[index] > 0) begin
-                if (level == 1'b0) begin
-                    shortest_high[index] = width < shortest_high[index] ? width : shortest_high[index];
-                    longest_high[index] = width > longest_high[index] ? width : longest_high[index];
-                end else begin
-                    shortest_low[index] = width < shortest_low[index] ? width : shortest_low[index];
-                end
-                if (width < BOUND_NS[index] - 0.0005) begin
-                    h.fail($sformatf("%s pulse of %0.3f ns ending at level %0d, under the bound of %0.3f ns",
-                                     clock_name(index), width, level, BOUND_NS[index]));
-                end
-            end
-            edges[index]++;
+            check_clock_known(0, core_clk);
         end
-        last_level[index] = level;
-    endtask
+    end
 
-    always @(core_clk) clock_edge(0, core_clk);
-    always @(link_clk) clock_edge(1, link_clk);
+    always @(link_clk) begin
+        if (watching) begin
+            check_clock_known(1, link_clk);
+        end
+    end
 
     // A clock that stays unknown has no edge, so its level is also sampled
     always @(posedge mac_clk) begin
@@ -131,19 +118,17 @@ module dprx_powerup_tb;
         end
     end
 
-    function automatic void report_pulses();
-        for (int i = 0; i < 2; i++) begin
-            $display("[%0.3f ns] %s: %0d edges, shortest high %0.3f ns, shortest low %0.3f ns, longest high %0.3f ns, bound %0.3f ns",
-                     $realtime, clock_name(i), edges[i], shortest_high[i], shortest_low[i], longest_high[i],
-                     BOUND_NS[i]);
-        end
+    task automatic report_pulses();
+        core_watch.report();
+        link_watch.report();
         reported = 1'b1;
-    endfunction
+    endtask
 
-    // A run stopped early still reports its pulses
+    // A run stopped early still prints its pulses
     final begin
         if (!reported) begin
-            report_pulses();
+            core_watch.print_figures();
+            link_watch.print_figures();
         end
     end
 

@@ -197,115 +197,73 @@ module dprx_switch_tb;
     localparam logic [15:0] LINES_ABORTED  = 16'h00A8;
     localparam logic [15:0] LINK_OVERFLOWS = 16'h00BC;
 
-    // Half the faster source's period on each mux. On the netlist a pulse
-    // also loses the difference between the rise and fall delays of its
-    // clock path, so the bound there is 20 ps lower.
+    // Watch the rate mux outputs and their gate enables against half the
+    // faster source's period. The routed netlist is flat, with the RTL
+    // instance path as one escaped name for each cell.
 `ifdef SWITCH_NETLIST
-    localparam real DISTORTION_NS = 0.020;
-`else
-    localparam real DISTORTION_NS = 0.0;
-`endif
-    localparam real CORE_MIN_NS = 0.444 - DISTORTION_NS;
-    localparam real LINK_MIN_NS = 0.800 - DISTORTION_NS;
-
-    // Watch the rate mux outputs. The routed netlist is flat, with the RTL
-    // instance path as one escaped name for each output gate.
-`ifdef SWITCH_NETLIST
+    localparam bit NETLIST = 1'b1;
     wire core_clk = dut.\u_clocking.u_core_mux.u_or .Y;
     wire link_clk = dut.\u_clocking.u_link_mux.u_or .Y;
+    wire core_enable_a = dut.\u_clocking.u_core_mux.u_gate_a.u_icg .ENA;
+    wire core_enable_b = dut.\u_clocking.u_core_mux.u_gate_b.u_icg .ENA;
+    wire link_enable_a = dut.\u_clocking.u_link_mux.u_gate_a.u_icg .ENA;
+    wire link_enable_b = dut.\u_clocking.u_link_mux.u_gate_b.u_icg .ENA;
 `else
+    localparam bit NETLIST = 1'b0;
     wire core_clk = dut.u_clocking.core_clk;
     wire link_clk = dut.u_clocking.link_clk;
+    wire core_enable_a = dut.u_clocking.u_core_mux.u_gate_a.u_icg.ENA;
+    wire core_enable_b = dut.u_clocking.u_core_mux.u_gate_b.u_icg.ENA;
+    wire link_enable_a = dut.u_clocking.u_link_mux.u_gate_a.u_icg.ENA;
+    wire link_enable_b = dut.u_clocking.u_link_mux.u_gate_b.u_icg.ENA;
 `endif
 
-    // ------------------------------------------------------------------
-    // Pulse widths of the mux outputs
-
-    realtime core_edge;
-    realtime link_edge;
-    real     core_min_high;
-    real     core_min_low;
-    real     link_min_high;
-    real     link_min_low;
-    real     core_max_high;
-    real     link_max_high;
-    real     core_steady_high;
-    real     core_steady_low;
-    real     link_steady_high;
-    real     link_steady_low;
-    int      core_edges;
-    int      link_edges;
-    logic    watching;
-    logic    steady;
+    logic watching;
+    logic reported;
 
     initial begin
-        core_edge = 0.0;
-        link_edge = 0.0;
-        core_min_high = 1.0e9;
-        core_min_low = 1.0e9;
-        link_min_high = 1.0e9;
-        link_min_low = 1.0e9;
-        core_max_high = 0.0;
-        link_max_high = 0.0;
-        core_steady_high = 1.0e9;
-        core_steady_low = 1.0e9;
-        link_steady_high = 1.0e9;
-        link_steady_low = 1.0e9;
-        core_edges = 0;
-        link_edges = 0;
         watching = 1'b0;
-        steady = 1'b0;
+        reported = 1'b0;
     end
 
-    // Widths are compared at 1 ps resolution, the precision of the clocks
+    dprx_pulse_watch #(.NAME("core_clk"), .BOUND_PS(444), .NETLIST(NETLIST)) core_watch (
+        .clk      (core_clk),
+        .enable_a (core_enable_a),
+        .enable_b (core_enable_b),
+        .watching (watching)
+    );
+
+    dprx_pulse_watch #(.NAME("link_clk"), .BOUND_PS(800), .NETLIST(NETLIST)) link_watch (
+        .clk      (link_clk),
+        .enable_a (link_enable_a),
+        .enable_b (link_enable_b),
+        .watching (watching)
+    );
+
     always @(core_clk) begin
-        if (watching) begin
-            real width;
-            width = $realtime - core_edge;
-            if (core_clk !== 1'b0 && core_clk !== 1'b1) begin
-                h.fail("core_clk unknown");
-            end else if (core_edges > 0) begin
-                if (core_clk == 1'b0) begin
-                    core_min_high = width < core_min_high ? width : core_min_high;
-                    core_max_high = width > core_max_high ? width : core_max_high;
-                    core_steady_high = steady && width < core_steady_high ? width : core_steady_high;
-                end else begin
-                    core_min_low = width < core_min_low ? width : core_min_low;
-                    core_steady_low = steady && width < core_steady_low ? width : core_steady_low;
-                end
-                if (width < CORE_MIN_NS - 0.0005) begin
-                    h.fail($sformatf("core_clk pulse of %0.3f ns ending at level %0d, under the bound of %0.3f ns",
-                                     width, core_clk, CORE_MIN_NS));
-                end
-            end
-            core_edges++;
+        if (watching && $isunknown(core_clk)) begin
+            h.fail("core_clk unknown");
         end
-        core_edge = $realtime;
     end
 
     always @(link_clk) begin
-        if (watching) begin
-            real width;
-            width = $realtime - link_edge;
-            if (link_clk !== 1'b0 && link_clk !== 1'b1) begin
-                h.fail("link_clk unknown");
-            end else if (link_edges > 0) begin
-                if (link_clk == 1'b0) begin
-                    link_min_high = width < link_min_high ? width : link_min_high;
-                    link_max_high = width > link_max_high ? width : link_max_high;
-                    link_steady_high = steady && width < link_steady_high ? width : link_steady_high;
-                end else begin
-                    link_min_low = width < link_min_low ? width : link_min_low;
-                    link_steady_low = steady && width < link_steady_low ? width : link_steady_low;
-                end
-                if (width < LINK_MIN_NS - 0.0005) begin
-                    h.fail($sformatf("link_clk pulse of %0.3f ns ending at level %0d, under the bound of %0.3f ns",
-                                     width, link_clk, LINK_MIN_NS));
-                end
-            end
-            link_edges++;
+        if (watching && $isunknown(link_clk)) begin
+            h.fail("link_clk unknown");
         end
-        link_edge = $realtime;
+    end
+
+    task automatic report_pulses();
+        core_watch.report();
+        link_watch.report();
+        reported = 1'b1;
+    endtask
+
+    // A run stopped early still prints its pulses
+    final begin
+        if (!reported) begin
+            core_watch.print_figures();
+            link_watch.print_figures();
+        end
     end
 
     // Period of each mux output over a window
@@ -314,11 +272,11 @@ module dprx_switch_tb;
         int      link_start;
         real     core_period;
         real     link_period;
-        core_start = core_edges;
-        link_start = link_edges;
+        core_start = core_watch.edges;
+        link_start = link_watch.edges;
         #400.0;
-        core_period = 800.0 / real'(core_edges - core_start);
-        link_period = 800.0 / real'(link_edges - link_start);
+        core_period = 800.0 / real'(core_watch.edges - core_start);
+        link_period = 800.0 / real'(link_watch.edges - link_start);
         h.note($sformatf("%s: core_clk period %0.3f ns, link_clk period %0.3f ns", what, core_period, link_period));
         if (core_period < core_ns * 0.98 || core_period > core_ns * 1.02 ||
             link_period < link_ns * 0.98 || link_period > link_ns * 1.02) begin
@@ -462,9 +420,7 @@ module dprx_switch_tb;
         expect_outputs_known("after the resets", 1'b0);
         h.apply_regs(1'b1);
         watching = 1'b1;
-        steady = 1'b1;
         measure_periods("R1", 0.8889, 1.6);
-        steady = 1'b0;
         h.phy_start(0);
 
         // R1 to R2 in the middle of the third line
@@ -508,12 +464,6 @@ module dprx_switch_tb;
         h.expect_link_up();
 
         // Summary
-        h.note($sformatf("core_clk: %0d edges, shortest high %0.3f ns, shortest low %0.3f ns, longest high %0.3f ns, bound %0.3f ns",
-                         core_edges, core_min_high, core_min_low, core_max_high, CORE_MIN_NS));
-        h.note($sformatf("link_clk: %0d edges, shortest high %0.3f ns, shortest low %0.3f ns, longest high %0.3f ns, bound %0.3f ns",
-                         link_edges, link_min_high, link_min_low, link_max_high, LINK_MIN_NS));
-        h.note($sformatf("steady R1 before the first switch: core_clk high %0.3f ns, low %0.3f ns, link_clk high %0.3f ns, low %0.3f ns",
-                         core_steady_high, core_steady_low, link_steady_high, link_steady_low));
         for (int i = 0; i < 2; i++) begin
             h.note($sformatf("switch %0d: lanes down for %0.1f ns", i + 1, resume_time[i] - stop_time[i]));
         end
@@ -522,6 +472,9 @@ module dprx_switch_tb;
         // Each reset alone, later
         reset_each();
         expect_outputs_known("at the end", 1'b1);
+
+        // Pulses of the whole run
+        report_pulses();
         h.summary();
         h.finish();
     end
