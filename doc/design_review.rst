@@ -391,7 +391,7 @@ Survivors are named by their draw and number in the check's list.
      - ``fault_pulse`` of lane 0 is computed on during reset instead of cleared
      - none
    * - MU-2
-     - default 107
+     - default 108
      - the packetizer's idle flag ignores issued packets
      - none
    * - MU-3

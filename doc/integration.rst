@@ -15,6 +15,38 @@ the layout that it was measured on by the SHA-256 digest of its final DEF.
 After a new layout you must run both targets again before you use these
 tables.
 
+Changes since release 1.5
+-------------------------
+
+Release 1.6 mends four faults at resets and line starts and reads
+``0x00000106`` at ``REVISION`` (major 1, minor 6). It is laid out again by
+release 1.5's flow on the same outline, pins, pin order, macro placement
+and power grid, so the abstract's pins are byte-equal to release 1.5's and
+the block drops into the same place. What you see at the ports changes
+only where the interface document always said so:
+
+- A core reset held while complete packets wait in the egress FIFO lets
+  out at most the two packets that the MAC side had started. Release 1.5
+  sent every waiting packet while the reset was held.
+- A line cut after 1 to 14 stream bytes (by an early LS or an abort) is
+  counted in ``LINES_RECEIVED`` and ``LINES_ABORTED``, or in
+  ``LINES_DROPPED`` when no slot is free. ``CTRL.ENABLE`` and the free slot
+  are judged at the line start, and an armed injection binds to the line
+  that starts then.
+- A link or core reset can no longer hand the core a stale link-to-core
+  FIFO entry or show the link side a false full FIFO, and a link reset can
+  no longer add a count to ``DESKEW_ERRORS`` or ``LINK_OVERFLOWS``.
+
+Every standard cell is placed anew, so the netlist, the GDS, the SPEF, the
+timing views and the spare cell view are new. Take every view again. The
+chains hold 17,753 flip-flops, five more than in release 1.5, so generate
+the test patterns again from the new netlist. Every spare is free and
+tied. At SS the latest register of the core, link and MAC trees stands at
+310.5 ps, 333.0 ps and 209.4 ps, with the macro clock pins counted, against
+326.1 ps, 334.6 ps and 208.3 ps in release 1.5. The block drew 155.7 mW on
+the workload at SS, against 155.9 mW (run 26, "Base-layer respin: release
+1.6").
+
 Changes since release 1.4
 -------------------------
 
@@ -655,12 +687,12 @@ analysis below did not feed them.
    :start-after: .. supply start
    :end-before: .. supply end
 
-The static drop comes from the sign-off of run 25, release 1.5 (run
-record "Base-layer respin: release 1.5"). At the slow corner (0.63 V) the
-block drew 155.9 mW, of which 137.3 mW is in the macros (their Liberty power plus the
+The static drop comes from the sign-off of run 26, release 1.6 (run
+record "Base-layer respin: release 1.6"). At the slow corner (0.63 V) the
+block drew 155.7 mW, of which 137.3 mW is in the macros (their Liberty power plus the
 3.0 mW stated for each SRAM and 0.8 mW for each register file). Each net
 was fed over its M8 pin straps, with every strap held at the supply along
-its whole length. The drop came to 2.22% (14.0 mV), against a limit of 3%.
+its whole length. The drop came to 2.21% (13.9 mV), against a limit of 3%.
 
 That figure holds only for a landing along the whole length of every M8
 strap. Your M9 grid must therefore cross the block with straps of both nets
@@ -776,7 +808,7 @@ is left open, with no net. All inputs are tied low, except ``SETN`` of the
 ``dffasr`` cell, which is tied high, so that this flip-flop is held cleared
 by its ``RESETN`` at 0. Each tie net reaches only the spares of its own
 group, so you can free a spare input by cutting its tie wire without
-affecting another group. In release 1.5 every spare is free and tied.
+affecting another group. In release 1.6 every spare is free and tied.
 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
@@ -832,10 +864,10 @@ new views.
 Raising REVISION
 ~~~~~~~~~~~~~~~~
 
-In release 1.5 ``REVISION`` is part of the RTL. The select flip-flop
+In release 1.6 ``REVISION`` is part of the RTL. The select flip-flop
 ``u_regs.select_revision`` is a scan flip-flop on chain 10, and its QN
-reaches the read data only at the bits that are 1 in ``0x0105`` (bits 8, 2
-and 0), through the gates ``_052346_``, ``_052386_`` and ``_052490_`` of
+reaches the read data only at the bits that are 1 in ``0x0106`` (bits 8, 2
+and 1), through the gates ``_051822_``, ``_051731_`` and ``_051716_`` of
 the netlist view. A later release made in metal on this layout raises the
 value on the same flip-flop. A bit that turns on needs a new term, made of
 the nearest free spares as release 1.4 made its terms: an INV spare
