@@ -373,6 +373,26 @@ area including the macros, in um2.
      - 0
      - 35,028
      - Release 1.5 sign-off
+   * - 26, ``make signoff RECORD=1``, release 1.6 respin with the four reset and line-start mends
+     - SIGNOFF PASS (stopped after the sign-off step and two own steps)
+     - +40.3
+     - 0
+     - +40.3
+     - +2.3
+     - 1 edge
+     - 0
+     - 35,016
+     - Base-layer respin: release 1.6
+   * - 26, ``make signoff`` at the release bars, release 1.6
+     - SIGNOFF PASS (``make signoff`` 23 of 24 steps, ``target-hold-buffers`` failed)
+     - +40.3
+     - 0
+     - +40.3
+     - +2.3
+     - 1 edge
+     - 0
+     - 35,016
+     - Release 1.6 sign-off
 
 From run 6 on, timing is taken with the clock trees propagated, over the
 modes ``r1``, ``r2`` and ``shift`` at the slow and the fast corner. WNS and
@@ -392,6 +412,14 @@ gated branches of their trees, which run 15 corrects ("Final layout"). In runs 2
 constraint question and not a long path. The RTL changed between runs 2 to 4 and run 5, so their figures differ by a few
 hundred cells. The grid is described in "Power grid through the M7
 reservation".
+
+Run 26 is release 1.6, the RTL with the four mends and ``REVISION`` at
+``0x00000106`` laid out again by release 1.5's flow on release 1.5's
+outline, pins and pin order, built in the project's checkout from the
+RTL, constraints and flow of commit ``b3f331f`` and recorded by ``make
+signoff RECORD=1`` at commit ``f1217ec`` (first row), then built again on
+a clean clone of commit ``9c9ab61`` and signed off at the release bars
+(second row); its overflow is that of its last global route.
 
 Run 25 is release 1.5, the RTL with ``REVISION`` in it laid out again by
 release 1.3's flow on release 1.4's outline, pins and pin order, built in

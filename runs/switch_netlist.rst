@@ -597,6 +597,47 @@ then moved between 0.433 and 0.440 ns. The netlist runs park ``scan_clk``
 low outside the test mode reset, as the constraints assume for the
 functional modes.
 
+On release 1.6's layout
+^^^^^^^^^^^^^^^^^^^^^^^
+
+On run 26 (release 1.6, final DEF ``7969dfbe5faf``) ``make
+switch-test-netlist`` and ``make switch-test-netlist-ff`` in the checkout
+gave the figures below, in ns, with no pulse near a switch shorter than the
+steady ones. The clock paths from the pins to the mux outputs are placed
+and routed anew, and fall 8.5 and 9 ps slower than they rise at SS, 2.5
+and 5 ps at FF, as the widths show. The ten power-up runs of each corner on the
+same layout, in the release run of ``make signoff``, gave the same figures
+(release record "Release 1.6 sign-off").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output, level
+     - SS
+     - FF
+     - Half the faster period
+     - Result
+   * - ``core_clk`` high
+     - 0.453
+     - 0.447
+     - 0.444
+     - met
+   * - ``core_clk`` low
+     - 0.436
+     - 0.442
+     - 0.444
+     - MISSED
+   * - ``link_clk`` high
+     - 0.809
+     - 0.805
+     - 0.800
+     - met
+   * - ``link_clk`` low
+     - 0.791
+     - 0.795
+     - 0.800
+     - MISSED
+
 Start from a settled state
 --------------------------
 

@@ -11,11 +11,74 @@ as a hard macro, two copies per chip.
 
 ![Final layout: macros in grey, standard cells coloured by unit, pins in black](doc/layout.png)
 
-The picture shows the final layout of run 25, release 1.5 (`make
+The picture shows the final layout of run 26, release 1.6 (`make
 doc-picture`): the link logic in the west strip, the 16 SRAMs in three rows
 of facing column pairs, the register files and output stage in the east
 strip, the south band with the register block and the pins, and the 47
 spare cell groups, all free.
+
+## Release 1.6
+
+Release 1.6 is a respin of the base layers that mends four faults of
+release 1.5's RTL against the interface document and the specification,
+on release 1.5's outline, pins and pin order, by release 1.5's flow.
+`REVISION` reads `0x00000106`.
+
+- A core reset held while complete packets wait lets out at most the two
+  packets that the MAC side had started: the egress write side raises its
+  reset request for the whole core reset (`rtl/dprx_egress_write.v`).
+- A line starts, is accepted or dropped and is counted at its LS, so a
+  line cut after 1 to 14 stream bytes is counted: the unpacker's
+  `pw_start` comes ahead of the first word (`rtl/dprx_unpack_repack.v`,
+  `rtl/dprx_linebuf.v`, `rtl/dprx_linebuf_slots.v`).
+- The link-to-core FIFO clears each pointer only through its registered
+  handshake flags, so the other side never sees a pointer move before the
+  flag that announces it (`rtl/dprx_link_fifo.v`).
+- The event crossings of `DESKEW_ERRORS` and `LINK_OVERFLOWS` send a
+  registered copy of the link reset that falls two link cycles before the
+  toggle clears, so a reset is never counted (`rtl/dprx_event_sync.v`).
+- Each fault has a test that fails on release 1.5's RTL and passes now:
+  the output and input-side unit tests, two new unit tests of the
+  link-to-core FIFO and the event crossing, and the bench runs
+  `reset_hold` and `short_line`, which run in `make bench`, CI and `make
+  signoff` beside the twelve runs of `design.json`.
+- The sign-off's waiver of the synchronized link reset, whose reason
+  covered none of the crossings that it took, is gone; the clock mux
+  interlock's waiver gives the reason that holds for a select that
+  changes during a switch.
+- The switch and power-up tests judge the netlist's mux pulses against
+  half the faster period with no allowance, and the low pulses miss it
+  (see "Targets and results").
+- `make signoff` rebuilds release 1.5 from commit `795772e` to its
+  recorded final DEF (`make release-1.5`) as the start of the `frozen`
+  check and the reference of the LEF pins. Release 1.4's rebuild (`make
+  release-1.4`), the metal-only stage (`eco/metal_eco.mk`) and its script
+  cases (`make eco-script-tests`) stay in the tree but run in neither
+  `make signoff` nor CI. They last ran in `make signoff` at commit
+  `795772e` and in CI at commit `11a256c`.
+
+Release 1.6 is commit `9c9ab61`. `make signoff` on a clean clone of it,
+placed beside the project's checkout, rebuilt releases 1.0 and 1.1 to
+their recorded final DEFs, rebuilt release 1.5 to its own (SHA-256
+`47b5095c290b`), built the new layout to the same final DEF as the record
+run (SHA-256 `7969dfbe5faf`), wrote and read back its views (169 checks,
+LEF pins byte-equal to release 1.5's), and gave SIGNOFF PASS at the release
+bars with `lock`, `frozen`, `crossings` (15 of 15), `goals`, `faults` (13
+of 13) and `record` (18 of 18) passing. 23 of its 24 steps passed in 84
+minutes. The job target on hold buffers kept from release 1.2 failed
+(2,932 against at most 2,835). The four netlist pulse steps pass with their
+miss listed. Both misses stand as project rows in `signoff/pending`, which
+the sign-off command leaves to the project's own steps; `tb/pending` does
+not exist. The figures had been recorded first by `make signoff RECORD=1`
+in the checkout. The commits after `9c9ab61` change documents and run
+records only. CI (`.ci/run` on a clean clone of `9c9ab61` with an empty
+home folder) passed in 19 minutes.
+
+The run records are "Base-layer respin: release 1.6"
+(`runs/respin_1_6.rst`: the faults, their mends and tests, cells, timing,
+power and clocks, the worst paths and what failed on the way), "Release
+1.6 sign-off" (`runs/release_1_6.rst`) and, for the mux pulses, "Rate
+switch test on the final netlist" (`runs/switch_netlist.rst`).
 
 ## Release 1.5
 
@@ -55,10 +118,10 @@ release 1.3's flow on release 1.4's outline, pins and pin order.
 - Release 1.4's patches, change table and sign-off configuration
   (`eco/revision/`, `signoff/dprx_revision.toml`) live in its commit
   `c671b9d`, and `make release-1.4` rebuilds it. The metal-only stage and
-  its checks stay for the next change on release 1.5's layout, as `make
-  eco-stage METAL_ECO=eco/NAME` (specification, "Metal-only changes"), and
-  their tests on hand-written cases run in CI; the stage itself was not
-  run on release 1.5's layout.
+  its checks were kept for a later change, as `make eco-stage
+  METAL_ECO=eco/NAME` (specification, "Metal-only changes"), with their
+  tests on hand-written cases in CI; the stage itself was not run on
+  release 1.5's layout.
 
 Release 1.5 is commit `795772e`. `make signoff` on a clean clone of it,
 placed beside the project's checkout, rebuilt releases 1.0 and 1.1 to
@@ -72,7 +135,9 @@ the scan shift with the `REVISION` flip-flop watched, the register read on
 the final netlist at SS and FF, the spare checks and the targets kept from
 releases 1.2 and 1.3 among them. The figures had been recorded first by
 `make signoff RECORD=1` in the checkout. `signoff/pending` and
-`tb/pending` do not exist, since nothing stands open at the release bars.
+`tb/pending` did not exist then. The netlist's mux pulses were judged
+against half the faster period less 20 ps, which release 1.6 no longer
+allows.
 The commits after `795772e` change documents and run records only. CI
 (`.ci/run` on a clean clone of `795772e` with an empty home folder) passed
 in 18 minutes.
@@ -346,44 +411,51 @@ insertion delays, the power-up sequence and what the chip must meet.
 
 ## Targets and results
 
-Release 1.5's figures come from its record run, `make signoff RECORD=1` in
-the checkout on run 25, and from its release run ("Release 1.5 sign-off"),
-which rebuilt the same layout on a clean clone of commit `795772e` and
-confirmed them. Release 1.4's are from its release run on commit `c671b9d`
-(run 24). Timing, layout, deck, power and function figures are from
+Release 1.6's figures come from its record run, `make signoff RECORD=1` in
+the checkout on run 26, and from its release run ("Release 1.6 sign-off"),
+which rebuilt the same layout on a clean clone of commit `9c9ab61` and
+confirmed them. Release 1.5's are from its release run on commit `795772e`
+(run 25). Timing, layout, deck, power and function figures are from
 `signoff run`; clock tree, SLVT, scan, spare and M7 figures from the own
-checks of `make signoff`; the hold buffers from the census and the power
-split from `make power-split` on the sign-off's power table; throughput
-from the testbench's workload run. Figures that depend on the SRAM and
+checks of `make signoff`; the hold buffers from the census and the
+standard-cell power from the sign-off's power table; the mux pulses from
+the switch and power-up tests on the netlist; throughput from the
+testbench's workload run. Figures that depend on the SRAM and
 register-file views are estimates, because those views are typical only
-(10% derate at every corner).
+(10% derate at every corner). Two targets are missed, and both stand open
+in `signoff/pending` under project rows, which the sign-off command leaves
+to the project's own steps.
 
-| Target | Required | Release 1.5 | Release 1.4 |
+| Target | Required | Release 1.6 | Release 1.5 |
 |---|---|---|---|
-| `REVISION` register (job target) | in the RTL, reads `0x00000105`, writes ignored | reads `0x00000105` in the bench, unit test and model against the release setting, on `6_final.v` with layout delays at SS and FF, and in the proofs (`equiv`, `rtl`); a write leaves it and `RTP_SSRC` unchanged | reads `0x00000104`, made in metal alone |
-| `REVISION` flip-flop on a scan chain | stitched like every other flip-flop | chain 10, position 958 of 1,016; loaded and unloaded by the scan shift test at zero delay, SS and FF | on no chain |
-| outline, pins, pin order (`frozen` against release 1.4) | unchanged | 3 of 3 items pass; 871 LEF pins byte-equal to release 1.4's | kept from release 1.3 |
-| spares (job target of release 1.3) | all free and tied as release 1.3 placed them; every cell within 40 um of a whole group; at most 2% | 893 free, spare table equal to release 1.3's, 15 rules pass; largest reach 38.0 um; 1.54% | 882 free and 11 used; free reach 53 to 59 um for inv, nand2, nor2, nand3 |
-| hold buffers (kept from release 1.2) | at most 2,835 | 2,451 | 2,616 |
-| standard-cell power, workload at SS (kept from release 1.2) | at most 19.0 mW | 18.61 mW (hold buffers 0.12 and spares 0.02 of it) | 18.76 mW |
-| `sys_hi` 1.125 GHz, R1, setup at SS | slack at least 0 | +28.8 ps | +46.8 ps |
-| R2 (`sys_lo`, `lclk_ro`) on the same trees | slack at least 0 | +191.9 ps | +430.6 ps |
-| scan shift, `scan_clk` 100 MHz | slack at least 0 | +4,578.9 ps; all 16 chains shift with layout delays at SS and FF | +4,543.0 ps; the same |
-| hold at SS, TT and FF, every mode | slack at least 0 | +4.7 ps (FF), +14.5 ps (TT), +24.4 ps (SS) | +5.0, +16.0, +23.1 ps |
-| clock skew per domain, R1 and R2, macros counted | at most 80 ps | core 37.1, link 36.2, MAC 28.1 ps at SS | core 48.6, link 40.6, MAC 34.4 ps |
-| insertion from pin through mux, R1 and R2, macros counted | at most 350 ps | core 327.1, link 335.8, MAC 208.3 ps at SS (R2; R1 326.1, 334.6, 208.3) | core 324.3, link 336.9, MAC 215.0 ps |
-| SLVT share | at most 32% | 3.7% (2,117 of 57,986 cells) | 3.3% |
-| starting utilization | 53% | 53.1% (57.5% routed, before fill) | 53.1% (57.7%) |
+| held core reset with packets waiting | at most the two started packets leave | 1 packet finished at each held reset of 300 to 600 ns (`reset_hold`, output unit test) | every waiting packet left |
+| line cut before its first word | counted in `LINES_RECEIVED` and `LINES_ABORTED`, or `LINES_DROPPED` | 19 of 19 `short_line` cases counted; input-side unit test | counted nowhere from 1 to 14 bytes |
+| crossing pointers and event counts at a reset | the flag leads every pointer move; no count from a reset | FIFO and event crossing unit tests: 0 breaks and misses over 64 and 96 resets | a pointer or toggle could move ahead of its flag |
+| `REVISION` register | in the RTL, reads the release, writes ignored | reads `0x00000106` in the bench, unit test and model against the release setting, and on `6_final.v` at SS and FF | `0x00000105` |
+| `REVISION` flip-flop on a scan chain | stitched like every other flip-flop | chain 10, position 739 of 1,016; loaded and unloaded at zero delay, SS and FF | chain 10, position 958 |
+| outline, pins, pin order (`frozen` against release 1.5) | unchanged | 3 of 3 items pass; 871 LEF pins byte-equal to release 1.5's | kept from release 1.4 |
+| spares (kept from release 1.3) | all free and tied; every cell within 40 um of a whole group; at most 2% | 893 free, 15 rules pass; largest reach 37.8 um; 1.54% | 893 free; 38.0 um; 1.54% |
+| hold buffers (kept from release 1.2) | at most 2,835 | **missed**: 2,932, 1,813 of them for margin only (`own:hold_buffers`) | 2,451 |
+| standard-cell power, workload at SS (kept from release 1.2) | at most 19.0 mW | 18.46 mW | 18.61 mW |
+| `sys_hi` 1.125 GHz, R1, setup at SS | slack at least 0 | +40.3 ps | +28.8 ps |
+| R2 (`sys_lo`, `lclk_ro`) on the same trees | slack at least 0 | +400.7 ps | +191.9 ps |
+| scan shift, `scan_clk` 100 MHz | slack at least 0 | +4,571.5 ps; all 16 chains shift with layout delays at SS and FF | +4,578.9 ps |
+| hold at SS, TT and FF, every mode | slack at least 0 | +2.3 ps (FF), +15.3 ps (TT), +27.1 ps (SS) | +4.7, +14.5, +24.4 ps |
+| clock skew per domain, R1 and R2, macros counted | at most 80 ps | core 31.5, link 32.2, MAC 30.6 ps at SS | core 37.1, link 36.2, MAC 28.1 ps |
+| insertion from pin through mux, R1 and R2, macros counted | at most 350 ps | core 310.5, link 333.0, MAC 209.4 ps at SS (R1) | core 327.1, link 335.8, MAC 208.3 ps |
+| no mux pulse under half the faster period (0.444 ns core, 0.800 ns link) | every high and low pulse of both mux outputs | RTL met; final netlist **missed** on the low pulses: `core_clk` 0.436 ns SS, 0.442 ns FF, `link_clk` 0.791 ns SS, 0.795 ns FF (high pulses 0.453/0.447 and 0.809/0.805 ns met), because each clock path falls 8.5 and 9 ps (SS), 2.5 and 5 ps (FF) slower than it rises; no pulse near a switch shorter than the steady ones (`own:mux_pulse_netlist`) | judged against half the period less 20 ps |
+| SLVT share | at most 32% | 3.5% (2,032 of 58,016 cells) | 3.7% |
+| starting utilization | 53% | 53.1% (57.5% routed, before fill) | 53.1% (57.5%) |
 | M7 reservation | one track in three free | 1,133 of 3,399 tracks, no block shape on them, open in the LEF | the same |
-| scan chains | 16, at most 1,300 flops, one domain each | 9 link, 6 core, 1 MAC; longest 1,205; 17,748 flip-flops, all on the chains; all 16 shift | the same lengths within one flop, 17,747 flip-flops |
-| cells | about 50,000 | 47,192 in synthesis, 57,986 placed | 47,744 in the patched RTL's synthesis, 58,763 placed |
-| power-up from the functional resets alone | every output known from the release, packets as the model's, no mux pulse under half the faster period | 27 of 27 RTL runs, 10 of 10 netlist runs at SS and 10 of 10 at FF | the same on release 1.4's netlist |
+| scan chains | 16, at most 1,300 flops, one domain each | 9 link, 6 core, 1 MAC; longest 1,205; 17,753 flip-flops, all on the chains; all 16 shift | 17,748 flip-flops |
+| cells | about 50,000 | 46,506 in synthesis, 58,016 placed | 47,192, 57,986 |
+| power-up from the functional resets alone | every output known from the release, packets as the model's | 27 of 27 RTL runs, 10 of 10 netlist runs at SS and 10 of 10 at FF | the same on release 1.5's netlist |
 | video delivered, workload | at least 100% | 100% | 100% |
 | egress beats per cycle, workload | at least 1.0 | 1.0 | 1.0 |
 | DRC, LVS, routing | no violation | 0 router violations; drc and lvs pass (macros as black boxes) | the same |
-| coverage (lines, branches) | at least 90% | 98.9%, 98.3% | 98.9%, 98.3% |
+| coverage (lines, branches) | at least 90% | 98.9%, 98.0% | 98.9%, 98.3% |
 | mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| static IR drop | under 3% per rail | 2.22% (14.0 mV) at 155.9 mW, fed over the 27 M8 pin straps (an estimate) | 2.21% at 156.0 mW |
+| static IR drop | under 3% per rail | 2.21% (13.9 mV) at 155.7 mW, fed over the 27 M8 pin straps (an estimate) | 2.22% at 155.9 mW |
 
 ## Status
 
@@ -457,29 +529,60 @@ Closed in release 1.5:
 - Release 1.4 rebuilds from its commit to its recorded final DEF
   (`make release-1.4`).
 
+Closed in release 1.6:
+
+- The four faults of release 1.5 at resets and line starts (held core
+  reset with packets waiting, lines cut before their first word, the
+  link-to-core FIFO pointers and the event counts at a reset), each with a
+  test that fails on release 1.5's RTL, in a new layout on release 1.5's
+  outline, pins and pin order (see "Release 1.6").
+- The reset crossing waiver that was wider than its reason is gone, and
+  the clock mux interlock's waiver gives a true reason.
+- The netlist's mux pulses are judged against half the faster period
+  without an allowance; the miss is listed below.
+- The interface document gives the rules for block lock, alignment
+  attempts, the source's ALIGN and `COUNT`, the supported `CLK_CTRL`
+  values and test mode, slot release, `SEG_CFG` per line, the egress
+  capacity, an injection that passes to the next line, records after a
+  core reset and the register port's timing; the design review argues
+  MU-1 on the running link clock.
+- Release 1.5 rebuilds from its commit to its recorded final DEF
+  (`make release-1.5`).
+
 Open:
 
+- The mux output pulses on the final netlist: the low pulses of both
+  outputs are 2 to 9 ps under half the faster period at SS and FF, from
+  the rise and fall delays of each clock path ahead of the mux output,
+  which the switch does not shorten (`own:mux_pulse_netlist` in
+  `signoff/pending`, run record "Rate switch test on the final netlist").
+  Meeting it needs a clock path whose rise and fall match within 1 ps.
+- The hold buffers: 2,932 against release 1.2's target of at most 2,835,
+  so `make target-hold-buffers` fails; 1,813 of them serve only the 9.0 ps
+  margin that the gap between the router's timer and sign-off sets,
+  1,781 of those on scan inputs of the clock-gated link-to-core FIFO and
+  deskew entries (`own:hold_buffers` in `signoff/pending`, "Base-layer
+  respin: release 1.6"). Hold at FF is +2.3 ps.
 - No test patterns are generated by the project (R4-2 is closed only in
-  that the register's logic is now on the chains like the rest).
-- The respin cost 18.0 ps of setup in `r1` at SS against release 1.4
-  (+28.8 ps), on the unpacker's slot select, which the change does not
-  touch; the flow's settings were kept as release 1.3's.
-- The metal-only stage (`make eco-stage`) was not run on release 1.5's
-  layout; its checks run in CI on hand-written cases only.
+  that the register's logic is on the chains like the rest).
+- The metal-only stage (`make eco-stage`) was never run on a respun
+  layout, and it and its script cases no longer run in CI.
 - The power-up test on the final netlist runs from three random starting
   states besides the seven orders from unknown values, at each corner.
 - In release 1.3, 19 of the 32 macro clock pins saw their clock after the
   earliest register of their tree that launches into them (by up to
   92.5 ps on the estimated wires after the trees); this was not measured
-  again on release 1.5. 1,344 of the 2,451 hold buffers serve only the
-  9.0 ps sign-off margin, which the gap between the router's timer and
-  sign-off sets ("Hold and power recovery", "Spare cells").
+  again on releases 1.5 and 1.6.
 - Coverage of the sign-off's bench misses the clear of an unselected mux
   side while its clock runs (`rtl/dprx_clock_mux.v` lines 60 to 62); the
   clocking unit test covers it.
-- The link tree keeps 14.2 ps of margin to its 350 ps insertion target
-  (335.8 ps in `r2` at SS), and the core tree 22.9 ps; every skew keeps
-  42 ps or more. The run record "Fixed outline, pin order and clock cells"
+- The link tree keeps 17.0 ps of margin to its 350 ps insertion target
+  (333.0 ps in `r1` at SS), and the core tree 39.5 ps; every skew keeps
+  47 ps or more.
+- The RTL tests of the crossing mends check the order of flag and pointer
+  or toggle at the source; zero-delay simulation cannot show the stale
+  entry or the false count themselves, and no netlist run injects a
+  skewed reset. The run record "Fixed outline, pin order and clock cells"
   says where the link tree's delay goes.
 - The drc check samples 128 of the die's 638 windows a run. With eight
   further seeds on the final layout, nine draws covered 327 windows
@@ -501,7 +604,10 @@ RTL freeze: the RTL was frozen at commit `27e7854` for release 1.0. Release
 failing power-up test named in its commit message. Releases 1.2 and 1.3
 keep release 1.1's RTL. Release 1.4 was that RTL with a patch for design
 review V-1, made in metal, and release 1.5 changed `rtl/dprx_regs.v` once,
-in commit `a4b2869`, to put that register into the RTL. A later RTL change
+in commit `a4b2869`, to put that register into the RTL. Release 1.6 mends
+four faults, one commit each (`8b7c048`, `f61cd09`, `7e12f17`, `baee7ee`),
+with the failing test named in each message, and raises `REVISION_VALUE`
+(`3a3521c`). A later RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit message.
 
@@ -527,23 +633,25 @@ sign-off run is made in a checkout placed there.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the report scripts' tests, unit tests, the power-up test on the RTL, sign-off of the lock, design, bench, coverage and mutants, release 1.1 rebuilt for its pins, the flow through the spare stage with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off run on the spare stage's DEF, and for `REVISION` the release setting in every bench run, the register unit test and bench run with it, the failing cases (`revision-faults`), the roll-in against release 1.4's tests (`rollin-test`) and the configuration validated; it leaves the layout, the views, the whole sign-off and the own checks on the final layout to `make signoff` |
+| `make ci` | the test command: model tests, the report scripts' tests, unit tests, the bench runs `reset_hold` and `short_line`, the power-up test on the RTL, sign-off of the lock, design, bench, coverage and mutants, release 1.1 rebuilt for its pins, the flow through the spare stage with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off run on the spare stage's DEF, and for `REVISION` the release setting in every bench run, the register unit test and bench run with it, the failing cases (`revision-faults`), the roll-in against release 1.4's tests (`rollin-test`) and the configuration validated; it leaves the layout, the views, the whole sign-off and the own checks on the final layout to `make signoff` |
 | `make cases` | regenerates the test vectors in `tests/cases/` from the reference model |
-| `make unit`, `make bench`, `make switch-test` | the unit tests, the twelve testbench runs and the rate switch test in the simulator |
+| `make unit`, `make bench`, `make switch-test` | the unit tests, the fourteen testbench runs (the twelve of `design.json`, `reset_hold` and `short_line`) and the rate switch test in the simulator |
+| `make switch-test-netlist`, `make switch-test-netlist-ff` | the rate switch test on the final netlist with layout delays at SS and at FF, with the mux pulses held to half the faster period and a miss to its row in `signoff/pending` |
 | `make powerup-test`, `make powerup-test-netlist`, `make powerup-test-netlist-ff` | the power-up test on the RTL (27 runs) and on the final netlist with layout delays at SS and at FF (10 runs each) |
 | `make reset-check-netlist`, `make scan-shift-netlist` | the four-state reset check and the scan shift on the final netlist with layout delays |
 | `make release-1.0`, `make release-1.1`, `make release-1.2` | release 1.0, 1.1 or 1.2 rebuilt from its commit in `build/release-1.0`, `build/release-1.1` or `build/release-1.2`, its final DEF compared with its record |
-| `make release-1.4` | release 1.4 rebuilt from its commit in `build/release-1.4` with release 1.1's pins: release 1.3's layout and the metal-only change, each final DEF compared with its record, and the changed layout's abstract |
+| `make release-1.4` | release 1.4 rebuilt from its commit in `build/release-1.4` with release 1.1's pins: release 1.3's layout and the metal-only change, each final DEF compared with its record, and the changed layout's abstract (not run by `make signoff` or CI since release 1.6) |
+| `make release-1.5` | release 1.5 rebuilt from its commit in `build/release-1.5` with release 1.1's pins, its final DEF compared with its record, and its abstract |
 | `make gds` | the whole flow from synthesis to GDS, with release 1.1's pins: spare cells after scan stitching, scan order after the clock trees, the routed hold repair, the hold buffer removal and the threshold recovery |
 | `make views` | the hand-off views, read back by `make check-views` |
-| `make signoff` | releases 1.1 and 1.4 rebuilt, the layout, its views with the LEF pins against release 1.4's, the sign-off run at the release bars, the own checks and the job targets; `RECORD=1` records `runs/signoff.csv` instead |
+| `make signoff` | releases 1.1 and 1.5 rebuilt, the layout, its views with the LEF pins against release 1.5's, the sign-off run at the release bars, the own checks and the job targets; `RECORD=1` records `runs/signoff.csv` instead |
 | `make check-release-setting`, `make revision-faults`, `make rollin-test` | the release setting in every sign-off bench run, the register tests seen failing on a wrong constant and without the setting, and release 1.4's register tests on this RTL with its constant |
 | `make revision-read-netlist` | `REVISION`, `ID` and a write to `REVISION` on the final netlist with layout delays at SS and FF |
-| `make eco-stage METAL_ECO=eco/NAME`, `make eco-own-STEP METAL_ECO=eco/NAME` | a metal-only change on the final layout (`build/dprx_NAME/7_NAME`), and an own step on the changed layout |
+| `make eco-stage METAL_ECO=eco/NAME`, `make eco-own-STEP METAL_ECO=eco/NAME`, `make eco-script-tests` | a metal-only change on the final layout (`build/dprx_NAME/7_NAME`), an own step on the changed layout, and the stage's script cases; none runs in `make signoff` or CI |
 | `make pin-table`, `make clock-insertion`, `make hold-census` | the pin order and insertion tables of the integration notes, and the hold buffer census |
 | `make power-split`, `make target-hold-buffers`, `make target-cell-power` | the sign-off's power of the final layout by class, and the targets kept from release 1.2 |
 | `make check-spares`, `make target-spare-reach`, `make spare-groups` | the spares of the final layout against the spare table, their reach and share, and the group table of the integration notes |
-| `make script-tests` | the report scripts (power split, job targets, spare checks, frozen figures, scan watch, release setting) on hand-written good and damaged inputs |
+| `make script-tests` | the report scripts (power split, job targets, spare checks, scan watch, release setting, pulse bound) on hand-written good and damaged inputs |
 | `make reports`, `make picture`, `make doc-picture` | timing per mode and the layout pictures |
 
 `build/` holds every result; it is not committed.
